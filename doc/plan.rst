@@ -147,6 +147,42 @@ Settings cross from ``hclk`` to ``clk`` as a held bundle with a request and ackn
 
 Scan is muxed-D with the kit's scan flops. The tile has 10 chains of at most 800 flops. At the top, chain ``k`` of the two tiles of a column forms one top chain (40 chains), and the top's own flops form chains per clock domain. No chain ends on a synchronizer's first stage. Clock gates are the kit's integrated gate behind a wrapper, with the test enable on ``scan_en``. The MAC array, the shadow chain and the delay line are gated when they have no work.
 
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Plan
+   * - Tile outline
+     - A rectangle of about 1.3:1 with its long side on the spine edge, sized from the synthesized area (scan flops included) at 56% utilization, counting cells and macros over the core. Every port is on the spine edge.
+   * - Tile macros
+     - The two banks near the spine edge, facing the fold logic and the readout ports. The four sample memories at the far edge, beside the head of the delay line. Macro pins face the logic.
+   * - Tile logic
+     - The MAC array between the two groups of macros, as a band along the delay line, with the shadow chain beside it ending at the fold adder.
+   * - Top outline
+     - Two rows of four tiles. The lower row is mirrored about the x axis, so its ports face the spine too. Channels between tiles in a row are at most 10 um wide and hold no logic.
+   * - Spine
+     - About 40 um high between the rows, set by the horizontal tracks on M2, M4 and M6 that the return bus and the sample buses need. Deskew, crossbar and register file sit at the west end, the readout controller and output registers at the east end, and the scheduler in the middle.
+   * - Ports
+     - Streams, AHB-Lite, clocks, resets and scan enter on the west edge at the spine. Results leave on the east edge at the spine.
+   * - Layers
+     - Tile signals on M1 to M6, top signals on M1 to M7 (M7 runs vertically over the tiles), M8 and M9 for power only.
+
+The sizes measured at each run are in the run records.
+
+Power
+-----
+
+The tile grid uses the M1 rails with M5 and M6 straps, and its supply pins are the M6 straps. The top adds M7, M8 and M9 straps and reaches the tile pins with M7. The array is fed from the chip's flip-chip bumps, modelled as feed points on M9 every 50 um for each rail. Static IR drop is shared between the levels: 1.0% inside the tile and 2.0% from the bumps to the tile pins, within the 3% per rail of the specification. Each ``fakeram_256x64`` counts 2 mW and each ``fakeram_256x128`` 3 mW at full load.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge at the spine. Its trunk runs along the spine and branches into each tile column, where it meets the tile's own tree at the ``clk`` pin on the spine edge. The top tree is balanced against the tile's insertion delay, taken from the tile's timing view, so that the port registers of the top and of every tile see the same mean arrival. The port budgets count from that arrival, so the integration notes give the array's insertion delay.
+
 Sizes and margins
 -----------------
 
