@@ -158,7 +158,7 @@ A dump of a tile running ``R`` passes holds ``R * LAGS`` lags and is returned as
    * - 127:59
      - Zero.
 
-With ``LAGS`` = 128 a dump is 34, 66, 130 or 259 words long for ``R`` = 1, 2, 4 or 8. The length always follows the ``R`` with which the dump was integrated, even if a new ``R`` has since taken effect.
+With ``LAGS`` = 96 a dump is 26, 50, 98 or 195 words long for ``R`` = 1, 2, 4 or 8. The length always follows the ``R`` with which the dump was integrated, even if a new ``R`` has since taken effect.
 
 Registers
 ---------

@@ -7,7 +7,7 @@ package corr_pkg;
   localparam int LANES = 16;
 
   // Lags per pass; the accepted range is 96, 112 or 128
-  localparam int LAGS = 128;
+  localparam int LAGS = 96;
   localparam int LAG_GROUPS = LAGS / 4;
 
   // Segment geometry in samples
