@@ -3,7 +3,7 @@ design = "designs/corr_array.json"
 patience = 4
 
 [files]
-synth = "build/corr_array/results/asap7/corr_array/base/1_synth.v"
+synth = "build/corr_array/results/asap7/corr_array/base/1_2_yosys.v"
 odb = "build/corr_array/final.odb"
 gds = "build/corr_array/final.gds"
 

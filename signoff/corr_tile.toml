@@ -2,7 +2,7 @@ include = "signoff/corr_tile.limits.toml"
 design = "designs/corr_tile.json"
 
 [files]
-synth = "build/corr_tile/results/asap7/corr_tile/base/1_synth.v"
+synth = "build/corr_tile/results/asap7/corr_tile/base/1_2_yosys.v"
 odb = "build/corr_tile/final.odb"
 gds = "build/corr_tile/final.gds"
 

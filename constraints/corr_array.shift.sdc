@@ -1,0 +1,87 @@
+# corr_array scan shift mode
+
+# Shift clocks
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 50 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 50 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [get_clocks hclk]
+
+# Shift held on
+# The tester holds the scan enable high for the whole load and unload, so only the chains are timed.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode stays high through shift, which holds the clock gates open and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [get_ports {lane_* ahb_* scan_*}]
+set_load 10 [get_ports res_*]
+
+# Derates
+# The memories sit inside the tiles, whose views carry their 10% derate, so no lib cell here needs it.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# Scan ports
+# Chains 0 to 45 run on clk and chains 46 and 47 on hclk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 46} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set fabric_scan_in [get_ports {scan_in[46] scan_in[47]}]
+set fabric_scan_out [get_ports {scan_out[46] scan_out[47]}]
+set_input_delay {*}$core -max 2000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 2000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 2000 $fabric_scan_in
+set_input_delay {*}$fabric -min 0 $fabric_scan_in
+set_output_delay {*}$fabric -max 2000 $fabric_scan_out
+set_output_delay {*}$fabric -min 0 $fabric_scan_out
+
+# Functional ports
+# The tester drives and strobes these with the functional budgets, so shift sees the same outside world.
+set_input_delay {*}$core -max 400 [get_ports lane_*]
+set_input_delay {*}$core -min 0 [get_ports lane_*]
+set_input_delay {*}$core -max 450 [get_ports -filter "direction == input" res_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" res_*]
+set_output_delay {*}$core -max 450 [get_ports -filter "direction == output" res_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" res_*]
+set_input_delay {*}$fabric -max 1000 [get_ports -filter "direction == input" ahb_*]
+set_input_delay {*}$fabric -min 0 [get_ports -filter "direction == input" ahb_*]
+set_output_delay {*}$fabric -max 1000 [get_ports -filter "direction == output" ahb_*]
+set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
+
+# Resets
+# In test mode rst_n bypasses its reset synchronizer, and the tester changes it only while the clocks
+# are stopped, so it is bounded like a crossing.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# The asynchronous assertion of rst_n has no hold relation to clk.
+set_false_path -hold -from [get_ports rst_n]
+# hresetn is asserted asynchronously, clears the fabric directly and reaches the core through a reset
+# synchronizer, so it is bounded like a crossing into both domains.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports hresetn]
+# The asynchronous assertion of hresetn has no hold relation to either clock.
+set_false_path -hold -from [get_ports hresetn]
+
+# Crossings
+# Every path from hclk to clk ends on a synchronizer or on a bundle that is held while its request is
+# synchronized, so one core period bounds its skew.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# The core samples those bundles only after the synchronized request, so they have no hold relation.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Every path from clk to hclk ends on a synchronizer or on a bundle that is held while its request is
+# synchronized, so one core period bounds its skew.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# The fabric samples those bundles only after the synchronized request, so they have no hold relation.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -1,0 +1,85 @@
+# corr_array implementation stages
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(DESIGN_DIR)/../..)
+export FLOW_HOME ?= /opt/orfs/flow
+
+DESIGN := corr_array
+BUILD ?= $(ROOT)/build/$(DESIGN)
+export BUILD_DIR := $(BUILD)
+
+# Tile views, from the tile's own build unless a run names others
+export TILE_VIEWS ?= $(ROOT)/build/corr_tile/views
+TILE_FILES := $(TILE_VIEWS)/corr_tile.lef $(TILE_VIEWS)/corr_tile_slow.lib $(TILE_VIEWS)/corr_tile_fast.lib
+
+# Thread count and cells kept out of mapping, from the stage settings
+THREADS := $(shell sed -n 's/^set thread_count //p' $(DESIGN_DIR)/settings.tcl)
+DONT_USE := $(shell sed -n 's/^set dont_use_cells {\(.*\)}/\1/p' $(DESIGN_DIR)/settings.tcl)
+
+# Synthesis
+# The platform sets DONT_USE_CELLS itself, so the list is passed on the command line in full.
+RTL := $(ROOT)/rtl/common/corr_pkg.sv \
+  $(filter-out %/corr_pkg.sv %/corr_sram_256x64.sv %/corr_sram_256x128.sv, \
+    $(sort $(wildcard $(ROOT)/rtl/common/*.sv))) \
+  $(sort $(wildcard $(ROOT)/rtl/array/*.sv))
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(DESIGN_DIR)/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE)"
+SYNTH_ODB := $(BUILD)/results/asap7/$(DESIGN)/base/1_synth.odb
+
+# Stage inputs
+COMMON := $(DESIGN_DIR)/Makefile $(DESIGN_DIR)/settings.tcl $(DESIGN_DIR)/load.tcl \
+  $(ROOT)/flow/common/session.tcl $(ROOT)/constraints/$(DESIGN).func.sdc $(TILE_FILES)
+synth_inputs := $(RTL) $(DESIGN_DIR)/config.mk $(DESIGN_DIR)/Makefile \
+  $(ROOT)/constraints/$(DESIGN).func.sdc $(TILE_FILES)
+scan_inputs := $(SYNTH_ODB) $(DESIGN_DIR)/scan.tcl $(COMMON)
+floorplan_inputs := $(BUILD)/scan.odb $(DESIGN_DIR)/floorplan.tcl $(COMMON)
+pdn_inputs := $(BUILD)/floorplan.odb $(DESIGN_DIR)/pdn.tcl $(COMMON)
+place_inputs := $(BUILD)/pdn.odb $(DESIGN_DIR)/place.tcl $(COMMON)
+
+# Run a stage when the hash of its inputs differs from its stamp
+# $(1) stage, $(2) database that it writes, $(3) command
+define run_stage
+@mkdir -p $(BUILD)/logs
+@for file in $($(1)_inputs); do \
+  [ -f $$file ] || { echo "$(1): missing input $$file"; exit 1; }; \
+done
+@hash=$$(cat $($(1)_inputs) | sha256sum | cut -d' ' -f1); \
+if [ -f $(2) ] && [ -f $(BUILD)/$(1).stamp ] && [ "$$(cat $(BUILD)/$(1).stamp)" = "$$hash" ]; then \
+  echo "$(1): inputs unchanged, kept"; \
+else \
+  rm -f $(BUILD)/$(1).stamp; \
+  echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
+  start=$$(date +%s); \
+  ( $(3) ) 2>&1 | tee $(BUILD)/logs/$(1).log | sed -un '/^== \|^[a-z]*: \|ERROR/p' \
+    || { echo "$(1): failed"; exit 1; }; \
+  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+  echo $$hash > $(BUILD)/$(1).stamp; \
+fi
+endef
+
+# The placement picture needs the viewer's offscreen backend.
+OPENROAD := cd $(BUILD) && QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: synth scan floorplan pdn place check
+
+synth:
+	$(call run_stage,synth,$(SYNTH_ODB),$(ORFS) clean_synth && $(ORFS) synth)
+
+scan: synth
+	$(call run_stage,scan,$(BUILD)/scan.odb,$(OPENROAD) $(DESIGN_DIR)/scan.tcl)
+
+floorplan: scan
+	$(call run_stage,floorplan,$(BUILD)/floorplan.odb,$(OPENROAD) $(DESIGN_DIR)/floorplan.tcl)
+
+pdn: floorplan
+	$(call run_stage,pdn,$(BUILD)/pdn.odb,$(OPENROAD) $(DESIGN_DIR)/pdn.tcl)
+
+place: pdn
+	$(call run_stage,place,$(BUILD)/placed.odb,$(OPENROAD) $(DESIGN_DIR)/place.tcl)
+
+check: place
+	$(OPENROAD) $(ROOT)/scripts/check_top_floorplan.tcl
