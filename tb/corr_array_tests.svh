@@ -1,0 +1,696 @@
+// Correlator array runs
+
+  // Sustained mixed load, the power workload
+  task automatic run_workload();
+    int passes [TILES] = '{1, 2, 4, 8, 1, 2, 4, 8};
+    int offsets [TILES] = '{0, 37, 300, 1024, 5, 640, 128, 77};
+    int prompt [TILES] = '{0, 2, 4, 6, 8, 10, 12, 14};
+    int delayed [TILES] = '{1, 3, 5, 7, 8, 11, 13, 0};
+    int need [TILES] = '{1, 1, 1, 1, 1, 1, 1, 1};
+    int gap_max = 0;
+    logic [31:0] data;
+
+    watchdog_cycles = 90000;
+    idle_noise = 1'b0;
+    auto_request = 1'b1;
+    default_lanes();
+    for (int t = 0; t < TILES; t++)
+      set_tile(t, passes[t], offsets[t], 0, prompt[t], delayed[t]);
+
+    // fill the first segment at full rate, then run at the R = 8 limit
+    set_rate_fraction(49, 50);
+    align_at_start();
+    while (samples_sent() < SEGMENT_LENGTH)
+      clocks(16);
+    set_rate_fraction(49, 400);
+    note("first segment filled, lanes at 0.1225 samples a cycle");
+
+    // fill the next segment as well if the first dumps start after segment 0
+    data = 32'(cycle);
+    while (dumps_checked[0] == 0 && cycle < longint'(data) + 4000)
+      clocks(16);
+    if (dumps_checked[0] == 0) begin
+      set_rate_fraction(49, 50);
+      while (samples_sent() < SEGMENT_STEP + SEGMENT_LENGTH)
+        clocks(16);
+      set_rate_fraction(49, 400);
+      note("no dump of segment 0, second segment filled at full rate");
+    end
+
+    wait_dumps(need, "workload dumps");
+    stop_lanes();
+    clocks(64);
+    settle_status();
+
+    for (int t = 0; t < TILES; t++) begin
+      read_register(tile_register(t, TILE_STATUS), data);
+      if (int'(data[7:0]) > gap_max)
+        gap_max = int'(data[7:0]);
+      note($sformatf("tile %0d GAP_MAX %0d", t, data[7:0]));
+      check_counters(t, 0, 0);
+    end
+    check_lanes_locked(16'hffff, 16'h0000);
+    check_clip_count();
+    check_register(SEGMENT, 32'hffff, 32'((samples_sent() - 1) / SEGMENT_STEP), "SEGMENT");
+    $display("FIGURE pass_gap_cycles %0d", gap_max);
+  endtask
+
+  // Every tile holds a dump, read back to back
+  task automatic run_readout();
+    int passes [TILES] = '{1, 2, 1, 1, 2, 2, 2, 1};
+    int offsets [TILES] = '{0, 1, 512, 1023, 64, 9, 700, 2047};
+    int order [TILES] = '{3, 0, 7, 1, 6, 2, 5, 4};
+    int need [TILES];
+    int largest = 0;
+    int smallest = 1 << 30;
+
+    watchdog_cycles = 60000;
+    default_lanes();
+    for (int t = 0; t < TILES; t++) begin
+      set_tile(t, passes[t], offsets[t], 0, 0, 0);
+      need[t] = 1;
+    end
+    set_rate_fraction(1, 1);
+    align_at_start();
+    check_register(tile_register(7, TILE_CONFIG), 32'hffff_ffff, 32'h07ff_0001,
+                   "TILE_CONFIG of tile 7 with a lag offset above 1,024");
+
+    note("waiting for a dump in every tile");
+    wait_pending(8'hff);
+    settle_status();
+    for (int t = 0; t < TILES; t++)
+      check_register(tile_register(t, TILE_STATUS), 32'h100, 32'h100,
+                     $sformatf("TILE_STATUS PENDING of tile %0d", t));
+
+    latencies.delete();
+    back_to_back_gaps.delete();
+    @(posedge clk);
+    for (int k = 0; k < TILES; k++)
+      manual_requests.push_back(order[k]);
+    wait_dumps(need, "back-to-back readout");
+
+    foreach (latencies[k]) begin
+      note($sformatf("tile %0d readout latency %0d cycles", latency_tiles[k], latencies[k]));
+      if (latencies[k] != 6)
+        fail($sformatf("tile %0d readout latency %0d cycles, expected 6", latency_tiles[k], latencies[k]));
+      if (latencies[k] > largest)
+        largest = latencies[k];
+      if (latencies[k] < smallest)
+        smallest = latencies[k];
+    end
+    if (latencies.size() != TILES)
+      fail($sformatf("%0d latencies measured, expected %0d", latencies.size(), TILES));
+    foreach (back_to_back_gaps[k])
+      if (back_to_back_gaps[k] != 1)
+        fail($sformatf("dump %0d starts %0d cycles after the previous last word, expected back to back",
+                       k + 1, back_to_back_gaps[k]));
+    if (back_to_back_gaps.size() != TILES - 1)
+      fail($sformatf("%0d of %0d dumps followed back to back", back_to_back_gaps.size(), TILES - 1));
+    $display("FIGURE readout_latency_cycles %0d", largest);
+    $display("FIGURE readout_latency_spread_cycles %0d", largest - smallest);
+  endtask
+
+  // Blanks on the prompt lane, the delayed lane and both
+  task automatic run_blanking();
+    int need [TILES] = '{1, 1, 1, 1, 1, 1, 1, 1};
+
+    watchdog_cycles = 40000;
+    auto_request = 1'b1;
+    default_lanes();
+
+    // place blank runs and single blanks in the first two segments and across their shared part
+    for (int base = 0; base < 2 * SEGMENT_STEP; base += SEGMENT_STEP) begin
+      plan_blanks(0, base + 100, base + 101);
+      plan_blanks(0, base + 700, base + 760);
+      plan_blanks(0, base + 2990, base + 3005);
+      plan_blanks(3, base + 50, base + 51);
+      plan_blanks(3, base + 1500, base + 1630);
+      plan_blanks(3, base + 3060, base + 3064);
+      plan_blanks(4, base + 0, base + 5);
+      plan_blanks(4, base + 2000, base + 2003);
+      plan_blanks(5, base + 2001, base + 2100);
+    end
+    plan_blanks(0, 4090, 4100);
+    plan_blanks(0, 3500, 3800);
+    plan_blanks(3, 3300, 3301);
+    plan_blanks(3, 4000, 4010);
+    plan_blanks(4, 3072, 3073);
+    plan_blanks(4, 3555, 3600);
+    plan_blanks(5, 3590, 3700);
+    plan_blanks(5, 4095, 4096);
+    for (int s = 40; s < 2 * SEGMENT_STEP + SEGMENT_LENGTH; s += 97)
+      plan_blanks(6, s, s + 1);
+    plan_blanks(9, 0, 2 * SEGMENT_STEP + SEGMENT_LENGTH);
+
+    set_tile(0, 2, 0, 0, 0, 1);
+    set_tile(1, 2, 100, 0, 2, 3);
+    set_tile(2, 1, 1024, 0, 4, 5);
+    set_tile(3, 2, 333, 0, 0, 0);
+    set_tile(4, 1, 3, 0, 6, 6);
+    set_tile(5, 2, 200, 0, 3, 4);
+    set_tile(6, 1, 0, 0, 9, 7);
+    set_tile(7, 1, 0, 0, 8, 10);
+    set_rate_fraction(1, 1);
+    align_at_start();
+
+    wait_dumps(need, "blanking dumps");
+    stop_lanes();
+    settle_status();
+    check_clip_count();
+    check_lanes_locked(16'hffff, 16'h0000);
+  endtask
+
+  // One lane loses samples and one is delayed, then a realignment recovers
+  task automatic run_lane_fault();
+    localparam int LOSING = 4;
+    localparam int DELAYED = 5;
+    int prompt [TILES] = '{0, 2, 4, 5, 7, 9, 11, 13};
+    int delayed [TILES] = '{1, 5, 6, 5, 8, 10, 12, 14};
+    int boundary;
+    int first;
+    int aborted;
+    int realigned;
+    int lost;
+    bit done;
+
+    watchdog_cycles = 50000;
+    auto_request = 1'b1;
+    default_lanes();
+    for (int t = 0; t < TILES - 1; t++)
+      set_tile(t, 1, 16 * t, 1, prompt[t], delayed[t]);
+    set_tile(7, 1, 112, 0, prompt[7], delayed[7]);
+
+    // leave the delayed lane spare cycles to catch up before the realignment
+    set_rate_fraction(19, 20);
+
+    lane_event_kind[LOSING] = KIND_LOSE;
+    lane_event_sample[LOSING] = 4200;
+    lane_event_cycles[LOSING] = 40;
+    lane_event_kind[DELAYED] = KIND_HOLD;
+    lane_event_sample[DELAYED] = 5200;
+    lane_event_cycles[DELAYED] = 40;
+    set_fault(LOSING, 4200, NO_FAULT);
+    set_fault(DELAYED, 5200, NO_FAULT);
+    align_at_start();
+
+    // the faulted lanes deliver blanks from their first missing sample until the realignment
+    while (samples_sent() < 5600)
+      clocks(16);
+    settle_status();
+    check_lanes_locked(~16'((1 << LOSING) | (1 << DELAYED)), 16'((1 << LOSING) | (1 << DELAYED)));
+
+    // clear the sticky fault bits while the lanes stay out of lock
+    commit_mid_segment(CLEAR, boundary);
+    while (samples_sent() < boundary + 64)
+      clocks(16);
+    settle_status();
+    check_lanes_locked(~16'((1 << LOSING) | (1 << DELAYED)), 16'h0000);
+    for (int t = 0; t < TILES; t++)
+      check_counters(t, 0, 0);
+
+    // realign halfway through a two-segment dump, which the alignment aborts, and go on with one-segment dumps
+    while (dumps_checked[7] == 0)
+      clocks(16);
+    first = last_first[7];
+    aborted = first + 2;
+    realigned = first + 4;
+    note($sformatf("dumps start at segment %0d, realigning at segment %0d", first, realigned));
+    for (int l = 0; l < LANES; l++)
+      staged_skip[l] = (5 * l + 2) % 9;
+    write_lane_settings();
+    for (int t = 0; t < TILES; t++) begin
+      u_ahb.write(tile_register(t, DUMP_LENGTH), 32'd0);
+      add_setting(t, prompt[t], delayed[t], 1, tile_setting[t][0].offset, 0, 1'b0, 32'd0, realigned, 1'b1);
+      tile_setting[t][0].max_segment = aborted - 1;
+    end
+    tile_setting[7][0].max_segment = aborted;
+    realign(SEGMENT_STEP * realigned);
+    set_fault(LOSING, 4200, SEGMENT_STEP * realigned);
+    set_fault(DELAYED, 5200, SEGMENT_STEP * realigned);
+
+    note("waiting for dumps after the realignment");
+    do begin
+      clocks(64);
+      done = 1'b1;
+      for (int t = 0; t < TILES; t++)
+        if (last_first[t] < realigned)
+          done = 1'b0;
+    end while (!done);
+    settle_status();
+    check_lanes_locked(16'hffff, 16'h0000);
+    for (int t = 0; t < TILES - 1; t++)
+      check_counters(t, 0, 1);
+
+    // the one-segment dump had issued its only pass before the alignment, so it may be returned or lost
+    lost = 1;
+    foreach (dump_firsts[7][k])
+      if (dump_firsts[7][k] == aborted)
+        lost = 0;
+    note($sformatf("tile 7 dump of segment %0d was %s", aborted, lost ? "aborted" : "returned"));
+    check_counters(7, 0, lost);
+  endtask
+
+  // Input well above the rate of R = 8
+  task automatic run_overrate();
+    int need [TILES] = '{2, 2, 2, 0, 0, 0, 0, 0};
+    logic [31:0] data;
+
+    watchdog_cycles = 90000;
+    auto_request = 1'b1;
+    for (int t = 0; t < TILES; t++)
+      contiguous[t] = 1'b0;
+    default_lanes();
+    set_tile(0, 8, 0, 0, 0, 0);
+    set_tile(1, 4, 256, 0, 2, 3);
+    set_tile(2, 2, 1000, 1, 4, 4);
+    set_rate_fraction(1, 1);
+    align_at_start();
+
+    wait_dumps(need, "over-rate dumps");
+    settle_status();
+    for (int t = 0; t < 3; t++) begin
+      read_register(tile_register(t, DROP_COUNT), data);
+      note($sformatf("tile %0d DROP_COUNT %0d, %0d segments skipped between its dumps", t, data[15:0],
+                     skipped_segments[t]));
+      if (data[15:0] == 0)
+        fail($sformatf("DROP_COUNT of tile %0d is zero under over-rate input", t));
+      if (int'(data[15:0]) < skipped_segments[t])
+        fail($sformatf("DROP_COUNT of tile %0d is %0d, below the %0d segments skipped", t, data[15:0],
+                       skipped_segments[t]));
+      check_register(tile_register(t, LOST_COUNT), 32'hffff, 32'd0,
+                     $sformatf("LOST_COUNT of tile %0d", t));
+    end
+  endtask
+
+  // Long backpressure across dump boundaries
+  task automatic run_backpressure();
+    int need [TILES] = '{1, 1, 1, 1, 0, 0, 0, 0};
+    int accepted_before;
+
+    watchdog_cycles = 50000;
+    auto_request = 1'b1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    for (int t = 0; t < TILES; t++)
+      contiguous[t] = 1'b0;
+    default_lanes();
+    for (int t = 0; t < 4; t++)
+      set_tile(t, 1, 50 * t, 0, 0, 0);
+    set_rate_fraction(49, 50);
+    align_at_start();
+    wait_dumps(need, "dumps under random backpressure");
+
+    // stall tile 0 in mid-dump while every tile finishes more dumps
+    auto_request = 1'b0;
+    ready_mode = READY_HIGH;
+    clocks(100);
+    wait_pending(8'h01);
+    accepted_before = words_accepted[0];
+    manual_requests.push_back(0);
+    while (words_accepted[0] < accepted_before + 3)
+      @(posedge clk);
+    ready_mode = READY_LOW;
+    note("res_ready held low");
+    clocks(4000);
+    ready_mode = READY_HIGH;
+    auto_request = 1'b1;
+    note("res_ready released");
+
+    for (int t = 0; t < 4; t++)
+      need[t] = dumps_checked[t] + 2;
+    wait_dumps(need, "dumps after the stall");
+    stop_lanes();
+    clocks(4000);
+    settle_status();
+    for (int t = 0; t < 4; t++) begin
+      note($sformatf("tile %0d: %0d dumps skipped by overrun", t, skipped_segments[t]));
+      if (skipped_segments[t] == 0)
+        fail($sformatf("tile %0d lost no dump during the stall", t));
+      check_counters(t, 0, skipped_segments[t]);
+    end
+  endtask
+
+  // Route change, phase load, rate change and R change in mid-integration
+  task automatic run_settings();
+    int boundary;
+    bit done;
+
+    watchdog_cycles = 40000;
+    auto_request = 1'b1;
+    default_lanes();
+    set_tile(0, 1, 0, 0, 0, 1);
+    set_tile(1, 1, 10, 0, 2, 3);
+    set_tile(2, 1, 20, 0, 4, 5);
+    set_tile(3, 1, 30, 0, 6, 7);
+    set_tile(4, 1, 40, 0, 8, 9);
+    set_rate_fraction(49, 50);
+    align_at_start();
+
+    // change the settings while the second segment fills, so that the first dumps keep the old ones
+    while (samples_sent() < SEGMENT_STEP)
+      clocks(16);
+    set_tile(0, 1, 0, 0, 10, 11);
+    set_tile(1, 1, 10, 0, 2, 3, 1'b1, 32'h4000_0000);
+    set_rate(1, 32'h0123_4567);
+    set_tile(2, 1, 20, 0, 4, 12, 1'b1, 32'h9000_0000);
+    set_tile(3, 2, 30, 0, 6, 7);
+    contiguous[3] = 1'b0;
+    set_rate(4, 32'h0400_0000);
+    commit_mid_segment(0, boundary);
+    add_event(1, boundary, 1'b0, 32'h0123_4567);
+    add_event(4, boundary, 1'b0, 32'h0400_0000);
+
+    note("waiting for dumps with the new settings");
+    do begin
+      clocks(64);
+      done = 1'b1;
+      for (int t = 0; t < 5; t++)
+        if ((t < 4 && setting_current[t] != 1) || last_first[t] * SEGMENT_STEP < boundary)
+          done = 1'b0;
+    end while (!done);
+    for (int t = 1; t < 3; t++)
+      note($sformatf("tile %0d loaded its phase at segment %0d", t, tile_setting[t][1].load_segment));
+  endtask
+
+  // Core reset alone, in mid-traffic
+  task automatic run_core_reset();
+    int need [TILES] = '{1, 0, 0, 0, 0, 0, 0, 0};
+    logic [31:0] data;
+
+    watchdog_cycles = 40000;
+    auto_request = 1'b1;
+    default_lanes();
+    set_tile(0, 1, 0, 0, 0, 0);
+    set_tile(1, 1, 33, 0, 0, 0);
+    set_tile(2, 1, 1024, 0, 0, 0);
+    set_tile(3, 1, 500, 0, 0, 0);
+    for (int o = 8; o < 2 * TILES; o++)
+      set_route(o, 23 - o);
+    set_rate(3, 32'h0200_0000);
+    add_event(3, 0, 1'b0, 32'h0200_0000);
+    set_rate_fraction(49, 50);
+    align_at_start();
+    wait_dumps(need, "dumps before the core reset");
+
+    // assert the core reset in the middle of a readout
+    while (!u_readout.in_dump)
+      @(posedge clk);
+    clocks(5);
+    #0.23;
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    auto_request = 1'b0;
+    manual_requests.push_back(1);
+    note("core reset asserted");
+    check_register(COMMIT, 32'h2, 32'h2, "COMMIT CORE_RESET during core reset");
+
+    // stop the lanes inside the reset, so that CLIP_COUNT must read zero after it
+    clocks(30);
+    stop_lanes();
+    @(posedge hclk);
+    #(hclk_period - 0.3);
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    u_ahb.enqueue(COMMIT, 32'd0, 1'b0, 3'd2);
+    u_ahb.wait_done(data);
+    note($sformatf("COMMIT reads %h in the first hclk cycle after the core reset", data));
+
+    // the core fetches the staged settings by itself
+    wait_core_ready();
+    check_register(LANE_ENABLE, 32'hffff, 32'hffff, "LANE_ENABLE after core reset");
+    for (int t = 0; t < 4; t++) begin
+      check_register(tile_register(t, TILE_CONFIG), 32'hffff_ffff, staged_config[t],
+                     $sformatf("TILE_CONFIG of tile %0d after core reset", t));
+      check_register(tile_register(t, DUMP_LENGTH), 32'hffff_ffff, staged_length[t],
+                     $sformatf("DUMP_LENGTH of tile %0d after core reset", t));
+    end
+    check_register(tile_register(3, ROTATOR_RATE), 32'hffff_ffff, 32'h0200_0000,
+                   "ROTATOR_RATE of tile 3 after core reset");
+    check_register(ROUTE_HIGH, 32'hffff_ffff, 32'h89ab_cdef, "ROUTE_HIGH after core reset");
+    clocks(100);
+    settle_status();
+    check_lanes_locked(16'h0000, 16'h0000);
+    check_register(CLIP_COUNT, 32'hffff, 32'd0, "CLIP_COUNT after core reset");
+    check_register(ARRAY_STATUS, 32'h1, 32'h1, "ARRAY_STATUS EMPTY_REQUEST after a request in reset");
+    for (int t = 0; t < 4; t++)
+      check_counters(t, 0, 0);
+    if (res_pending !== 8'h00)
+      fail($sformatf("res_pending is %h after core reset", res_pending));
+
+    // align again, with the sample count restarting at zero
+    reset_model();
+    add_event(3, 0, 1'b0, 32'h0200_0000);
+    for (int t = 0; t < 4; t++) begin
+      setting_t s = tile_setting[t][0];
+      add_setting(t, s.prompt_lane, s.delayed_lane, s.passes, s.offset, s.dump_length, 1'b0, 32'd0,
+                  0, 1'b1);
+      setting_current[t] = 1;
+      last_last[t] = -1;
+      fresh[t] = 1'b1;
+    end
+    auto_request = 1'b1;
+    align_at_start();
+    for (int t = 0; t < 4; t++)
+      need[t] = dumps_checked[t] + 1;
+    wait_dumps(need, "dumps after the core reset");
+  endtask
+
+  // Fabric reset alone in mid-traffic, then a fabric reset released during a core reset
+  task automatic run_fabric_reset();
+    int need [TILES] = '{1, 1, 1, 1, 0, 0, 0, 0};
+    logic [31:0] data;
+    logic [31:0] core_config [TILES];
+    logic [31:0] core_length [TILES];
+
+    watchdog_cycles = 40000;
+    auto_request = 1'b1;
+    default_lanes();
+    set_tile(0, 1, 0, 0, 0, 0);
+    set_tile(1, 1, 64, 0, 0, 0);
+    set_tile(2, 1, 128, 0, 0, 0);
+    set_tile(3, 1, 256, 0, 0, 0);
+    for (int o = 8; o < 2 * TILES; o++)
+      set_route(o, o - 8);
+    set_rate(2, 32'h0100_0000);
+    add_event(2, 0, 1'b0, 32'h0100_0000);
+    set_rate_fraction(49, 50);
+    align_at_start();
+    for (int t = 0; t < TILES; t++) begin
+      core_config[t] = staged_config[t];
+      core_length[t] = staged_length[t];
+    end
+    wait_dumps(need, "dumps before the fabric reset");
+
+    // stage a value that is never copied, then reset the fabric
+    u_ahb.write(tile_register(3, DUMP_LENGTH), 32'd2);
+    repeat (3) @(posedge hclk);
+    #0.3;
+    hresetn = 1'b0;
+    note("fabric reset asserted");
+    repeat (6) @(posedge hclk);
+    #0.5;
+    u_ahb.enqueue(tile_register(2, ROTATOR_PHASE), 32'h1234_5678, 1'b1, 3'd2);
+    u_ahb.enqueue(tile_register(0, TILE_CONFIG), 32'd0, 1'b0, 3'd2);
+    @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    u_ahb.wait_done(data);
+    note($sformatf("write and read in the first hclk cycle after the fabric reset, TILE_CONFIG reads %h",
+                   data));
+    if (data !== core_config[0])
+      fail($sformatf("TILE_CONFIG of tile 0 reads %h after the fabric reset, the core holds %h", data,
+                     core_config[0]));
+
+    // the register file holds the core's copy
+    check_register(COMMIT, 32'h7, 32'h4, "COMMIT after the fabric reset");
+    check_register(LANE_ENABLE, 32'hffff, 32'hffff, "LANE_ENABLE after the fabric reset");
+    check_register(DESKEW_WINDOW, 32'hf, 32'd4, "DESKEW_WINDOW after the fabric reset");
+    for (int r = 0; r < 4; r++) begin
+      logic [31:0] skips = '0;
+      for (int k = 0; k < 4; k++)
+        skips[8 * k +: 8] = 8'(staged_skip[4 * r + k]);
+      check_register(SKIP0 + 12'(4 * r), 32'hffff_ffff, skips, $sformatf("SKIP%0d after the fabric reset", r));
+    end
+    check_register(ROUTE_HIGH, 32'hffff_ffff, 32'h7654_3210, "ROUTE_HIGH after the fabric reset");
+    for (int t = 0; t < TILES; t++) begin
+      check_register(tile_register(t, TILE_CONFIG), 32'hffff_fff7, core_config[t],
+                     $sformatf("TILE_CONFIG of tile %0d after the fabric reset", t));
+      check_register(tile_register(t, DUMP_LENGTH), 32'hffff_ffff, core_length[t],
+                     $sformatf("DUMP_LENGTH of tile %0d after the fabric reset", t));
+    end
+    check_register(tile_register(2, ROTATOR_PHASE), 32'hffff_ffff, 32'h1234_5678,
+                   "ROTATOR_PHASE of tile 2 written in the first cycle");
+    check_register(tile_register(2, ROTATOR_RATE), 32'hffff_ffff, 32'h0100_0000,
+                   "ROTATOR_RATE of tile 2 after the fabric reset");
+
+    // the core ran on through the fabric reset
+    need = '{2, 2, 2, 2, 0, 0, 0, 0};
+    wait_dumps(need, "dumps after the fabric reset");
+    settle_status();
+    check_lanes_locked(16'hffff, 16'h0000);
+    for (int t = 0; t < 4; t++)
+      check_counters(t, 0, 0);
+
+    // release the fabric while the core is still in reset
+    stop_lanes();
+    auto_request = 1'b0;
+    clocks(200);
+    #0.3;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    core_in_reset = 1'b1;
+    note("both resets asserted");
+    repeat (8) @(posedge hclk);
+    #0.5;
+    u_ahb.enqueue(LANE_ENABLE, 32'h00ff, 1'b1, 3'd2);
+    u_ahb.enqueue(DESKEW_WINDOW, 32'd0, 1'b0, 3'd2);
+    @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    u_ahb.wait_done(data);
+    if (data !== 32'd4)
+      fail($sformatf("DESKEW_WINDOW reads %h with the core in reset, expected the reset value 4", data));
+    check_register(LANE_ENABLE, 32'hffff_ffff, 32'h00ff, "LANE_ENABLE written with the core in reset");
+    check_register(tile_register(0, TILE_CONFIG), 32'hffff_ffff, 32'd0,
+                   "TILE_CONFIG of tile 0 with the core in reset");
+    check_register(COMMIT, 32'h2, 32'h2, "COMMIT CORE_RESET with the core in reset");
+    clocks(40);
+    #0.3;
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    wait_core_ready();
+    check_register(LANE_ENABLE, 32'hffff_ffff, 32'h00ff, "LANE_ENABLE after both resets");
+
+    // only the lanes enabled before the core came up take part in the next alignment
+    reset_bench_state();
+    align_at_start();
+    clocks(200);
+    settle_status();
+    check_lanes_locked(16'h00ff, 16'h0000);
+  endtask
+
+  // Bank words and sample words overwritten by later dumps
+  task automatic run_memory();
+    int need [TILES] = '{3, 2, 1, 0, 0, 0, 0, 0};
+
+    watchdog_cycles = 40000;
+    auto_request = 1'b1;
+    default_lanes();
+    set_tile(0, 1, 0, 0, 0, 0);
+    set_tile(1, 1, 17, 0, 2, 3);
+    set_tile(2, 1, 900, 1, 4, 5);
+    set_rate_fraction(49, 50);
+    align_at_start();
+    wait_dumps(need, "dumps over reused banks and a wrapped sample buffer");
+  endtask
+
+  // Rotator at phase 0, then with rates and phase loads
+  task automatic run_rotator();
+    int need [TILES] = '{1, 2, 0, 0, 1, 0, 0, 0};
+    int boundary;
+    bit done;
+
+    // the model passes every sample unchanged at phase 0
+    for (int d = -7; d <= 7; d++)
+      if (rotate(d, 32'd0) != d)
+        fail($sformatf("model rotates %0d to %0d at phase 0", d, rotate(d, 32'd0)));
+
+    watchdog_cycles = 40000;
+    auto_request = 1'b1;
+    default_lanes();
+    set_tile(0, 1, 0, 0, 0, 0);
+    set_tile(1, 1, 0, 0, 1, 1);
+    set_tile(2, 1, 5, 0, 2, 3);
+    set_tile(3, 1, 0, 0, 4, 4);
+    set_tile(4, 1, 300, 0, 5, 6);
+    set_rate_fraction(49, 50);
+    align_at_start();
+
+    while (samples_sent() < SEGMENT_STEP)
+      clocks(16);
+    set_rate(1, 32'h0123_4567);
+    set_tile(2, 1, 5, 0, 2, 3, 1'b1, 32'ha000_0000);
+    set_rate(2, 32'h0400_0000);
+    set_tile(3, 1, 0, 0, 4, 4, 1'b1, 32'h1000_0000);
+    set_rate(3, 32'hfc00_0000);
+    set_rate(4, 32'h0800_0000);
+    commit_mid_segment(0, boundary);
+    add_event(1, boundary, 1'b0, 32'h0123_4567);
+    add_event(2, boundary, 1'b0, 32'h0400_0000);
+    add_event(3, boundary, 1'b0, 32'hfc00_0000);
+    add_event(4, boundary, 1'b0, 32'h0800_0000);
+
+    wait_dumps(need, "rotated dumps");
+    do begin
+      clocks(64);
+      done = 1'b1;
+      for (int t = 2; t < 4; t++)
+        if (setting_current[t] != 1)
+          done = 1'b0;
+    end while (!done);
+    for (int t = 2; t < 4; t++)
+      note($sformatf("tile %0d loaded its phase at segment %0d", t, tile_setting[t][1].load_segment));
+  endtask
+
+  // Request with nothing pending and register corner cases
+  task automatic run_empty_request();
+    logic [11:0] unmapped [6] = '{12'h01c, 12'h060, 12'h0fc, 12'h11c, 12'h200, 12'hffc};
+    logic [31:0] data;
+
+    watchdog_cycles = 40000;
+    check_register(ID, 32'hffff_ffff, 32'h0008_1000 | 32'(LAGS), "ID");
+    check_register(COMMIT, 32'h7, 32'h4, "COMMIT after power-on reset");
+    check_register(DESKEW_WINDOW, 32'hffff_ffff, 32'd4, "DESKEW_WINDOW reset value");
+    check_register(tile_register(5, TILE_CONFIG), 32'hffff_ffff, 32'd0, "TILE_CONFIG reset value");
+    check_register(SEGMENT, 32'hffff_ffff, 32'd0, "SEGMENT reset value");
+    check_register(CLIP_COUNT, 32'hffff_ffff, 32'd0, "CLIP_COUNT reset value");
+    check_register(ARRAY_STATUS, 32'hffff_ffff, 32'd0, "ARRAY_STATUS reset value");
+    check_lanes_locked(16'h0000, 16'h0000);
+    check_counters(0, 0, 0);
+
+    // unmapped addresses read zero and ignore writes
+    foreach (unmapped[k]) begin
+      logic [11:0] address = unmapped[k];
+      u_ahb.write(address, 32'hdead_beef);
+      check_register(address, 32'hffff_ffff, 32'd0, $sformatf("unmapped 0x%03h", address));
+    end
+
+    // only word transfers write
+    u_ahb.write(LANE_ENABLE, 32'h0000_1234, 3'd0);
+    u_ahb.write(LANE_ENABLE, 32'h0000_5678, 3'd1);
+    check_register(LANE_ENABLE, 32'hffff_ffff, 32'd0, "LANE_ENABLE after byte and halfword writes");
+    u_ahb.read(ID, data, 3'd0);
+    if (data !== (32'h0008_1000 | 32'(LAGS)))
+      fail($sformatf("byte read of ID returns %h", data));
+
+    // crossbar writes, single and to every output
+    u_ahb.write(CROSSBAR, 32'h0000_0053);
+    check_register(CROSSBAR, 32'hffff, 32'h0053, "CROSSBAR after a single write");
+    check_register(ROUTE_LOW, 32'hffff_ffff, 32'h0000_5000, "ROUTE_LOW after output 3 to input 5");
+    u_ahb.write(CROSSBAR, 32'h0000_00fa);
+    check_register(ROUTE_HIGH, 32'hffff_ffff, 32'h0000_0f00, "ROUTE_HIGH after output 10 to input 15");
+    u_ahb.write(CROSSBAR, 32'h0000_80a7);
+    check_register(ROUTE_LOW, 32'hffff_ffff, 32'd0, "ROUTE_LOW after a reset of every output");
+    check_register(ROUTE_HIGH, 32'hffff_ffff, 32'd0, "ROUTE_HIGH after a reset of every output");
+    check_register(CROSSBAR, 32'hffff, 32'h00a7, "CROSSBAR after a reset of every output");
+
+    // a request with nothing pending returns nothing
+    auto_request = 1'b0;
+    manual_requests.push_back(5);
+    clocks(300);
+    if (empty_requests != 1)
+      fail($sformatf("%0d requests accepted with nothing pending, expected 1", empty_requests));
+    settle_status();
+    check_register(ARRAY_STATUS, 32'h1, 32'h1, "ARRAY_STATUS EMPTY_REQUEST");
+    copy_settings(CLEAR);
+    settle_status();
+    check_register(ARRAY_STATUS, 32'h1, 32'h0, "ARRAY_STATUS EMPTY_REQUEST after CLEAR");
+
+    // PHASE_LOAD clears when the copy completes
+    write_tile_config(1, 1'b0, 2, 1024, 1'b1);
+    copy_settings(0);
+    check_register(tile_register(1, TILE_CONFIG), 32'hffff_ffff, 32'h0400_0002,
+                   "TILE_CONFIG of tile 1 after the copy");
+    settle_status();
+    check_register(tile_register(1, TILE_STATUS), 32'h3ff, 32'h000, "TILE_STATUS of the disabled tile 1");
+  endtask
