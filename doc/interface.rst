@@ -165,7 +165,7 @@ Registers
 
 The AHB-Lite slave decodes ``ahb_haddr[11:0]`` as word addresses. Every transfer gets an OKAY response (``ahb_hresp`` is always 0). Only word transfers (``ahb_hsize`` = 2) write. Other sizes read the whole word and write nothing. Unmapped addresses read as zero and ignore writes. ``ahb_hburst`` and ``ahb_hprot`` are not used.
 
-``ahb_hreadyout`` is high except in two cases. A write to a setting register or to ``COMMIT`` gets wait states while a copy of the settings is in flight. Any transfer gets wait states while the register file is reloaded after a fabric reset. The slave accepts a transfer in the first ``hclk`` cycle after ``hresetn`` rises.
+``ahb_hreadyout`` is high except in two cases. A write to a setting register or to ``COMMIT`` gets wait states while a copy of the settings is in flight. Any transfer gets wait states while the register file is reloaded after a fabric reset, and in the cycle after the reload. The slave accepts a transfer in the first ``hclk`` cycle after ``hresetn`` rises.
 
 Setting registers are staged in the ``hclk`` domain. They reach the core only through a copy, which is started by writing ``COPY`` to ``COMMIT``. Status registers are snapshots of core state, renewed every few ``hclk`` cycles, so a read can be up to 20 ``hclk`` cycles older than the event.
 

@@ -90,6 +90,7 @@ module corr_regfile
   logic [1:0] reload_state;
   logic       reloading;
   logic       reload_load;
+  logic       reload_settle;
 
   logic [7:0] crossbar_last;
 
@@ -106,6 +107,21 @@ module corr_regfile
   logic [TILES-1:0][15:0] lost_count;
   logic                   status_valid;
   logic [31:0]            status_read;
+
+  logic                   read_load;
+  logic [9:0]             read_address;
+  logic                   read_array_space;
+  logic                   read_tile_space;
+  logic [5:0]             read_array_register;
+  logic [2:0]             read_tile_index;
+  logic [2:0]             read_tile_register;
+  logic                   crossbar_write;
+  logic [LANES-1:0][3:0]  route_written;
+  logic [LANES-1:0][3:0]  route_read;
+  logic [31:0]            register_read;
+  logic [31:0]            write_mask;
+  logic                   write_forward;
+  logic [31:0]            read_data;
 
   logic       array_space;
   logic       tile_space;
@@ -210,7 +226,7 @@ module corr_regfile
   // Wait states
   assign copy_busy = copy_req || copy_ack_seen;
   assign write_wait = data_write && ((setting_target && copy_req) || (commit_target && copy_busy));
-  assign ahb_hreadyout = !(data_phase && (write_wait || reloading));
+  assign ahb_hreadyout = !(data_phase && (write_wait || reloading || reload_settle));
   assign ahb_hresp = 1'b0;
   assign write_done = data_phase && data_write && data_word && ahb_hreadyout;
 
@@ -270,6 +286,17 @@ module corr_regfile
 
   assign reloading = reload_state != RELOAD_DONE;
   assign reload_load = reload_state == RELOAD_WAIT && core_up && reload_ack_seen;
+
+  // Hold a transfer for one more cycle after the reload
+  // The read data register samples the registers a cycle ahead of the data phase, so a read that waits
+  // for the reload must see the reloaded values before it completes.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      reload_settle <= 1'b0;
+    end else begin
+      reload_settle <= reload_load;
+    end
+  end
 
   // Array settings
   // The gated registers take their reset value of zero through the write path, whose data is forced low during the reset.
@@ -468,11 +495,39 @@ module corr_regfile
     lost_count <= snap_lost_count;
   end
 
-  // Read data
+  // Select the read address
+  // A waiting data phase selects its own address again, so that the register follows the reload.
+  assign read_load = ahb_hready ? (ahb_hsel && ahb_htrans[1] && !ahb_hwrite) : (data_phase && !data_write);
+  assign read_address = ahb_hready ? ahb_haddr[11:2] : data_address;
+
+  assign read_array_space = read_address[9:6] == 4'd0;
+  assign read_tile_space = read_address[9:6] == 4'd1;
+  assign read_array_register = read_address[5:0];
+  assign read_tile_index = read_address[5:3];
+  assign read_tile_register = read_address[2:0];
+
+  // Forward a crossbar write to the route registers
+  assign crossbar_write = write_done && array_space && array_register == 6'd4;
+
+  always_comb begin
+    for (int o = 0; o < LANES; o++) begin
+      if (ahb_hwdata[15]) begin
+        route_written[o] = 4'd0;
+      end else if (ahb_hwdata[3:0] == 4'(o)) begin
+        route_written[o] = ahb_hwdata[7:4];
+      end else begin
+        route_written[o] = staged_route[o];
+      end
+    end
+  end
+
+  assign route_read = crossbar_write ? route_written : staged_route;
+
+  // Read the registers
   always_comb begin
     status_read = 32'd0;
-    if (array_space) begin
-      case (array_register)
+    if (read_array_space) begin
+      case (read_array_register)
         6'd16: status_read = {16'd0, lane_lock};
         6'd17: status_read = {16'd0, lane_fault};
         6'd18: status_read = {16'd0, clip_count};
@@ -480,42 +535,75 @@ module corr_regfile
         6'd20: status_read = {30'd0, aligning, empty_request};
         default: status_read = 32'd0;
       endcase
-    end else if (tile_space) begin
-      case (tile_register)
-        3'd4: status_read = {22'd0, busy[tile_index], pending[tile_index], gap_max[tile_index]};
-        3'd5: status_read = {16'd0, drop_count[tile_index]};
-        3'd6: status_read = {16'd0, lost_count[tile_index]};
+    end else if (read_tile_space) begin
+      case (read_tile_register)
+        3'd4: status_read = {22'd0, busy[read_tile_index], pending[read_tile_index], gap_max[read_tile_index]};
+        3'd5: status_read = {16'd0, drop_count[read_tile_index]};
+        3'd6: status_read = {16'd0, lost_count[read_tile_index]};
         default: status_read = 32'd0;
       endcase
     end
   end
 
+  // A copy started by the write in the current data phase already reads as BUSY
   always_comb begin
-    ahb_hrdata = status_read & {32{status_valid}};
-    if (array_space) begin
-      case (array_register)
-        6'd0: ahb_hrdata = ID_VALUE;
-        6'd1: ahb_hrdata = {29'd0, core_ready_seen, !core_up, copy_busy};
-        6'd2: ahb_hrdata = {16'd0, staged_lane_enable};
-        6'd3: ahb_hrdata = {28'd0, staged_deskew_window};
-        6'd4: ahb_hrdata = {24'd0, crossbar_last};
-        6'd5: ahb_hrdata = staged_route[7:0];
-        6'd6: ahb_hrdata = staged_route[15:8];
-        6'd8, 6'd9, 6'd10, 6'd11: ahb_hrdata = staged_skip[4*array_register[1:0] +: 4];
+    register_read = status_read & {32{status_valid}};
+    if (read_array_space) begin
+      case (read_array_register)
+        6'd0: register_read = ID_VALUE;
+        6'd1: register_read = {29'd0, core_ready_seen, !core_up, copy_busy || copy_start};
+        6'd2: register_read = {16'd0, staged_lane_enable};
+        6'd3: register_read = {28'd0, staged_deskew_window};
+        6'd4: register_read = {24'd0, crossbar_last};
+        6'd5: register_read = route_read[7:0];
+        6'd6: register_read = route_read[15:8];
+        6'd8, 6'd9, 6'd10, 6'd11: register_read = staged_skip[4*read_array_register[1:0] +: 4];
         default: begin
         end
       endcase
-    end else if (tile_space) begin
-      case (tile_register)
-        3'd0: ahb_hrdata = {5'd0, staged_offset[tile_index], 12'd0, staged_phase_load[tile_index],
-                            staged_passes[tile_index], staged_enable[tile_index]};
-        3'd1: ahb_hrdata = {19'd0, staged_length[tile_index]};
-        3'd2: ahb_hrdata = staged_phase[tile_index];
-        3'd3: ahb_hrdata = staged_rate[tile_index];
+    end else if (read_tile_space) begin
+      case (read_tile_register)
+        3'd0: register_read = {5'd0, staged_offset[read_tile_index], 12'd0, staged_phase_load[read_tile_index],
+                               staged_passes[read_tile_index], staged_enable[read_tile_index]};
+        3'd1: register_read = {19'd0, staged_length[read_tile_index]};
+        3'd2: register_read = staged_phase[read_tile_index];
+        3'd3: register_read = staged_rate[read_tile_index];
         default: begin
         end
       endcase
     end
   end
+
+  // Forward a setting written in the current data phase to a read of the same register
+  always_comb begin
+    write_mask = 32'd0;
+    if (array_space) begin
+      case (array_register)
+        6'd2: write_mask = 32'h0000_ffff;
+        6'd3: write_mask = 32'h0000_000f;
+        6'd4: write_mask = 32'h0000_00ff;
+        6'd8, 6'd9, 6'd10, 6'd11: write_mask = 32'hffff_ffff;
+        default: write_mask = 32'd0;
+      endcase
+    end else if (tile_space) begin
+      case (tile_register)
+        3'd0: write_mask = 32'h07ff_000f;
+        3'd1: write_mask = 32'h0000_1fff;
+        3'd2, 3'd3: write_mask = 32'hffff_ffff;
+        default: write_mask = 32'd0;
+      endcase
+    end
+  end
+
+  assign write_forward = write_done && setting_target && read_address == data_address;
+
+  // Register the read data for the data phase
+  always_ff @(posedge hclk) begin
+    if (read_load) begin
+      read_data <= write_forward ? (ahb_hwdata & write_mask) : register_read;
+    end
+  end
+
+  assign ahb_hrdata = read_data;
 
 endmodule

@@ -60,6 +60,7 @@ module corr_scheduler
   logic        segment_end;
   logic [15:0] segment_next;
   logic [15:0] slot_current;
+  logic        at_boundary;
   logic        complete_lag;
   logic [5:0]  complete_timer;
   logic        completed;
@@ -77,6 +78,15 @@ module corr_scheduler
       segment <= segment_next;
       segment_next <= segment_next + 16'd1;
       slot_current <= {slot_current[14:0], slot_current[15]};
+    end
+  end
+
+  // Note a count that sits on a segment boundary, as at reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_boundary <= 1'b1;
+    end else if (d_strobe) begin
+      at_boundary <= d_last;
     end
   end
 
@@ -125,6 +135,7 @@ module corr_scheduler
       .d_low          (d_low),
       .d_high         (d_high),
       .segment_end    (segment_end),
+      .at_boundary    (at_boundary),
       .completed      (completed),
       .complete_lag   (complete_lag),
       .align_event    (d_align),

@@ -11,6 +11,7 @@ module corr_tile_scheduler
   input  logic        d_low,
   input  logic        d_high,
   input  logic        segment_end,
+  input  logic        at_boundary,
   input  logic        completed,
   input  logic        complete_lag,
   input  logic        align_event,
@@ -110,6 +111,7 @@ module corr_tile_scheduler
   logic        idle_apply;
   logic        apply;
   logic        start_idle;
+  logic        switch_now;
   logic        start_switch;
   logic        abort;
   logic [5:0]  lead_sum;
@@ -179,7 +181,7 @@ module corr_tile_scheduler
   assign idle_apply = state == TILE_IDLE && core_ready && !align_event;
   assign apply = idle_apply || (issue && dump_end);
   assign start_idle = idle_apply && !switch_needed && set_enable;
-  assign start_switch = state == TILE_ARMED && segment_end && enable;
+  assign start_switch = switch_now && enable;
 
   // Segment distance of the replay, saturated at 3
   assign lead_sum = lead + {5'd0, complete_lag};
@@ -192,7 +194,10 @@ module corr_tile_scheduler
                 || (open && beyond(open_distance, d_high));
   assign write_next = !over;
   assign rot_load_next = d_strobe && load_next;
-  assign switch_route = state == TILE_ARMED && segment_end;
+  // Switch at the next boundary, or at once while the count sits on one
+  // A strobe in this cycle already carries the old route, so the switch then waits for the next boundary.
+  assign switch_now = state == TILE_ARMED && (segment_end || (at_boundary && !d_strobe));
+  assign switch_route = switch_now;
 
   // Step the state machine
   always_ff @(posedge clk) begin
@@ -208,7 +213,7 @@ module corr_tile_scheduler
       end else begin
         state <= TILE_IDLE;
       end
-    end else if (state == TILE_ARMED && segment_end) begin
+    end else if (switch_now) begin
       state <= enable ? TILE_RUN : TILE_IDLE;
     end
   end
@@ -253,7 +258,7 @@ module corr_tile_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_next <= 1'b0;
-    end else if (state == TILE_ARMED && segment_end) begin
+    end else if (switch_now) begin
       load_next <= phase_load_armed;
     end else if (d_strobe) begin
       load_next <= 1'b0;
@@ -270,8 +275,8 @@ module corr_tile_scheduler
         next_segment <= align_hold ? segment_next : segment;
         lead <= 6'(completed) - 6'(complete_lag) - 6'(align_hold);
       end else if (start_switch) begin
-        next_segment <= segment_next;
-        lead <= 6'(completed) - 6'(complete_lag) - 6'd1;
+        next_segment <= segment_end ? segment_next : segment;
+        lead <= 6'(completed) - 6'(complete_lag) - 6'(segment_end);
       end else begin
         if (consume) begin
           next_segment <= next_segment + 16'd1;

@@ -4,7 +4,7 @@ module corr_delay_line
   import corr_pkg::*;
 (
   input  logic                     clk,
-  input  logic                     scan_en,
+  input  logic                     test_enable,
   input  logic                     load_word,
   input  logic                     shift,
   input  logic                     load_tail,
@@ -17,7 +17,7 @@ module corr_delay_line
   corr_clock_gate u_line_gate (
     .clk         (clk),
     .enable      (load_word | shift),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (line_clk)
   );
 

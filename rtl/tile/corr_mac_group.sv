@@ -4,7 +4,7 @@ module corr_mac_group
   import corr_pkg::*;
 (
   input  logic                             clk,
-  input  logic                             scan_en,
+  input  logic                             test_enable,
   input  logic                             stepping,
   input  logic                             step_valid,
   input  logic                             clear,
@@ -20,14 +20,14 @@ module corr_mac_group
   corr_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (stepping),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (product_clk)
   );
 
   corr_clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (step_valid | clear),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (sum_clk)
   );
 

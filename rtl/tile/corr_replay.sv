@@ -5,7 +5,7 @@ module corr_replay
 (
   input  logic                       clk,
   input  logic                       reset,
-  input  logic                       scan_en,
+  input  logic                       test_enable,
 
   input  logic                       command_valid,
   input  logic [2:0]                 command_pass,
@@ -27,6 +27,7 @@ module corr_replay
   output logic                       step_valid,
 
   output logic                       pass_end,
+  output logic                       pass_end_next,
   output logic [2:0]                 end_pass,
   output logic                       end_first,
   output logic                       end_last,
@@ -176,12 +177,19 @@ module corr_replay
   // Register the prompt sample in copies of 16 lags each
   assign prompt_sample = prompt_word[4*prompt_index +: 4];
 
+  for (genvar g = 0; g < LAGS / 16; g++) begin : g_prompt_copy
+    corr_copy_register #(
+      .WIDTH (4)
+    ) u_copy (
+      .clk (clk),
+      .d   (advance ? prompt_sample : prompt_copies[g]),
+      .q   (prompt_copies[g])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int g = 0; g < LAGS / 16; g++)
-        prompt_copies[g] <= prompt_sample;
+    if (advance)
       prompt_blank <= prompt_sample == BLANK_CODE;
-    end
   end
 
   // Load the line a word a cycle, then shift it once a step
@@ -189,13 +197,13 @@ module corr_replay
   assign load_tail = stepping && step[3:0] == 4'd15;
 
   corr_delay_line u_delay_line (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .load_word (load_word),
-    .shift     (stepping),
-    .load_tail (load_tail),
-    .word      (delayed_data),
-    .taps      (line)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .load_word   (load_word),
+    .shift       (stepping),
+    .load_tail   (load_tail),
+    .word        (delayed_data),
+    .taps        (line)
   );
 
   assign taps = line[LAGS-1:0];
@@ -250,6 +258,7 @@ module corr_replay
     end
   end
 
+  assign pass_end_next = end_pipe;
   assign last_step_queued = last_step && queue_valid;
   assign first_step = stepping && step == 12'd0;
 

@@ -4,7 +4,7 @@ module corr_shadow_chain
   import corr_pkg::*;
 (
   input  logic                             clk,
-  input  logic                             scan_en,
+  input  logic                             test_enable,
   input  logic                             load,
   input  logic                             shift,
   input  logic [LAGS-1:0][SHORT_WIDTH-1:0] sums,
@@ -19,7 +19,7 @@ module corr_shadow_chain
   corr_clock_gate u_chain_gate (
     .clk         (clk),
     .enable      (load | shift),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (chain_clk)
   );
 

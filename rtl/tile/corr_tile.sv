@@ -62,6 +62,11 @@ module corr_tile
   logic [8:0]  rd_addr_q;
   logic        rd_release_q;
 
+  logic        gate_test_enable;
+
+  // Open every clock gate for shift and for capture in test mode
+  assign gate_test_enable = scan_en | test_mode;
+
   // Register every input behind its pin
   always_ff @(posedge clk) begin
     reset <= ~rst_n;
@@ -225,6 +230,7 @@ module corr_tile
   logic                             stepping;
   logic                             step_valid;
   logic                             pass_end;
+  logic                             pass_end_next;
   logic [2:0]                       end_pass;
   logic                             end_first;
   logic                             end_last;
@@ -234,7 +240,7 @@ module corr_tile
   corr_replay u_replay (
     .clk              (clk),
     .reset            (reset),
-    .scan_en          (scan_en),
+    .test_enable      (gate_test_enable),
     .command_valid    (cmd_valid_q),
     .command_pass     (cmd_pass_q),
     .command_slot     (cmd_slot_q),
@@ -252,6 +258,7 @@ module corr_tile
     .stepping         (stepping),
     .step_valid       (step_valid),
     .pass_end         (pass_end),
+    .pass_end_next    (pass_end_next),
     .end_pass         (end_pass),
     .end_first        (end_first),
     .end_last         (end_last),
@@ -269,10 +276,11 @@ module corr_tile
   corr_mac_array u_mac_array (
     .clk           (clk),
     .reset         (reset),
-    .scan_en       (scan_en),
+    .test_enable   (gate_test_enable),
     .stepping      (stepping),
     .step_valid    (step_valid),
-    .clear         (pass_end | reset),
+    .pass_end      (pass_end),
+    .pass_end_next (pass_end_next),
     .prompt_copies (prompt_copies),
     .taps          (taps),
     .sums          (sums),
@@ -281,7 +289,7 @@ module corr_tile
 
   corr_shadow_chain u_shadow_chain (
     .clk         (clk),
-    .scan_en     (scan_en),
+    .test_enable (gate_test_enable),
     .load        (pass_end),
     .shift       (shadow_shift),
     .sums        (sums),
