@@ -194,6 +194,8 @@ Sizes and margins
      - Derivation
    * - ``LAGS`` = 96
      - The first synthesis of the tile at ``LAGS`` = 128 gave 55,379 cells, against the 26,000 planned. The accepted range is 96 to 128 lags, and 96 comes nearest, so a tile gives 96 lags a pass and up to 768 a dump.
+   * - Top size
+     - The first synthesis of the top gave 34,135 cells and about 8,400 flops, against the 15,000 cells first estimated. The settings are held twice (staged in the fabric domain and copied into the core), the status is snapshotted twice, and the lane FIFOs and the per-tile scheduler state hold the rest. The sign-off size bar is 1.5 times the 30,000 of the limits.
    * - Pass gap limit, 62 cycles
      - At 0.98/R samples a cycle, a segment of 3,072 new samples arrives every 3,072 R / 0.98 cycles. R passes of 3,072 + g cycles keep up if g is at most 3,072 / 0.98 - 3,072 = 62.7.
    * - Short sum, 19 bits

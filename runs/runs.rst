@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one flow run of one level. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derate and the clock uncertainty of the specification, hold figures at the fast corner. Clocks are ideal before the clock tree, and parasitics are estimated from placement or global routing until extraction. Memory timing rests on the memories' typical-only views, so every figure here is an estimate. The records named in the last column give the reports behind each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 9 9 9 9 8 10 18
+
+   * - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - tile
+     - f9e3f3c
+     - synthesis, LAGS 128
+     -
+     -
+     -
+     -
+     -
+     - 6,995
+     - :doc:`first_synthesis`
+   * - tile
+     - 6ef84a2
+     - placement, 166 x 129 um
+     - +174.6
+     - 0
+     - -12.9
+     -
+     -
+     - 5,929
+     - :doc:`tile_placement`
+   * - top
+     - 55d3134
+     - placement, tile stand-in 118 x 154 um
+     - +12.1
+     - 0
+     -
+     -
+     -
+     - 5,415
+     - :doc:`array_placement`
+   * - top
+     - 55d3134
+     - placement, tile stand-in 166 x 129 um
+     - -74.0
+     - -682.1
+     -
+     -
+     -
+     -
+     - :doc:`array_placement`
