@@ -51,7 +51,7 @@ First review
      - A dump stays locked with its bank and counts until its last word is accepted, the release reaches the tile on its own port, and the swap is decided at the last fold.
      - ``backpressure``
    * - R8
-     - At ``R`` = 8 and 0.25 samples a cycle the fill overwrites the segment being replayed.
+     - At ``R`` = 8 and 0.25 samples a cycle the fill overwrites the segment being replayed. The same happens at full rate with ``R`` = 2 or 4.
      - high
      - The fill gives way while a sample would overwrite the replayed segment, and every segment that lost samples is dropped and counted.
      - ``overrate``

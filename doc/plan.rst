@@ -10,7 +10,7 @@ Samples and lanes
 
 A sample is a 4-bit two's complement number. Code 1000 (-8) is the stored blank marker, so a valid unblanked -8 is clipped to -7 at the deskew stage and counted in ``CLIP_COUNT``. Every later stage carries a blanked sample as code 1000.
 
-Each lane has a 16-entry FIFO. An alignment (ALIGN with a copy) takes effect at the next segment boundary of the common sample count, or at once if no sample has been delivered since reset. It flushes every FIFO. Each enabled lane then discards as many of its samples as its skip count says, and stores the rest. Delivery stops until every enabled lane has finished skipping and holds a sample, and the enabled lanes are then in lock.
+Each lane has a 16-entry FIFO. An alignment (ALIGN with a copy) takes effect at the next segment boundary of the common sample count, or at once if no sample has been delivered since reset. It flushes every FIFO. Each enabled lane then discards as many of its samples as its skip count says, and stores the rest. Delivery stops until every enabled lane has finished skipping and holds a sample, and the enabled lanes are then in lock. A lane whose FIFO overflows during the alignment, because another lane is still skipping, is left out of lock and its bit in ``LANE_FAULT`` is set.
 
 While at least one lane is in lock, the aligned strobe delivers one sample from every lane in the cycle in which every locked lane holds one. Lanes out of lock and disabled lanes deliver blanked samples. A locked lane falls out of lock when a sample arrives at its full FIFO, or when it is empty while another locked lane's oldest sample has waited ``DESKEW_WINDOW`` cycles. Its FIFO is flushed, its samples are discarded until the next alignment, and its bit in ``LANE_FAULT`` is set.
 

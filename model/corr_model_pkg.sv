@@ -4,7 +4,7 @@ package corr_model_pkg;
 
   import corr_pkg::*;
 
-  localparam int MAX_SAMPLES = 1 << 17;
+  localparam int MAX_SAMPLES = 1 << 15;
   localparam int MAX_EVENTS = 16;
   localparam int MAX_LAGS = 8 * LAGS;
   localparam int NO_FAULT = 32'h7fff_ffff;

@@ -200,7 +200,7 @@ module corr_array_tb;
 
   // Wait out the status snapshot delay
   task automatic settle_status();
-    repeat (48) @(posedge hclk);
+    repeat (24) @(posedge hclk);
   endtask
 
   task automatic wait_copy_done();
@@ -429,6 +429,29 @@ module corr_array_tb;
       end
     end while (!done);
     note($sformatf("%s: %0d dumps checked", what, total_dumps()));
+  endtask
+
+  task automatic wait_samples(int count);
+    while (samples_sent() < count)
+      clocks(16);
+  endtask
+
+  // Check every tile's largest pass gap against the limit
+  task automatic check_gaps(int passes [TILES], output int largest);
+    logic [31:0] data;
+    largest = 0;
+    for (int t = 0; t < TILES; t++) begin
+      read_register(tile_register(t, TILE_STATUS), data);
+      note($sformatf("tile %0d GAP_MAX %0d", t, data[7:0]));
+      if (int'(data[7:0]) > largest)
+        largest = int'(data[7:0]);
+      if (data[7:0] > 8'd62)
+        fail($sformatf("GAP_MAX of tile %0d is %0d, above the 62-cycle limit", t, data[7:0]));
+
+      // passes of one segment run back to back, and the preload alone is idle
+      if (passes[t] > 1 && data[7:0] == 8'd0)
+        fail($sformatf("GAP_MAX of tile %0d is zero after passes of R=%0d ran back to back", t, passes[t]));
+    end
   endtask
 
   task automatic wait_pending(logic [7:0] mask);

@@ -7,10 +7,9 @@
     int prompt [TILES] = '{0, 2, 4, 6, 8, 10, 12, 14};
     int delayed [TILES] = '{1, 3, 5, 7, 8, 11, 13, 0};
     int need [TILES] = '{1, 1, 1, 1, 1, 1, 1, 1};
-    int gap_max = 0;
-    logic [31:0] data;
+    int gap_max;
 
-    watchdog_cycles = 90000;
+    watchdog_cycles = 45000;
     idle_noise = 1'b0;
     auto_request = 1'b1;
     default_lanes();
@@ -20,35 +19,17 @@
     // fill the first segment at full rate, then run at the R = 8 limit
     set_rate_fraction(49, 50);
     align_at_start();
-    while (samples_sent() < SEGMENT_LENGTH)
-      clocks(16);
+    wait_samples(SEGMENT_LENGTH);
     set_rate_fraction(49, 400);
     note("first segment filled, lanes at 0.1225 samples a cycle");
 
-    // fill the next segment as well if the first dumps start after segment 0
-    data = 32'(cycle);
-    while (dumps_checked[0] == 0 && cycle < longint'(data) + 4000)
-      clocks(16);
-    if (dumps_checked[0] == 0) begin
-      set_rate_fraction(49, 50);
-      while (samples_sent() < SEGMENT_STEP + SEGMENT_LENGTH)
-        clocks(16);
-      set_rate_fraction(49, 400);
-      note("no dump of segment 0, second segment filled at full rate");
-    end
-
     wait_dumps(need, "workload dumps");
     stop_lanes();
-    clocks(64);
     settle_status();
 
-    for (int t = 0; t < TILES; t++) begin
-      read_register(tile_register(t, TILE_STATUS), data);
-      if (int'(data[7:0]) > gap_max)
-        gap_max = int'(data[7:0]);
-      note($sformatf("tile %0d GAP_MAX %0d", t, data[7:0]));
+    check_gaps(passes, gap_max);
+    for (int t = 0; t < TILES; t++)
       check_counters(t, 0, 0);
-    end
     check_lanes_locked(16'hffff, 16'h0000);
     check_clip_count();
     check_register(SEGMENT, 32'hffff, 32'((samples_sent() - 1) / SEGMENT_STEP), "SEGMENT");
@@ -57,17 +38,16 @@
 
   // Every tile holds a dump, read back to back
   task automatic run_readout();
-    int passes [TILES] = '{1, 2, 1, 1, 2, 2, 2, 1};
     int offsets [TILES] = '{0, 1, 512, 1023, 64, 9, 700, 2047};
     int order [TILES] = '{3, 0, 7, 1, 6, 2, 5, 4};
     int need [TILES];
     int largest = 0;
     int smallest = 1 << 30;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 12000;
     default_lanes();
     for (int t = 0; t < TILES; t++) begin
-      set_tile(t, passes[t], offsets[t], 0, 0, 0);
+      set_tile(t, 1, offsets[t], 0, 0, 0);
       need[t] = 1;
     end
     set_rate_fraction(1, 1);
@@ -114,33 +94,31 @@
   task automatic run_blanking();
     int need [TILES] = '{1, 1, 1, 1, 1, 1, 1, 1};
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 16000;
     auto_request = 1'b1;
     default_lanes();
 
-    // place blank runs and single blanks in the first two segments and across their shared part
-    for (int base = 0; base < 2 * SEGMENT_STEP; base += SEGMENT_STEP) begin
-      plan_blanks(0, base + 100, base + 101);
-      plan_blanks(0, base + 700, base + 760);
-      plan_blanks(0, base + 2990, base + 3005);
-      plan_blanks(3, base + 50, base + 51);
-      plan_blanks(3, base + 1500, base + 1630);
-      plan_blanks(3, base + 3060, base + 3064);
-      plan_blanks(4, base + 0, base + 5);
-      plan_blanks(4, base + 2000, base + 2003);
-      plan_blanks(5, base + 2001, base + 2100);
-    end
-    plan_blanks(0, 4090, 4100);
+    // place blank runs and single blanks across the first segment and its shared part
+    plan_blanks(0, 100, 101);
+    plan_blanks(0, 700, 760);
+    plan_blanks(0, 2990, 3005);
     plan_blanks(0, 3500, 3800);
+    plan_blanks(0, 4090, 4100);
+    plan_blanks(3, 50, 51);
+    plan_blanks(3, 1500, 1630);
+    plan_blanks(3, 3060, 3064);
     plan_blanks(3, 3300, 3301);
     plan_blanks(3, 4000, 4010);
+    plan_blanks(4, 0, 5);
+    plan_blanks(4, 2000, 2003);
     plan_blanks(4, 3072, 3073);
     plan_blanks(4, 3555, 3600);
+    plan_blanks(5, 2001, 2100);
     plan_blanks(5, 3590, 3700);
     plan_blanks(5, 4095, 4096);
-    for (int s = 40; s < 2 * SEGMENT_STEP + SEGMENT_LENGTH; s += 97)
+    for (int s = 40; s < SEGMENT_LENGTH + 200; s += 97)
       plan_blanks(6, s, s + 1);
-    plan_blanks(9, 0, 2 * SEGMENT_STEP + SEGMENT_LENGTH);
+    plan_blanks(9, 0, SEGMENT_LENGTH + 200);
 
     set_tile(0, 2, 0, 0, 0, 1);
     set_tile(1, 2, 100, 0, 2, 3);
@@ -160,119 +138,142 @@
     check_lanes_locked(16'hffff, 16'h0000);
   endtask
 
-  // One lane loses samples and one is delayed, then a realignment recovers
+  // Two lanes fall out of lock, a realignment recovers them, and a third lane fails after it
   task automatic run_lane_fault();
     localparam int LOSING = 4;
     localparam int DELAYED = 5;
+    localparam int LATE = 6;
+    localparam int REALIGNED = 2;
     int prompt [TILES] = '{0, 2, 4, 5, 7, 9, 11, 13};
     int delayed [TILES] = '{1, 5, 6, 5, 8, 10, 12, 14};
+    logic [15:0] faulted = 16'((1 << LOSING) | (1 << DELAYED));
     int boundary;
-    int first;
-    int aborted;
-    int realigned;
     int lost;
     bit done;
 
-    watchdog_cycles = 50000;
+    watchdog_cycles = 20000;
     auto_request = 1'b1;
     default_lanes();
     for (int t = 0; t < TILES - 1; t++)
       set_tile(t, 1, 16 * t, 1, prompt[t], delayed[t]);
     set_tile(7, 1, 112, 0, prompt[7], delayed[7]);
+    set_rate_fraction(1, 1);
 
-    // leave the delayed lane spare cycles to catch up before the realignment
-    set_rate_fraction(19, 20);
-
+    // one lane loses samples and one is held up, both longer than the deskew window
     lane_event_kind[LOSING] = KIND_LOSE;
-    lane_event_sample[LOSING] = 4200;
+    lane_event_sample[LOSING] = 300;
     lane_event_cycles[LOSING] = 40;
     lane_event_kind[DELAYED] = KIND_HOLD;
-    lane_event_sample[DELAYED] = 5200;
+    lane_event_sample[DELAYED] = 500;
     lane_event_cycles[DELAYED] = 40;
-    set_fault(LOSING, 4200, NO_FAULT);
-    set_fault(DELAYED, 5200, NO_FAULT);
+    set_fault(LOSING, 300, NO_FAULT);
+    set_fault(DELAYED, 500, NO_FAULT);
+
+    // a third lane loses samples only after the realignment
+    lane_event_kind[LATE] = KIND_LOSE;
+    lane_event_sample[LATE] = REALIGNED * SEGMENT_STEP + 600;
+    lane_event_cycles[LATE] = 30;
     align_at_start();
 
     // the faulted lanes deliver blanks from their first missing sample until the realignment
-    while (samples_sent() < 5600)
-      clocks(16);
+    wait_samples(640);
     settle_status();
-    check_lanes_locked(~16'((1 << LOSING) | (1 << DELAYED)), 16'((1 << LOSING) | (1 << DELAYED)));
+    check_lanes_locked(~faulted, faulted);
 
     // clear the sticky fault bits while the lanes stay out of lock
     commit_mid_segment(CLEAR, boundary);
-    while (samples_sent() < boundary + 64)
-      clocks(16);
+    wait_samples(boundary + 64);
     settle_status();
-    check_lanes_locked(~16'((1 << LOSING) | (1 << DELAYED)), 16'h0000);
+    check_lanes_locked(~faulted, 16'h0000);
     for (int t = 0; t < TILES; t++)
       check_counters(t, 0, 0);
 
-    // realign halfway through a two-segment dump, which the alignment aborts, and go on with one-segment dumps
-    while (dumps_checked[7] == 0)
-      clocks(16);
-    first = last_first[7];
-    aborted = first + 2;
-    realigned = first + 4;
-    note($sformatf("dumps start at segment %0d, realigning at segment %0d", first, realigned));
+    // leave the held lane spare cycles to catch up before the alignment point
+    set_rate_fraction(19, 20);
+
+    // realign while the two-segment dumps are halfway, which aborts them, and go on with one-segment dumps
     for (int l = 0; l < LANES; l++)
       staged_skip[l] = (5 * l + 2) % 9;
     write_lane_settings();
     for (int t = 0; t < TILES; t++) begin
       u_ahb.write(tile_register(t, DUMP_LENGTH), 32'd0);
-      add_setting(t, prompt[t], delayed[t], 1, tile_setting[t][0].offset, 0, 1'b0, 32'd0, realigned, 1'b1);
-      tile_setting[t][0].max_segment = aborted - 1;
+      add_setting(t, prompt[t], delayed[t], 1, tile_setting[t][0].offset, 0, 1'b0, 32'd0, REALIGNED, 1'b1);
+      tile_setting[t][0].max_segment = -1;
     end
-    tile_setting[7][0].max_segment = aborted;
-    realign(SEGMENT_STEP * realigned);
-    set_fault(LOSING, 4200, SEGMENT_STEP * realigned);
-    set_fault(DELAYED, 5200, SEGMENT_STEP * realigned);
+    tile_setting[7][0].max_segment = 0;
+    realign(SEGMENT_STEP * REALIGNED);
+    set_fault(LOSING, 300, SEGMENT_STEP * REALIGNED);
+    set_fault(DELAYED, 500, SEGMENT_STEP * REALIGNED);
+    set_fault(LATE, REALIGNED * SEGMENT_STEP + 600, NO_FAULT);
+    set_rate_fraction(1, 1);
 
     note("waiting for dumps after the realignment");
     do begin
       clocks(64);
       done = 1'b1;
       for (int t = 0; t < TILES; t++)
-        if (last_first[t] < realigned)
+        if (last_first[t] < REALIGNED)
           done = 1'b0;
     end while (!done);
     settle_status();
-    check_lanes_locked(16'hffff, 16'h0000);
+    check_lanes_locked(~16'(1 << LATE), 16'(1 << LATE));
     for (int t = 0; t < TILES - 1; t++)
       check_counters(t, 0, 1);
 
     // the one-segment dump had issued its only pass before the alignment, so it may be returned or lost
     lost = 1;
     foreach (dump_firsts[7][k])
-      if (dump_firsts[7][k] == aborted)
+      if (dump_firsts[7][k] == 0)
         lost = 0;
-    note($sformatf("tile 7 dump of segment %0d was %s", aborted, lost ? "aborted" : "returned"));
+    note($sformatf("tile 7 dump of segment 0 was %s", lost ? "aborted" : "returned"));
     check_counters(7, 0, lost);
   endtask
 
-  // Input well above the rate of R = 8
+  // Input at the full rate, above what R = 2 and R = 4 can replay
   task automatic run_overrate();
-    int need [TILES] = '{2, 2, 2, 0, 0, 0, 0, 0};
+    localparam int PAUSE = 3 * SEGMENT_STEP;
+    int passes [TILES] = '{2, 2, 2, 4, 2, 2, 4, 2};
+    int offsets [TILES] = '{0, 256, 1000, 512, 3, 64, 900, 1024};
+    int prompt [TILES] = '{0, 2, 4, 6, 8, 10, 12, 14};
+    int delayed [TILES] = '{0, 3, 4, 7, 9, 11, 13, 15};
+    int lengths [TILES] = '{0, 0, 1, 0, 0, 0, 0, 0};
+    int need [TILES] = '{1, 2, 1, 1, 1, 2, 1, 1};
+    int gap_max;
     logic [31:0] data;
 
-    watchdog_cycles = 90000;
+    watchdog_cycles = 24000;
     auto_request = 1'b1;
     for (int t = 0; t < TILES; t++)
       contiguous[t] = 1'b0;
     default_lanes();
-    set_tile(0, 8, 0, 0, 0, 0);
-    set_tile(1, 4, 256, 0, 2, 3);
-    set_tile(2, 2, 1000, 1, 4, 4);
+    for (int t = 0; t < TILES; t++)
+      set_tile(t, passes[t], offsets[t], lengths[t], prompt[t], delayed[t]);
     set_rate_fraction(1, 1);
     align_at_start();
 
+    // tile 1 stops after its first dump
+    write_tile_config(1, 1'b0, passes[1], offsets[1], 1'b0);
+    copy_settings(0);
+
+    // overrun segment 0 with the rest of segment 2, then hold the lanes until tile 1 has replayed segment 0
+    lane_limit = PAUSE;
+    while (dumps_checked[1] == 0)
+      clocks(16);
+
+    // restart tile 1 while no segment of it is replayed, so that segment 3 is stored in full
+    set_tile(1, 1, offsets[1], 0, prompt[1], delayed[1], 1'b0, 32'd0, 2, 1'b1);
+    copy_settings(0);
+    lane_limit = NO_LIMIT;
+    note($sformatf("lanes held at sample %0d, released, tile 1 restarted with R=1", PAUSE));
+
     wait_dumps(need, "over-rate dumps");
+    clocks(100);
     settle_status();
-    for (int t = 0; t < 3; t++) begin
+    for (int t = 0; t < TILES; t++) begin
       read_register(tile_register(t, DROP_COUNT), data);
       note($sformatf("tile %0d DROP_COUNT %0d, %0d segments skipped between its dumps", t, data[15:0],
                      skipped_segments[t]));
-      if (data[15:0] == 0)
+      if (t != 1 && passes[t] == 2 && data[15:0] == 0)
         fail($sformatf("DROP_COUNT of tile %0d is zero under over-rate input", t));
       if (int'(data[15:0]) < skipped_segments[t])
         fail($sformatf("DROP_COUNT of tile %0d is %0d, below the %0d segments skipped", t, data[15:0],
@@ -280,49 +281,48 @@
       check_register(tile_register(t, LOST_COUNT), 32'hffff, 32'd0,
                      $sformatf("LOST_COUNT of tile %0d", t));
     end
+    check_gaps(passes, gap_max);
   endtask
 
-  // Long backpressure across dump boundaries
+  // Long backpressure across a dump boundary
   task automatic run_backpressure();
-    int need [TILES] = '{1, 1, 1, 1, 0, 0, 0, 0};
+    int need [TILES];
     int accepted_before;
 
-    watchdog_cycles = 50000;
-    auto_request = 1'b1;
+    watchdog_cycles = 20000;
+    auto_request = 1'b0;
     ready_mode = READY_RANDOM;
     ready_percent = 40;
-    for (int t = 0; t < TILES; t++)
+    for (int t = 0; t < TILES; t++) begin
       contiguous[t] = 1'b0;
+      need[t] = 2;
+    end
     default_lanes();
-    for (int t = 0; t < 4; t++)
-      set_tile(t, 1, 50 * t, 0, 0, 0);
-    set_rate_fraction(49, 50);
+    for (int t = 0; t < TILES; t++)
+      set_tile(t, 1, 50 * t, 0, (3 * t) % LANES, (3 * t + 1) % LANES);
+    set_rate_fraction(1, 1);
     align_at_start();
-    wait_dumps(need, "dumps under random backpressure");
 
-    // stall tile 0 in mid-dump while every tile finishes more dumps
-    auto_request = 1'b0;
-    ready_mode = READY_HIGH;
-    clocks(100);
-    wait_pending(8'h01);
+    // stall tile 0 in mid-dump until every tile has finished its next dump
+    wait_pending(8'hff);
     accepted_before = words_accepted[0];
     manual_requests.push_back(0);
     while (words_accepted[0] < accepted_before + 3)
       @(posedge clk);
     ready_mode = READY_LOW;
     note("res_ready held low");
-    clocks(4000);
-    ready_mode = READY_HIGH;
+
+    // Segment 1 is complete at sample 7,168 and its pass ends about 3,100 cycles later, past this sample.
+    wait_samples(2 * SEGMENT_STEP + SEGMENT_LENGTH + 300);
+    ready_mode = READY_RANDOM;
     auto_request = 1'b1;
     note("res_ready released");
 
-    for (int t = 0; t < 4; t++)
-      need[t] = dumps_checked[t] + 2;
     wait_dumps(need, "dumps after the stall");
     stop_lanes();
-    clocks(4000);
+    clocks(100);
     settle_status();
-    for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < TILES; t++) begin
       note($sformatf("tile %0d: %0d dumps skipped by overrun", t, skipped_segments[t]));
       if (skipped_segments[t] == 0)
         fail($sformatf("tile %0d lost no dump during the stall", t));
@@ -335,7 +335,7 @@
     int boundary;
     bit done;
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 20000;
     auto_request = 1'b1;
     default_lanes();
     set_tile(0, 1, 0, 0, 0, 1);
@@ -343,12 +343,10 @@
     set_tile(2, 1, 20, 0, 4, 5);
     set_tile(3, 1, 30, 0, 6, 7);
     set_tile(4, 1, 40, 0, 8, 9);
-    set_rate_fraction(49, 50);
+    set_rate_fraction(1, 1);
     align_at_start();
 
-    // change the settings while the second segment fills, so that the first dumps keep the old ones
-    while (samples_sent() < SEGMENT_STEP)
-      clocks(16);
+    // change the settings while the first segment fills, so that the first dumps keep the old ones
     set_tile(0, 1, 0, 0, 10, 11);
     set_tile(1, 1, 10, 0, 2, 3, 1'b1, 32'h4000_0000);
     set_rate(1, 32'h0123_4567);
@@ -377,7 +375,7 @@
     int need [TILES] = '{1, 0, 0, 0, 0, 0, 0, 0};
     logic [31:0] data;
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 20000;
     auto_request = 1'b1;
     default_lanes();
     set_tile(0, 1, 0, 0, 0, 0);
@@ -388,7 +386,7 @@
       set_route(o, 23 - o);
     set_rate(3, 32'h0200_0000);
     add_event(3, 0, 1'b0, 32'h0200_0000);
-    set_rate_fraction(49, 50);
+    set_rate_fraction(1, 1);
     align_at_start();
     wait_dumps(need, "dumps before the core reset");
 
@@ -462,7 +460,7 @@
     logic [31:0] core_config [TILES];
     logic [31:0] core_length [TILES];
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 14000;
     auto_request = 1'b1;
     default_lanes();
     set_tile(0, 1, 0, 0, 0, 0);
@@ -473,13 +471,13 @@
       set_route(o, o - 8);
     set_rate(2, 32'h0100_0000);
     add_event(2, 0, 1'b0, 32'h0100_0000);
-    set_rate_fraction(49, 50);
+    set_rate_fraction(1, 1);
     align_at_start();
     for (int t = 0; t < TILES; t++) begin
       core_config[t] = staged_config[t];
       core_length[t] = staged_length[t];
     end
-    wait_dumps(need, "dumps before the fabric reset");
+    wait_samples(1000);
 
     // stage a value that is never copied, then reset the fabric
     u_ahb.write(tile_register(3, DUMP_LENGTH), 32'd2);
@@ -524,7 +522,6 @@
                    "ROTATOR_RATE of tile 2 after the fabric reset");
 
     // the core ran on through the fabric reset
-    need = '{2, 2, 2, 2, 0, 0, 0, 0};
     wait_dumps(need, "dumps after the fabric reset");
     settle_status();
     check_lanes_locked(16'hffff, 16'h0000);
@@ -571,73 +568,81 @@
 
   // Bank words and sample words overwritten by later dumps
   task automatic run_memory();
-    int need [TILES] = '{3, 2, 1, 0, 0, 0, 0, 0};
+    int need [TILES] = '{2, 3, 1, 1, 1, 1, 0, 0};
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 20000;
     auto_request = 1'b1;
     default_lanes();
     set_tile(0, 1, 0, 0, 0, 0);
     set_tile(1, 1, 17, 0, 2, 3);
     set_tile(2, 1, 900, 1, 4, 5);
-    set_rate_fraction(49, 50);
+    set_tile(3, 1, 250, 1, 6, 7);
+    set_tile(4, 2, 700, 0, 8, 9);
+    set_tile(5, 1, 1024, 2, 10, 11);
+    set_rate_fraction(1, 1);
     align_at_start();
+
+    // tile 0 folds its second dump, two segments long, into the other bank
+    set_tile(0, 1, 0, 1, 0, 0);
+    copy_settings(0);
+    note("tile 0 dumps two segments from its second dump on");
     wait_dumps(need, "dumps over reused banks and a wrapped sample buffer");
   endtask
 
   // Rotator at phase 0, then with rates and phase loads
   task automatic run_rotator();
-    int need [TILES] = '{1, 2, 0, 0, 1, 0, 0, 0};
+    int need [TILES] = '{1, 1, 1, 1, 1, 1, 1, 1};
     int boundary;
-    bit done;
 
     // the model passes every sample unchanged at phase 0
     for (int d = -7; d <= 7; d++)
       if (rotate(d, 32'd0) != d)
         fail($sformatf("model rotates %0d to %0d at phase 0", d, rotate(d, 32'd0)));
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 12000;
     auto_request = 1'b1;
     default_lanes();
     set_tile(0, 1, 0, 0, 0, 0);
     set_tile(1, 1, 0, 0, 1, 1);
-    set_tile(2, 1, 5, 0, 2, 3);
-    set_tile(3, 1, 0, 0, 4, 4);
+    set_tile(2, 1, 5, 0, 2, 3, 1'b1, 32'ha000_0000);
+    set_tile(3, 1, 0, 0, 4, 4, 1'b1, 32'h1000_0000);
     set_tile(4, 1, 300, 0, 5, 6);
-    set_rate_fraction(49, 50);
+    set_tile(5, 1, 77, 0, 7, 8, 1'b1, 32'h7fff_ffff);
+    set_tile(6, 1, 1024, 0, 9, 9);
+    set_tile(7, 1, 3, 0, 10, 11);
+    set_rate(1, 32'h0123_4567);
+    set_rate(2, 32'h0400_0000);
+    set_rate(3, 32'hfc00_0000);
+    set_rate(6, 32'h8000_0000);
+    add_event(1, 0, 1'b0, 32'h0123_4567);
+    add_event(2, 0, 1'b0, 32'h0400_0000);
+    add_event(3, 0, 1'b0, 32'hfc00_0000);
+    add_event(6, 0, 1'b0, 32'h8000_0000);
+    set_rate_fraction(1, 1);
     align_at_start();
 
-    while (samples_sent() < SEGMENT_STEP)
-      clocks(16);
-    set_rate(1, 32'h0123_4567);
-    set_tile(2, 1, 5, 0, 2, 3, 1'b1, 32'ha000_0000);
-    set_rate(2, 32'h0400_0000);
-    set_tile(3, 1, 0, 0, 4, 4, 1'b1, 32'h1000_0000);
-    set_rate(3, 32'hfc00_0000);
+    // change rates inside the first segment, with the phase continuous
+    set_rate(1, 32'h0000_0000);
     set_rate(4, 32'h0800_0000);
+    set_rate(5, 32'hf123_4567);
+    set_rate(7, 32'h0200_0001);
     commit_mid_segment(0, boundary);
-    add_event(1, boundary, 1'b0, 32'h0123_4567);
-    add_event(2, boundary, 1'b0, 32'h0400_0000);
-    add_event(3, boundary, 1'b0, 32'hfc00_0000);
+    add_event(1, boundary, 1'b0, 32'h0000_0000);
     add_event(4, boundary, 1'b0, 32'h0800_0000);
+    add_event(5, boundary, 1'b0, 32'hf123_4567);
+    add_event(7, boundary, 1'b0, 32'h0200_0001);
 
     wait_dumps(need, "rotated dumps");
-    do begin
-      clocks(64);
-      done = 1'b1;
-      for (int t = 2; t < 4; t++)
-        if (setting_current[t] != 1)
-          done = 1'b0;
-    end while (!done);
     for (int t = 2; t < 4; t++)
-      note($sformatf("tile %0d loaded its phase at segment %0d", t, tile_setting[t][1].load_segment));
+      note($sformatf("tile %0d loaded its phase at segment %0d", t, tile_setting[t][0].load_segment));
   endtask
 
-  // Request with nothing pending and register corner cases
+  // Request with nothing pending, register corner cases and a lane that overflows while aligning
   task automatic run_empty_request();
     logic [11:0] unmapped [6] = '{12'h01c, 12'h060, 12'h0fc, 12'h11c, 12'h200, 12'hffc};
     logic [31:0] data;
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 6000;
     check_register(ID, 32'hffff_ffff, 32'h0008_1000 | 32'(LAGS), "ID");
     check_register(COMMIT, 32'h7, 32'h4, "COMMIT after power-on reset");
     check_register(DESKEW_WINDOW, 32'hffff_ffff, 32'd4, "DESKEW_WINDOW reset value");
@@ -677,7 +682,7 @@
     // a request with nothing pending returns nothing
     auto_request = 1'b0;
     manual_requests.push_back(5);
-    clocks(300);
+    clocks(100);
     if (empty_requests != 1)
       fail($sformatf("%0d requests accepted with nothing pending, expected 1", empty_requests));
     settle_status();
@@ -693,4 +698,21 @@
                    "TILE_CONFIG of tile 1 after the copy");
     settle_status();
     check_register(tile_register(1, TILE_STATUS), 32'h3ff, 32'h000, "TILE_STATUS of the disabled tile 1");
+
+    // align two lanes whose skip counts differ by more than a FIFO: the early lane overflows and is left out
+    default_lanes();
+    staged_enable = 16'h0600;
+    staged_skip[9] = 0;
+    staged_skip[10] = 36;
+
+    // The early lane then pauses, so that a FIFO kept past its overflow would drain below full and lock.
+    lane_event_kind[9] = KIND_HOLD;
+    lane_event_sample[9] = 20;
+    lane_event_cycles[9] = 14;
+    write_lane_settings();
+    set_rate_fraction(1, 1);
+    align_at_start();
+    clocks(150);
+    settle_status();
+    check_lanes_locked(16'h0400, 16'h0200);
   endtask

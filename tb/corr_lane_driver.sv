@@ -83,6 +83,11 @@ module corr_lane_driver (
 
       // store what the lane sends, as the deskew stage will deliver it
       index = lane_next_index(l);
+      if (send && index >= MAX_SAMPLES) begin
+        fail($sformatf("lane %0d sends sample %0d, beyond the %0d samples the model holds", l, index,
+                       MAX_SAMPLES));
+        send = 1'b0;
+      end
       if (send) begin
         if (lane_sent[l] < lane_skip[l]) begin
           value = skipped_value(l, lane_sent[l]);
