@@ -157,7 +157,7 @@ Floorplan
    * - Item
      - Plan
    * - Tile outline
-     - A rectangle of about 1.3:1 with its long side on the spine edge, sized from the synthesized area (scan flops included) at 56% utilization, counting cells and macros over the core. Every port is on the spine edge.
+     - A rectangle of 1.3:1 with its short side on the spine edge, sized from the synthesized area (scan flops included) at 56% utilization, counting cells and macros over the core: 126.6 um along the spine by 164.7 um. Every port is on the spine edge. The short side keeps the spine, and the return bus along it, as short as the tiles allow.
    * - Tile macros
      - The two banks near the spine edge, facing the fold logic and the readout ports. The four sample memories at the far edge, beside the head of the delay line. Macro pins face the logic.
    * - Tile logic

@@ -33,6 +33,11 @@ scan_inputs := $(SYNTH_ODB) $(DESIGN_DIR)/scan.tcl $(COMMON)
 floorplan_inputs := $(BUILD)/scan.odb $(DESIGN_DIR)/floorplan.tcl $(DESIGN_DIR)/pin_order.txt $(COMMON)
 pdn_inputs := $(BUILD)/floorplan.odb $(DESIGN_DIR)/pdn.tcl $(COMMON)
 place_inputs := $(BUILD)/pdn.odb $(DESIGN_DIR)/place.tcl $(COMMON)
+scan_stitch_inputs := $(BUILD)/place.odb $(DESIGN_DIR)/scan_stitch.tcl $(COMMON)
+cts_inputs := $(BUILD)/scan_stitch.odb $(DESIGN_DIR)/cts.tcl $(COMMON) $(ROOT)/constraints/$(DESIGN).shift.sdc
+route_inputs := $(BUILD)/cts.odb $(DESIGN_DIR)/route.tcl $(COMMON) $(ROOT)/constraints/$(DESIGN).shift.sdc
+final_inputs := $(BUILD)/route.odb $(DESIGN_DIR)/final.tcl $(COMMON)
+views_inputs := $(BUILD)/final.odb $(BUILD)/final.spef $(DESIGN_DIR)/views.tcl $(COMMON)
 
 # Run a stage when the hash of its inputs and command differs from its stamp
 # $(1) stage, $(2) database that it writes, $(3) command
@@ -45,7 +50,7 @@ else \
   rm -f $(BUILD)/$(1).stamp; \
   echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
   start=$$(date +%s); \
-  ( $(3) ) 2>&1 | tee $(BUILD)/logs/$(1).log | sed -un '/^== \|^[a-z]*: \|ERROR/p' \
+  ( $(3) ) 2>&1 | tee $(BUILD)/logs/$(1).log | sed -un '/^== \|^[a-z_]*: \|ERROR/p' \
     || { echo "$(1): failed"; exit 1; }; \
   echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
   echo $$hash > $(BUILD)/$(1).stamp; \
@@ -56,7 +61,11 @@ endef
 export QT_QPA_PLATFORM := offscreen
 OPENROAD := cd $(BUILD) && openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth scan floorplan pdn place check
+# Corners of the timing views, each written in a session of its own
+VIEW_CORNERS := $(shell sed -n 's/^set view_corners {\(.*\)}/\1/p' $(DESIGN_DIR)/settings.tcl \
+  | awk '{for (i = 1; i <= NF; i += 2) printf "%s ", $$i}')
+
+.PHONY: synth scan floorplan pdn place scan_stitch cts route final views check
 
 synth:
 	$(call run_stage,synth,$(SYNTH_ODB),$(ORFS) clean_synth && $(ORFS) synth)
@@ -72,6 +81,22 @@ pdn: floorplan
 
 place: pdn
 	$(call run_stage,place,$(BUILD)/place.odb,$(OPENROAD) $(DESIGN_DIR)/place.tcl)
+
+scan_stitch: place
+	$(call run_stage,scan_stitch,$(BUILD)/scan_stitch.odb,$(OPENROAD) $(DESIGN_DIR)/scan_stitch.tcl)
+
+cts: scan_stitch
+	$(call run_stage,cts,$(BUILD)/cts.odb,$(OPENROAD) $(DESIGN_DIR)/cts.tcl)
+
+route: cts
+	$(call run_stage,route,$(BUILD)/route.odb,$(OPENROAD) $(DESIGN_DIR)/route.tcl)
+
+final: route
+	$(call run_stage,final,$(BUILD)/final.odb,$(OPENROAD) $(DESIGN_DIR)/final.tcl)
+
+views: final
+	$(call run_stage,views,$(BUILD)/views/$(DESIGN).lef,for corner in $(VIEW_CORNERS); do \
+	  export VIEW_CORNER=$$corner && $(OPENROAD) $(DESIGN_DIR)/views.tcl || exit 1; done)
 
 check: place
 	$(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl

@@ -11,7 +11,7 @@ The tile was taken through synthesis, scan flop replacement, floorplan, power gr
 
 Setup was met with an ideal clock. The five worst paths all started at the single tile reset flop, whose synchronous reset reached every short-sum flop through six buffer levels and arrived at 772 ps of the 947 ps available. The pass-end clear had the same shape. Synthesis had also merged the six prompt sample copies into one register, so one flop drove all 96 lags. Hold at the fast corner missed by 12.9 ps before any repair, at the memories' write data pins.
 
-Two changes followed. The RTL now keeps one reset copy, one clear copy and one prompt copy per group of 16 lags in a module that synthesis may not merge (commit a37445a). The outline was turned to a portrait rectangle of about 127 x 164 um, as the plan gives it, because the top's spine then runs about 150 um shorter and the return bus from the far column with it.
+Two changes followed. The RTL now keeps one reset copy, one clear copy and one prompt copy per group of 16 lags in a module that synthesis may not merge (commit a37445a). The outline was turned to a portrait rectangle of about 127 x 164 um, because the top's spine then runs about 150 um shorter and the return bus from the far column with it.
 
 .. list-table::
    :header-rows: 1

@@ -61,8 +61,8 @@ check "utilization $target_utilization +/- $utilization_tolerance, cells and mem
 }
 
 # Aspect
-check "aspect $target_aspect +/- $aspect_tolerance, long side on the spine edge" {
-  set aspect [expr {$core_width / $core_height}]
+check "aspect $target_aspect +/- $aspect_tolerance, height over width, short side on the spine edge" {
+  set aspect [expr {$core_height / $core_width}]
   puts [format "     core %.3f x %.3f um, aspect %.3f" $core_width $core_height $aspect]
   if {abs($aspect - $target_aspect) > $aspect_tolerance} {
     list [format "aspect %.3f" $aspect]

@@ -27,3 +27,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are inserted after synthesis"
+
+# Tile port budget, 0.55 ns outside the tile, the same for all eight copies
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Scan shift at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

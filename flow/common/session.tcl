@@ -28,13 +28,14 @@ proc load_libraries {} {
 }
 
 # Open a stage database with its constraints
+# The wire values come first, because once the tree is built the SDC times the ports from measured arrivals.
 proc load_stage {db_file sdc_file} {
   global platform_dir
   puts "== reading $db_file"
   load_libraries
   read_db $db_file
-  read_sdc $sdc_file
   source $platform_dir/setRC.tcl
+  read_sdc $sdc_file
 }
 
 # List the registers other than the memories
@@ -90,4 +91,122 @@ proc stage_finish {db_file} {
   write_db $db_file
   set seconds [expr {([clock milliseconds] - $stage_clock) / 1000.0}]
   puts [format "== %s: wrote %s after %.1f s" $stage_name $db_file $seconds]
+}
+
+# Find the registers right behind the signal ports
+# Scan and test ports are left out, since they reach every register or none in the functional mode.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach inst [standard_registers -edge_triggered] {
+    dict set registers [$inst getName] $inst
+  }
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND CLOCK} || $net eq "NULL"
+        || [regexp {^(scan_|test_mode|clk$)} $name]} {
+      continue
+    }
+    set outward [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set nets [list $net]
+    set seen [dict create [$net getName] 1]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {$outward != [$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[dict exists $registers [$inst getName]]} {
+            dict set found [$inst getName] $inst
+            continue
+          }
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}
+                || $outward == [$other isOutputSignal] || [dict exists $seen [$other_net getName]]} {
+              continue
+            }
+            dict set seen [$other_net getName] 1
+            lappend next $other_net
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  dict values $found
+}
+
+# Give the early and late arrivals of the rising clock edge at a pin, in ps
+proc clock_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  set vertex [lindex [$pin vertices] 0]
+  lmap side {min max} {
+    sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise $side] arrival]
+  }
+}
+
+# Report the clock arrival at the port registers and the memories
+# With both corners loaded, the early arrival is the fast corner's and the late one the slow corner's.
+proc report_clock_arrival {label} {
+  set early {}
+  set late {}
+  foreach inst [port_registers] {
+    lassign [clock_arrival [$inst getName]/CLK] first last
+    lappend early $first
+    lappend late $last
+  }
+  set count [llength $late]
+  if {!$count} {
+    error "no port registers found"
+  }
+  puts [format "%s: clock at %d port registers, early %.1f to %.1f ps (mean %.1f), late %.1f to %.1f ps (mean %.1f)" \
+    $label $count [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
+    [expr {[tcl::mathop::+ {*}$early] / $count}] [tcl::mathfunc::min {*}$late] \
+    [tcl::mathfunc::max {*}$late] [expr {[tcl::mathop::+ {*}$late] / $count}]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      global memory_clock_pin
+      lassign [clock_arrival [$inst getName]/$memory_clock_pin] first last
+      puts [format "%s: clock at %-16s early %.1f ps, late %.1f ps" $label [$inst getName] $first $last]
+    }
+  }
+  foreach corner {slow fast} {
+    puts [format "%s: mean clock arrival over all registers at the %s corner %.1f ps" \
+      $label $corner [mean_clock_arrival clk $corner]]
+  }
+}
+
+# Report setup at the slow corner and hold at the fast one
+proc report_slack {label} {
+  set worst [sta::worst_slack -max -corner slow]
+  set total [sta::total_negative_slack -max -corner slow]
+  puts [format "%s: slow corner setup WNS %.1f ps, TNS %.1f ps" $label $worst $total]
+  set worst [sta::worst_slack -min -corner fast]
+  set total [sta::total_negative_slack -min -corner fast]
+  puts [format "%s: fast corner hold WNS %.1f ps, TNS %.1f ps" $label $worst $total]
+}
+
+# Repair setup and hold in the functional mode, then hold on the chains in the shift mode
+# Only the scan inputs are timed in the shift mode, so the buffers added there land on the chains alone.
+proc repair_both_modes {label parasitics} {
+  global func_sdc shift_sdc setup_margin hold_margin
+  puts "$label: repair setup"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  puts "$label: repair hold, functional mode"
+  repair_timing -hold -hold_margin $hold_margin
+  puts "$label: repair hold, shift mode"
+  read_sdc $shift_sdc
+  estimate_parasitics $parasitics
+  repair_timing -hold -hold_margin $hold_margin
+  puts [format "%s: shift mode fast corner hold WNS %.1f ps" $label [sta::worst_slack -min -corner fast]]
+  read_sdc $func_sdc
+  estimate_parasitics $parasitics
 }

@@ -13,7 +13,7 @@ set content [expr {[dict get $counts area] + [dict get $counts macro_area]}]
 set core_area [expr {$content / $target_utilization}]
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {$site_width * round(sqrt($core_area * $target_aspect) / $site_width)}]
+set core_width [expr {$site_width * round(sqrt($core_area / $target_aspect) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 puts [format "floorplan: %.1f um2 of cells and macros, core %.3f x %.3f um" \
   $content $core_width $core_height]
@@ -64,17 +64,24 @@ place_macro -macro_name $east_bank -location [list [expr {$right - $bank_width}]
   -orientation $east_orient
 
 # Place the sample memories along the far edge in two facing pairs
-# Each pair faces a channel that holds its fill and replay logic, and the pairs keep clear of the bank columns.
+# Each pair faces a channel that holds its fill and replay logic. The banks end well below them, so the
+# pairs sit flush with the core's side edges, where no short rows are left without a tap.
 lassign [macro_size [dict get $memories [lindex $sample_macros 0]]] sample_width sample_height
 set pair_width [expr {2 * $sample_width + $pair_channel}]
-set span_left [expr {$left + $bank_width + 2 * $macro_halo}]
-set span_right [expr {$right - $bank_width - 2 * $macro_halo}]
-set pair_gap [expr {($span_right - $span_left - 2 * $pair_width) / 3}]
+
+# Round the sample row down to the M4 pitch
+# place_macro rounds a memory's origin to the pitch of its M4 pins, which could lift the row past the core's top edge.
+set memory_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+set sample_bottom [expr {$memory_pitch * floor(($top - $sample_height) / $memory_pitch)}]
+if {$bottom + $bank_height + 2 * $macro_halo > $sample_bottom} {
+  error [format "the banks reach the sample memories: %.2f um apart" \
+    [expr {$sample_bottom - $bottom - $bank_height}]]
+}
+set pair_gap [expr {$right - $left - 2 * $pair_width}]
 if {$pair_gap < 2 * $macro_halo} {
   error [format "no room for the sample memories: gap of %.2f um" $pair_gap]
 }
-set sample_bottom [expr {$top - $sample_height}]
-set x [expr {$span_left + $pair_gap}]
+set x $left
 foreach {name orient} $sample_macros {
   place_macro -macro_name $name -location [list $x $sample_bottom] -orientation $orient
   if {$orient eq "MY"} {
@@ -90,6 +97,10 @@ dict for {name inst} $memories {
   puts [format "floorplan: %-16s %-3s at %8.3f %8.3f to %8.3f %8.3f" $name [$inst getOrient] \
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "memory $name leaves the core"
+  }
 }
 
 # Cut rows around the memories and add taps
@@ -179,6 +190,6 @@ set floorplanned [report_cells "floorplan"]
 set utilization [expr {([dict get $floorplanned area] + [dict get $floorplanned macro_area]) \
   / ($core_width * $core_height)}]
 puts [format "floorplan: utilization %.1f%%, aspect %.3f" \
-  [expr {100 * $utilization}] [expr {$core_width / $core_height}]]
+  [expr {100 * $utilization}] [expr {$core_height / $core_width}]]
 
 stage_finish $build_dir/floorplan.odb

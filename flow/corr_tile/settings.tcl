@@ -5,7 +5,7 @@ set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set project_root [file dirname $flow_dir]
 set build_dir [file join $project_root build $design]
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
-set thread_count 6
+set thread_count 8
 
 # Libraries
 set vt_flavors {LVT RVT SLVT}
@@ -18,6 +18,7 @@ set cell_libraries {
 }
 set macro_masters {fakeram_256x64 fakeram_256x128}
 set corners {slow SS fast FF}
+set view_corners {slow SS fast FF typical TT}
 set synth_odb [file join $build_dir results asap7 $design base 1_synth.odb]
 
 # Constraints
@@ -32,6 +33,7 @@ set scan_enable_port scan_en
 set scan_twins {DFFHQNx SDFHx DFFLQNx SDFLx}
 
 # Outline
+# The aspect is the core's height over its width, so the short side lies on the spine edge.
 set target_utilization 0.56
 set utilization_tolerance 0.02
 set target_aspect 1.3
@@ -53,9 +55,46 @@ set pin_group_gap 1.0
 # Routing
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
+set layer_adjustment 0.25
 
 # Power
 set tap_distance 25
 
 # Placement
 set place_density 0.65
+
+# Scan chains
+set scan_chains 10
+set scan_chain_limit 800
+set scan_strip_rows 12
+set scan_buffer BUFx2_ASAP7_75t_L
+
+# Clock tree
+set clock_wire_layer M5
+set signal_wire_layer M3
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set memory_clock_pin clk
+
+# Timing repair
+set setup_margin 0
+set hold_margin 15
+
+# Fill
+# Each threshold flavor has its own implant, so every gap is filled with a cell of its neighbours' flavor.
+set filler_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# Layout streams and views
+# The kit ships no layout for the memories, so their cells stay empty in the stream.
+set technology_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set cell_lefs [lmap vt {L R SL} {file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef}]
+set macro_lefs [lmap master $macro_masters {file join $platform_dir lef $master.lef}]
+set cell_gds [lmap vt {L R SL} {file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds}]
+set empty_cells {fakeram.*}
+set extraction_rules [file join $platform_dir rcx_patterns.rules]
+set image_width 800
+

@@ -1,0 +1,71 @@
+# corr_tile views for the top
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/common/session.tcl
+
+# Load one corner only
+# With several corners loaded, every timing view would take the slow corner's clock-to-output.
+set corner $::env(VIEW_CORNER)
+set corners [dict create $corner [dict get $view_corners $corner]]
+stage_start "views $corner"
+set views_dir $build_dir/views
+file mkdir $views_dir
+set ::clock_tree_built 1
+load_libraries
+read_db $build_dir/final.odb
+source $platform_dir/setRC.tcl
+read_spef $build_dir/final.spef
+puts "views: parasitics from $build_dir/final.spef"
+
+# Constrain without driving cells
+# A driving cell on the clock port would be counted into every arc of the model.
+set view_sdc $views_dir/$design.views.sdc
+set source [open $func_sdc]
+set target [open $view_sdc w]
+foreach line [split [string trimright [read $source]] \n] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_sdc $view_sdc
+
+# Report the slack at this corner
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "views: %s corner setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
+
+# Write the timing model
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+puts "views: wrote $views_dir/${design}_$corner.lib"
+
+# Write the abstract once
+if {$corner eq [lindex $view_corners 0]} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  puts "views: wrote $views_dir/$design.lef"
+}
+
+# Record the clock insertion delay
+# The arrival is taken midway between early and late, as the port budgets take it.
+set arrivals {}
+foreach inst [port_registers] {
+  lassign [clock_arrival [$inst getName]/CLK] early late
+  lappend arrivals [expr {($early + $late) / 2}]
+}
+set count [llength $arrivals]
+set mean_ports [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+set mean_all [mean_clock_arrival clk]
+set insertion_file $views_dir/insertion.txt
+if {$corner eq [lindex $view_corners 0]} {
+  set stream [open $insertion_file w]
+  puts $stream "# clk insertion delay of $design in ps, from $build_dir/final.spef"
+  puts $stream [format "# %-8s %12s %10s %10s %10s" corner all_registers port_mean port_min port_max]
+} else {
+  set stream [open $insertion_file a]
+}
+puts $stream [format "%-10s %12.1f %10.1f %10.1f %10.1f" $corner $mean_all $mean_ports \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+close $stream
+puts [format "views: %s corner insertion %.1f ps over all registers, %.1f ps at %d port registers" \
+  $corner $mean_all $mean_ports $count]
