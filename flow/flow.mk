@@ -65,7 +65,7 @@ OPENROAD := cd $(BUILD) && openroad -no_init -no_splash -threads $(THREADS) -exi
 VIEW_CORNERS := $(shell sed -n 's/^set view_corners {\(.*\)}/\1/p' $(DESIGN_DIR)/settings.tcl \
   | awk '{for (i = 1; i <= NF; i += 2) printf "%s ", $$i}')
 
-.PHONY: synth scan floorplan pdn place scan_stitch cts route final views check
+.PHONY: synth scan floorplan pdn place scan_stitch cts route final views views_place check
 
 synth:
 	$(call run_stage,synth,$(SYNTH_ODB),$(ORFS) clean_synth && $(ORFS) synth)
@@ -97,6 +97,11 @@ final: route
 views: final
 	$(call run_stage,views,$(BUILD)/views/$(DESIGN).lef,for corner in $(VIEW_CORNERS); do \
 	  export VIEW_CORNER=$$corner && $(OPENROAD) $(DESIGN_DIR)/views.tcl || exit 1; done)
+
+# Views from the placed tile, for the landing checks of the top
+views_place: place
+	for corner in $(VIEW_CORNERS); do \
+	  export VIEW_SOURCE=place VIEW_CORNER=$$corner && $(OPENROAD) $(DESIGN_DIR)/views.tcl || exit 1; done
 
 check: place
 	$(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl

@@ -2,6 +2,10 @@ include = "signoff/corr_array.limits.toml"
 design = "designs/corr_array.json"
 patience = 4
 
+# The tile's views; the landing checks name those of the placed tile
+[vars]
+tile_views = "build/corr_tile/views"
+
 [files]
 synth = "build/corr_array/results/asap7/corr_array/base/1_2_yosys.v"
 odb = "build/corr_array/final.odb"
@@ -25,9 +29,9 @@ model = ["models/fakeram_256x128.v"]
 
 [[macro]]
 name = "corr_tile"
-lef = "build/corr_tile/views/corr_tile.lef"
+lef = "$tile_views/corr_tile.lef"
 gds = "build/corr_tile/final.gds"
-lib = { slow = "build/corr_tile/views/corr_tile_slow.lib", fast = "build/corr_tile/views/corr_tile_fast.lib", typical = "build/corr_tile/views/corr_tile_typical.lib" }
+lib = { slow = "$tile_views/corr_tile_slow.lib", fast = "$tile_views/corr_tile_fast.lib", typical = "$tile_views/corr_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -8,14 +8,29 @@ source $flow_dir/common/session.tcl
 set corner $::env(VIEW_CORNER)
 set corners [dict create $corner [dict get $view_corners $corner]]
 stage_start "views $corner"
+
+# Choose the source database
+# The landing checks write views from the placed tile, with estimated parasitics, so that the top can be synthesized without a routed tile.
+set source_stage final
+if {[info exists ::env(VIEW_SOURCE)]} {
+  set source_stage $::env(VIEW_SOURCE)
+}
 set views_dir $build_dir/views
+if {$source_stage ne "final"} {
+  set views_dir $build_dir/views_$source_stage
+}
 file mkdir $views_dir
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {$source_stage eq "final"}]
 load_libraries
-read_db $build_dir/final.odb
+read_db $build_dir/$source_stage.odb
 source $platform_dir/setRC.tcl
-read_spef $build_dir/final.spef
-puts "views: parasitics from $build_dir/final.spef"
+if {$source_stage eq "final"} {
+  read_spef $build_dir/final.spef
+  puts "views: parasitics from $build_dir/final.spef"
+} else {
+  estimate_parasitics -placement
+  puts "views: parasitics estimated from $source_stage.odb"
+}
 
 # Constrain without driving cells
 # A driving cell on the clock port would be counted into every arc of the model.
@@ -47,25 +62,30 @@ if {$corner eq [lindex $view_corners 0]} {
 }
 
 # Record the clock insertion delay
-# The arrival is taken midway between early and late, as the port budgets take it.
-set arrivals {}
-foreach inst [port_registers] {
-  lassign [clock_arrival [$inst getName]/CLK] early late
-  lappend arrivals [expr {($early + $late) / 2}]
-}
-set count [llength $arrivals]
-set mean_ports [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
-set mean_all [mean_clock_arrival clk]
-set insertion_file $views_dir/insertion.txt
-if {$corner eq [lindex $view_corners 0]} {
-  set stream [open $insertion_file w]
-  puts $stream "# clk insertion delay of $design in ps, from $build_dir/final.spef"
-  puts $stream [format "# %-8s %12s %10s %10s %10s" corner all_registers port_mean port_min port_max]
+# A placed tile has no clock tree yet, so its views carry an ideal clock and no insertion file.
+if {$source_stage eq "final"} {
+  # The arrival is taken midway between early and late, as the port budgets take it.
+  set arrivals {}
+  foreach inst [port_registers] {
+    lassign [clock_arrival [$inst getName]/CLK] early late
+    lappend arrivals [expr {($early + $late) / 2}]
+  }
+  set count [llength $arrivals]
+  set mean_ports [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+  set mean_all [mean_clock_arrival clk]
+  set insertion_file $views_dir/insertion.txt
+  if {$corner eq [lindex $view_corners 0]} {
+    set stream [open $insertion_file w]
+    puts $stream "# clk insertion delay of $design in ps, from $source_stage.odb"
+    puts $stream [format "# %-8s %12s %10s %10s %10s" corner all_registers port_mean port_min port_max]
+  } else {
+    set stream [open $insertion_file a]
+  }
+  puts $stream [format "%-10s %12.1f %10.1f %10.1f %10.1f" $corner $mean_all $mean_ports \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  close $stream
+  puts [format "views: %s corner insertion %.1f ps over all registers, %.1f ps at %d port registers" \
+    $corner $mean_all $mean_ports $count]
 } else {
-  set stream [open $insertion_file a]
+  puts "views: $corner corner written from $source_stage.odb"
 }
-puts $stream [format "%-10s %12.1f %10.1f %10.1f %10.1f" $corner $mean_all $mean_ports \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-close $stream
-puts [format "views: %s corner insertion %.1f ps over all registers, %.1f ps at %d port registers" \
-  $corner $mean_all $mean_ports $count]
