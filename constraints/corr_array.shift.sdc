@@ -68,11 +68,10 @@ set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # The asynchronous assertion of rst_n has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
-# hresetn is asserted asynchronously, clears the fabric directly and reaches the core through a reset
-# synchronizer, so it is bounded like a crossing into both domains.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports hresetn]
-# The asynchronous assertion of hresetn has no hold relation to either clock.
-set_false_path -hold -from [get_ports hresetn]
+# hresetn is released in step with hclk and clears the fabric's flops synchronously, so it is budgeted
+# like the other AHB-Lite inputs.
+set_input_delay {*}$fabric -max 1000 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # Crossings
 # Every path from hclk to clk ends on a synchronizer or on a bundle that is held while its request is

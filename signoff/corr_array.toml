@@ -38,3 +38,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's own chains are inserted after synthesis"
+
+# Fabric reset, released in step with hclk as AMBA requires
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Scan ports, idle in the functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Functional ports keep their budgets during shift
+[[timing.port]]
+name = "lane_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks, the core reset and the test controls
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

@@ -39,6 +39,11 @@ scan_inputs := $(SYNTH_ODB) $(DESIGN_DIR)/scan.tcl $(COMMON)
 floorplan_inputs := $(BUILD)/scan.odb $(DESIGN_DIR)/floorplan.tcl $(COMMON)
 pdn_inputs := $(BUILD)/floorplan.odb $(DESIGN_DIR)/pdn.tcl $(COMMON)
 place_inputs := $(BUILD)/pdn.odb $(DESIGN_DIR)/place.tcl $(COMMON)
+scan_stitch_inputs := $(BUILD)/placed.odb $(DESIGN_DIR)/scan_stitch.tcl $(COMMON)
+cts_inputs := $(BUILD)/scan_stitch.odb $(DESIGN_DIR)/cts.tcl $(COMMON) \
+  $(ROOT)/constraints/$(DESIGN).shift.sdc $(TILE_VIEWS)/insertion.txt
+route_inputs := $(BUILD)/cts.odb $(DESIGN_DIR)/route.tcl $(COMMON) $(ROOT)/constraints/$(DESIGN).shift.sdc
+final_inputs := $(BUILD)/route.odb $(DESIGN_DIR)/final.tcl $(COMMON) $(wildcard $(ROOT)/build/corr_tile/final.gds)
 
 # Run a stage when the hash of its inputs differs from its stamp
 # $(1) stage, $(2) database that it writes, $(3) command
@@ -54,7 +59,7 @@ else \
   rm -f $(BUILD)/$(1).stamp; \
   echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
   start=$$(date +%s); \
-  ( $(3) ) 2>&1 | tee $(BUILD)/logs/$(1).log | sed -un '/^== \|^[a-z]*: \|ERROR/p' \
+  ( $(3) ) 2>&1 | tee $(BUILD)/logs/$(1).log | sed -un '/^== \|^[a-z_]*: \|ERROR/p' \
     || { echo "$(1): failed"; exit 1; }; \
   echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
   echo $$hash > $(BUILD)/$(1).stamp; \
@@ -64,7 +69,7 @@ endef
 # The placement picture needs the viewer's offscreen backend.
 OPENROAD := cd $(BUILD) && QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth scan floorplan pdn place check
+.PHONY: synth scan floorplan pdn place scan_stitch cts route final check
 
 synth:
 	$(call run_stage,synth,$(SYNTH_ODB),$(ORFS) clean_synth && $(ORFS) synth)
@@ -80,6 +85,18 @@ pdn: floorplan
 
 place: pdn
 	$(call run_stage,place,$(BUILD)/placed.odb,$(OPENROAD) $(DESIGN_DIR)/place.tcl)
+
+scan_stitch: place
+	$(call run_stage,scan_stitch,$(BUILD)/scan_stitch.odb,$(OPENROAD) $(DESIGN_DIR)/scan_stitch.tcl)
+
+cts: scan_stitch
+	$(call run_stage,cts,$(BUILD)/cts.odb,$(OPENROAD) $(DESIGN_DIR)/cts.tcl)
+
+route: cts
+	$(call run_stage,route,$(BUILD)/route.odb,$(OPENROAD) $(DESIGN_DIR)/route.tcl)
+
+final: route
+	$(call run_stage,final,$(BUILD)/final.odb,$(OPENROAD) $(DESIGN_DIR)/final.tcl)
 
 check: place
 	$(OPENROAD) $(ROOT)/scripts/check_top_floorplan.tcl

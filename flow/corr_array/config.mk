@@ -37,4 +37,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
 # LVT comes first because it supplies the flops, ties and clock buffers.
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
-export SYNTH_HIERARCHICAL = 0
+
+# Hierarchy
+# Every module is kept, so that the spine's units keep their names for the placement regions.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0

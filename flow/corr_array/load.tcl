@@ -60,11 +60,13 @@ proc constrain_ports {} {
   }
 }
 
+# Open a stage database with its constraints
+# The wire values come first, because once the tree is built the SDC times the ports from measured arrivals.
 proc load_top_stage {db_file sdc_file} {
   global platform_dir
   puts "== reading $db_file"
   load_top_libraries
   read_db $db_file
-  read_sdc $sdc_file
   source $platform_dir/setRC.tcl
+  read_sdc $sdc_file
 }

@@ -20,6 +20,100 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_input
 }
 
+# Fence the spine's units
+# A unit's registers and logic go into its span of the spine. The tile port registers of the crossbar and the
+# readout's OR-merge of the return bus are left free, so that they can sit beside the tiles they serve.
+proc unit_of {name} {
+  lindex [split $name /] 0
+}
+proc merge_cells {} {
+  global block tile_instance tile_columns
+  set nets {}
+  for {set index 0} {$index < 2 * $tile_columns} {incr index} {
+    foreach iterm [[$block findInst $tile_instance$index] getITerms] {
+      if {[string match rd_data* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set found [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$iterm isOutputSignal] || [$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]
+            || [dict exists $found [$inst getName]]} {
+          continue
+        }
+        dict set found [$inst getName] 1
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+set free_cells [merge_cells]
+puts "place: [dict size $free_cells] cells of the return bus merge left free"
+set members [dict create]
+set areas [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [dict exists $free_cells $name]
+      || [string match u_crossbar/g_tile* $name]} {
+    continue
+  }
+  set unit [unit_of $name]
+  dict for {region units} $regions {
+    if {$unit in $units} {
+      dict lappend members $region $inst
+      if {![dict exists $areas $region]} {
+        dict set areas $region 0.0
+      }
+      dict set areas $region [expr {[dict get $areas $region] \
+        + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+}
+lassign [spine_span] low high
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+dict for {region cells} $members {
+  set width [expr {[dict get $areas $region] / $region_utilization / ($high - $low)}]
+  set centre [expr {$core_left + [dict get $region_centres $region] * ($core_right - $core_left)}]
+  set left [expr {max($core_left + $region_edge_gap, $centre - $width / 2)}]
+  set right [expr {min($core_right - $region_edge_gap, $left + $width)}]
+  set left [expr {$right - $width}]
+  set fence [odb::dbRegion_create $block $region]
+  $fence setRegionType EXCLUSIVE
+  odb::dbBox_create $fence [ord::microns_to_dbu $left] [ord::microns_to_dbu $low] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $high]
+  set group [odb::dbGroup_create $fence $region]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "place: region %-6s %5d cells, %.1f um2, x from %.1f to %.1f um" $region [llength $cells] \
+    [dict get $areas $region] $left $right]
+}
+
+# Lift the channel blockages for global placement
+# The placer counts every blockage into each fence's fixed area, wherever it lies, and diverges. The channels
+# have no rows, so the blockages are only put back for the later stages.
+set channels {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+
 # Place globally, then the ports against the cells, then again
 puts "place: global placement without ports"
 global_placement -skip_io -density $place_density
@@ -30,11 +124,10 @@ puts "place: global placement"
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Report where each block of the spine landed
-# Flat synthesis keeps the block's name only on its registers, so those stand for the block.
 proc report_blocks {block} {
   set groups [dict create]
   foreach inst [$block getInsts] {
-    set parts [split [$inst getName] .]
+    set parts [split [$inst getName] /]
     if {[llength $parts] < 2 || ![string match u_* [lindex $parts 0]] || [[$inst getMaster] isBlock]} {
       continue
     }
@@ -50,11 +143,31 @@ proc report_blocks {block} {
   }
 }
 report_blocks $block
+foreach channel $channels {
+  odb::dbBlockage_create $block {*}$channel
+}
+
+# Release the fences
+# The buffers that repair adds join no fence, and the legalizer cannot move those inside a fence far enough
+# out of it. The units stay where global placement put them, so the fences are dropped here.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach fence [$block getRegions] {
+  odb::dbRegion_destroy $fence
+}
 
 # Repair slew, capacitance and fanout
+# The scan enable reaches every scan flop, and repair passes over nets under case analysis, so the case
+# analysis is lifted for the repair and the constraints are read again after it.
 puts "place: repair design"
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_sdc $func_sdc
 
 # Legalize
 puts "place: detailed placement"

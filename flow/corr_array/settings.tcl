@@ -70,3 +70,46 @@ set bump_pad 16.0
 # Placement
 set place_density 0.60
 set slvt_limit 32
+
+# Placement regions
+# Each unit is fenced into a span of the spine, sized for its cells at the given utilization. The
+# spans are set as fractions of the spine's length, from the west end.
+set region_utilization 0.40
+set regions {
+  west {u_regfile u_deskew u_crossbar u_settings u_status u_core_reset_sync u_fabric_up_sync}
+  middle {u_scheduler}
+  east {u_readout}
+}
+set region_centres {west 0.0 middle 0.5 east 1.0}
+# The port buffers need a strip of their own at each end of the spine, outside the fences.
+set region_edge_gap 4.0
+
+# Scan chains
+set clock_chain_first 40
+set clock_chain_count 6
+set fabric_chain_first 46
+set fabric_chain_count 2
+set scan_buffer BUFx2_ASAP7_75t_L
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set memory_clock_pin clk
+
+# Timing repair
+set setup_margin 0
+set hold_margin 15
+
+# Global route
+set layer_adjustment 0.25
+set route_setup_limit -50
+
+# Layout stream
+# The tile's stream comes from its own build when it exists, and the tile is left empty otherwise.
+set technology_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set cell_lefs [lmap vt {L R SL} {file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef}]
+set cell_gds [lmap vt {L R SL} {file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds}]
+set tile_gds [file join $project_root build corr_tile final.gds]
+set extraction_rules [file join $platform_dir rcx_patterns.rules]
+set image_width 1200

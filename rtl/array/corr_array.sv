@@ -171,11 +171,22 @@ module corr_array
     .rst_sync_n (core_rst_n)
   );
 
-  corr_reset_sync u_fabric_up_sync (
-    .clk        (clk),
-    .rst_n      (hresetn),
-    .test_mode  (test_mode),
-    .rst_sync_n (fabric_up)
+  // Carry the fabric reset state into the core from a fabric flop
+  // hresetn is an input of the hclk domain alone, so the core sees the fabric reset one hclk edge late.
+  logic fabric_alive;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn)
+      fabric_alive <= 1'b0;
+    else
+      fabric_alive <= 1'b1;
+  end
+
+  corr_sync u_fabric_up_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (fabric_alive),
+    .q     (fabric_up)
   );
 
   // Pipeline the core reset to every unit and tile

@@ -1,0 +1,48 @@
+Integration notes
+=================
+
+The array ``corr_array`` is delivered as a hard block for the chip floorplan, and it contains eight copies of the hardened tile ``corr_tile``. This page lists the views that you receive, how each level is connected, and the figures that the chip's own timing and power work needs. Ports and registers are specified in the interface page.
+
+Views
+-----
+
+``make`` rebuilds every view from the repository. Each level writes its views under ``build/<level>/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Files
+   * - Layout
+     - ``final.gds`` (with the kit's cell layouts merged; the memories are black boxes)
+   * - Netlist
+     - ``final.v`` (scan chains stitched)
+   * - Parasitics
+     - ``final.spef``
+   * - Constraints
+     - ``constraints/<level>.func.sdc`` and ``constraints/<level>.shift.sdc``
+   * - Tile abstract
+     - ``build/corr_tile/views/corr_tile.lef``
+   * - Tile timing
+     - ``build/corr_tile/views/corr_tile_{slow,fast,typical}.lib``, one corner each
+   * - Tile pin order
+     - ``flow/corr_tile/pin_order.txt``
+
+Tile
+----
+
+Every tile port sits on the tile's bottom edge, which faces the spine. The pins are grouped by interface in this order from west to east: scan, samples, rotator, command, clock and reset, status, readout. Within a group, buses run from bit 0 upwards. The lower row of the array uses the tile mirrored about the x axis (MX), so the order there runs the same way along the spine.
+
+Every input and output has a register right behind the pin. The budget outside the tile is 0.55 ns on every input and every output, counted from the mean clock arrival at the tile's port registers. The same budget holds for all eight copies, and the top closes its paths to it.
+
+The tile's supply pins are its M6 straps (``VDD`` and ``VSS``). The top reaches them with M7 straps. The tile uses M1 to M6 for signals, and nothing of the top may be drawn over it below M7.
+
+The tile's ten scan chains enter on ``scan_in[9:0]`` and leave on ``scan_out[9:0]``. Each holds at most 800 flops, and the flops' inverting outputs make every chain invert. In the array, chain ``k`` of the upper tile of column ``c`` feeds chain ``k`` of the lower tile of that column, and the pair forms top chain ``10c + k``.
+
+Array
+-----
+
+Streams, AHB-Lite, clocks, resets and test ports enter on the west edge at the spine, and the readout port leaves on the east edge at the spine. The array uses M1 to M7 for signals, and M8 and M9 carry power only. Its supply pins are on M9, and the static drop was budgeted for feed points every 50 um on each rail, as the chip's bumps give them.
+
+The port budgets of the array count from the mean clock arrival at its port registers, so the chip must allow for the array's clock insertion delay between its ``clk`` pin and those registers.

@@ -1,25 +1,32 @@
 # Bayonne correlator array
 
-`corr_array` is the recirculating lag-correlator array of an FXF radio-telescope correlator: eight hardened `corr_tile` baseline tiles around a spine of top logic, on ASAP7 at 1.0 GHz. Each tile stores 4,096-sample segments of two sub-band streams, replays them in up to eight passes of 96 lags, and folds the lag sums into 32-bit banks that are read out on a 128-bit result port. The top deskews 16 lanes, routes any lane to any tile input, schedules the passes and holds the AHB-Lite registers. The design is described in [doc/plan.rst](doc/plan.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
+`corr_array` is the recirculating lag-correlator array of an FXF radio-telescope correlator: eight hardened `corr_tile` baseline tiles around a spine of top logic, on ASAP7 at 1.0 GHz. Each tile stores 4,096-sample segments of two sub-band streams, replays them in up to eight passes of 96 lags, and folds the lag sums into 32-bit banks that are read out on a 128-bit result port. The top deskews 16 lanes, routes any lane to any tile input, schedules the passes and holds the AHB-Lite registers. The design is described in [doc/plan.rst](doc/plan.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the hand-off in [doc/integration.rst](doc/integration.rst).
 
 ![Placed tile](runs/corr_tile_placed.png)
 
-The design is **not signed off**. The RTL, the testbench and both levels through placement exist; routing, the views of the tile and sign-off of each level are in progress (see Status).
+The design is **not signed off**. The RTL and its testbench are complete, the tile is through global routing, and the top is through placement and its clock tree. Detailed routing, the final views of the tile and the sign-off runs of both levels are open (see Status).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Timing figures before extraction are estimates, and so is every figure that involves the memories, whose views are typical only.
+
+| Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Tile cells | 26,000 planned, 52,000 ceiling | 43,837 at synthesis (LAGS 96) | TODO |
-| Top cells | 15,000 planned, 30,000 ceiling | 34,135 at synthesis | TODO |
-| Pass gap | at most 62 cycles | 10 cycles | TODO |
-| Readout latency | at most 8 cycles | 6 cycles | TODO |
-| Readout latency spread | 0 | 0 | TODO |
-| Setup at SS, placed, tile | WNS at least 0 | TODO | TODO |
-| Setup at SS, placed, top | WNS at least 0 | TODO | TODO |
-| SLVT share | at most 32% of cells | TODO | TODO |
+| Pass gap | at most 62 cycles | 10 cycles | e0a7481, bench `test=workload` |
+| Readout latency | at most 8 cycles | 6 cycles for every tile | e0a7481, bench `test=readout` |
+| Readout latency spread | 0 | 0 | e0a7481, bench `test=readout` |
+| Bench runs | 12 at most, under 40 s | 12 pass, 14.4 s | e0a7481, `signoff run --only bench` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | e0a7481, `signoff run --only mutants` |
+| Coverage, top | 90% lines and branches | 99.6% lines, 98.0% branches | e0a7481, `signoff run --only coverage` |
+| Tile cells | 26,000 planned, 52,000 in the limits | 55,379 at LAGS 128, 44,308 at LAGS 96 | f9e3f3c and 2e7b746, tile synthesis ([record](runs/first_synthesis.rst)) |
+| Top cells | 15,000 planned, 30,000 in the limits | 37,522 at synthesis | 2e7b746, top synthesis ([record](runs/array_placement.rst)) |
+| Tile outline | about 1.3:1, 56% | 126.6 x 164.7 um core, 56.0% | 2e7b746, tile floorplan |
+| Tile setup, slow corner | WNS at least 0 | +120.6 ps at global route, TNS 0 | 2e7b746, tile route stage |
+| Tile hold, fast corner | at least 0 | +12.2 ps at global route | 2e7b746, tile route stage |
+| Top setup, slow corner | WNS at least 0 | see [runs](runs/runs.rst) | top place stage |
+| SLVT share | at most 32% of cells | 24.9% tile after the clock tree, 12.0% top | 2e7b746, tile and top clock tree stages |
 | Static IR drop | 1.0% tile, 2.0% top | not run | |
-| Sign-off verdict | SIGNOFF PASS at both levels | not run | |
+| Sign-off verdict | SIGNOFF PASS at both levels | not run in full | |
 
 ## Building
 
@@ -27,8 +34,8 @@ You need the tools of the `chip` machine: OpenROAD-flow-scripts in `/opt/orfs` w
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The landing checks: lock, design and bench of both levels, the tile flow through placement, its floorplan check, and the early sign-off runs. CI runs this command through `.ci/run`. |
-| `make tile-place` | The tile flow through placement, in `build/corr_tile`. |
+| `make test` | The landing checks: lock, design, bench and mutants of both levels, the tile flow through placement with its floorplan check, the early sign-off runs of both levels, and the top's synthesis from views of the placed tile. CI runs this command through `.ci/run`, and it ends with a line of passed and failed checks. |
+| `make tile-place` | The tile flow through placement, in `build/corr_tile`. `make -f flow/flow.mk views` continues to the routed tile and its views. |
 | `make array-place` | The top flow through placement, in `build/corr_array`, from the tile's views. |
 | `make signoff` | Sign-off of the tile, then of the top. |
 
@@ -36,4 +43,7 @@ Every stage writes its database under `build/` and runs again only when the cont
 
 ## Status
 
-TODO
+- The twelve bench runs pass on the RTL. Coverage and mutants pass at both levels. Six mutants survive and are listed in [runs/bench.rst](runs/bench.rst).
+- The tile routes globally with no overflow and positive setup and hold at its corners. A detailed route of the previous RTL finished with no router violations.
+- The top is placed against views written from the tile's clock-tree database. Its clock tree balances the top's port registers to the tiles' port registers within 28 ps. Global routing of the top did not converge in the time given, which the scan enable net (one driver for 8,806 pins) is suspected of causing.
+- Not yet run: detailed routing of the top, the GDS of both levels, the full sign-off of both levels, static IR drop, flat timing, the scan shift simulation and the four-state simulation.
