@@ -57,3 +57,73 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      -
      -
      - :doc:`array_placement`
+   * - tile
+     - 2e7b746
+     - placement, 126.6 x 164.7 um
+     - +238.4
+     - 0
+     - -12.8
+     -
+     -
+     -
+     - :doc:`tile_route`
+   * - tile
+     - 2e7b746
+     - clock tree
+     - +131.0
+     - 0
+     - +11.7
+     -
+     -
+     - 6,715
+     - :doc:`tile_route`
+   * - tile
+     - 2e7b746
+     - global route
+     - +120.6
+     - 0
+     - +12.2
+     - 0
+     -
+     -
+     - :doc:`tile_route`
+   * - tile
+     - 6ef84a2 RTL
+     - detailed route, fill failed
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - :doc:`tile_route`
+   * - top
+     - 3b276a6 flow
+     - placement, 554.8 x 382.9 um
+     - -97.0
+     - -193.9
+     - -46.4
+     -
+     -
+     - 5,780
+     - :doc:`array_cts`
+   * - top
+     - 3b276a6 flow
+     - clock tree
+     - -451.7
+     - -903.5
+     - +10.4
+     -
+     -
+     - 7,245
+     - :doc:`array_cts`
+   * - top
+     - 3b276a6 flow
+     - global route, stopped
+     -
+     -
+     -
+     - not cleared
+     -
+     -
+     - :doc:`array_cts`
