@@ -127,3 +127,13 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      -
      -
      - :doc:`array_cts`
+   * - top
+     - 3b276a6
+     - placement, unit fences
+     - +124.9
+     - 0
+     -
+     -
+     -
+     - 5,830
+     - :doc:`array_placement_fences`

@@ -23,7 +23,7 @@ Timing figures before extraction are estimates, and so is every figure that invo
 | Tile outline | about 1.3:1, 56% | 126.6 x 164.7 um core, 56.0% | 2e7b746, tile floorplan |
 | Tile setup, slow corner | WNS at least 0 | +120.6 ps at global route, TNS 0 | 2e7b746, tile route stage |
 | Tile hold, fast corner | at least 0 | +12.2 ps at global route | 2e7b746, tile route stage |
-| Top setup, slow corner | WNS at least 0 | see [runs](runs/runs.rst) | top place stage |
+| Top setup, slow corner | WNS at least 0 | +124.9 ps placed (ideal clock), TNS 0 | 3b276a6, top place stage ([record](runs/array_placement_fences.rst)) |
 | SLVT share | at most 32% of cells | 24.9% tile after the clock tree, 12.0% top | 2e7b746, tile and top clock tree stages |
 | Static IR drop | 1.0% tile, 2.0% top | not run | |
 | Sign-off verdict | SIGNOFF PASS at both levels | not run in full | |
