@@ -42,4 +42,4 @@ Hold repair added 7,804 buffers. Most of them sit on the scan links, whose SI pi
 
 Global routing used 28.9% of M2, 27.8% of M3, 15.3% of M4, 3.6% of M5 and 1.8% of M6.
 
-An earlier run on the RTL before commit a37445a went through detailed routing: the router's violations fell from 13,092 to 0 in four iterations in 62 minutes (17.3 GB). The fill step then stopped with ``DPL-0050 No fillers found for RVTN``, because the filler list named LVT cells only, so no routed database was written. The list now names all three threshold flavours, and the rerun on the current RTL was still in detailed routing when this record was written. Detailed routing, the GDS, the views and the sign-off run of the current tile are therefore not recorded here.
+An earlier run on the RTL before commit a37445a went through detailed routing: the router's violations fell from 13,092 to 0 in four iterations in 62 minutes (17.3 GB). The fill step then stopped with ``DPL-0050 No fillers found for RVTN``, because the filler list named LVT cells only, so no routed database was written. The list now names all three threshold flavours. The rerun on the current RTL stopped during the shift-mode hold repair after global routing, with no error in its log, when the session that ran it ended, so detailed routing of the current RTL was not reached. The GDS, the views and the sign-off run of the current tile are therefore not recorded here.
