@@ -37,3 +37,5 @@ Global placement runs once inside three regions of the spine, which the script f
 .. image:: corr_array_spine_placed.png
 
 Hold was not repaired at this stage, and the top's own scan chains, clock tree and routing were not rerun on this placement.
+
+The top floorplan check (``make -f flow/corr_array/Makefile check``) passed all its checks on this placement: two rows of four, the lower row in MX, channels of 9.582 um, no cell over a tile or in a channel, the ports on their edges and signal routing on M1 to M7. On a copy with tile 5 turned to R0, one cell moved into a channel and ``res_valid`` moved to the west edge, it reported those three failures and exited with 1.
