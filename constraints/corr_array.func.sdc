@@ -49,8 +49,8 @@ set_output_delay {*}$fabric -max 1000 [get_ports -filter "direction == output" a
 set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
 
 # Scan ports
-# Chains 0 to 45 run on clk and chains 46 and 47 on hclk. The ports carry no data in this mode, so they
-# are given no outside budget and their paths inside the array stay timed against the full period.
+# Chains 0 to 45 run on clk and chains 46 and 47 on hclk. The tester holds the ports in this mode, so
+# they get a nominal 100 ps outside and their paths inside the array stay timed against the full period.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 46} {incr chain} {
@@ -59,10 +59,14 @@ for {set chain 0} {$chain < 46} {incr chain} {
 }
 set fabric_scan_in [get_ports {scan_in[46] scan_in[47]}]
 set fabric_scan_out [get_ports {scan_out[46] scan_out[47]}]
-set_input_delay {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
-set_input_delay {*}$fabric 0 $fabric_scan_in
-set_output_delay {*}$fabric 0 $fabric_scan_out
+set_input_delay {*}$core -max 100 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 100 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 100 $fabric_scan_in
+set_input_delay {*}$fabric -min 0 $fabric_scan_in
+set_output_delay {*}$fabric -max 100 $fabric_scan_out
+set_output_delay {*}$fabric -min 0 $fabric_scan_out
 
 # Resets
 # rst_n is asserted asynchronously and reaches the core only through its reset synchronizer, so it is

@@ -42,17 +42,17 @@ reason = "scan flops and the top's own chains are inserted after synthesis"
 # Fabric reset, released in step with hclk as AMBA requires
 [[timing.port]]
 name = "hresetn"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Scan ports, idle in the functional mode
+# Scan ports, held by the tester in the functional mode
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
