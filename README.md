@@ -4,7 +4,7 @@
 
 ![Placed tile](runs/corr_tile_placed.png)
 
-The design is **not signed off**. The RTL and its testbench are complete, the tile is through global routing, and the top is through placement and its clock tree. Detailed routing, the final views of the tile and the sign-off runs of both levels are open (see Status).
+The design is **not signed off**. The RTL and its testbench are complete, the tile is through global routing, and the top is through placement, with a clock tree built on an earlier placement. Detailed routing, the final views of the tile and the sign-off runs of both levels are open (see Status).
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ Timing figures before extraction are estimates, and so is every figure that invo
 | Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | e0a7481, `signoff run --only mutants` |
 | Coverage, top | 90% lines and branches | 99.6% lines, 98.0% branches | e0a7481, `signoff run --only coverage` |
 | Tile cells | 26,000 planned, 52,000 in the limits | 55,379 at LAGS 128, 44,308 at LAGS 96 | f9e3f3c and 2e7b746, tile synthesis ([record](runs/first_synthesis.rst)) |
-| Top cells | 15,000 planned, 30,000 in the limits | 37,522 at synthesis | 2e7b746, top synthesis ([record](runs/array_placement.rst)) |
+| Top cells | 15,000 planned, 30,000 in the limits | 37,584 at synthesis | 3b276a6, top synthesis ([record](runs/array_placement.rst)) |
 | Tile outline | about 1.3:1, 56% | 126.6 x 164.7 um core, 56.0% | 2e7b746, tile floorplan |
 | Tile setup, slow corner | WNS at least 0 | +120.6 ps at global route, TNS 0 | 2e7b746, tile route stage |
 | Tile hold, fast corner | at least 0 | +12.2 ps at global route | 2e7b746, tile route stage |
@@ -45,5 +45,5 @@ Every stage writes its database under `build/` and runs again only when the cont
 
 - The twelve bench runs pass on the RTL. Coverage and mutants pass at both levels. Six mutants survive and are listed in [runs/bench.rst](runs/bench.rst).
 - The tile routes globally with no overflow and positive setup and hold at its corners. A detailed route of the previous RTL finished with no router violations.
-- The top is placed against views written from the tile's clock-tree database. Its clock tree balances the top's port registers to the tiles' port registers within 28 ps. Global routing of the top did not converge in the time given, which the scan enable net (one driver for 8,806 pins) is suspected of causing.
+- The top is placed against views written from the tile's clock-tree database, with +124.9 ps of setup slack at the slow corner. A clock tree built on the earlier placement balances the top's port registers to the tiles' port registers within 28 ps. Global routing of the top had not cleared its overflow when it was stopped, and the scan enable net (one driver for 8,806 pins) is the first suspect.
 - Not yet run: detailed routing of the top, the GDS of both levels, the full sign-off of both levels, static IR drop, flat timing, the scan shift simulation and the four-state simulation.
