@@ -43,6 +43,7 @@ Every stage writes its database under `build/` and runs again only when the cont
 
 ## Status
 
+- `make test` passed 8 of 8 checks in a clean clone of commit b88e7a5 with an empty home folder, in about 27 minutes.
 - The twelve bench runs pass on the RTL. Coverage and mutants pass at both levels. Six mutants survive and are listed in [runs/bench.rst](runs/bench.rst).
 - The tile routes globally with no overflow and positive setup and hold at its corners. A detailed route of the previous RTL finished with no router violations.
 - The top is placed against views written from the tile's clock-tree database, with +124.9 ps of setup slack at the slow corner. A clock tree built on the earlier placement balances the top's port registers to the tiles' port registers within 28 ps. Global routing of the top had not cleared its overflow when it was stopped, and the scan enable net (one driver for 8,806 pins) is the first suspect.
