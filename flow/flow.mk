@@ -37,7 +37,7 @@ scan_stitch_inputs := $(BUILD)/place.odb $(DESIGN_DIR)/scan_stitch.tcl $(COMMON)
 cts_inputs := $(BUILD)/scan_stitch.odb $(DESIGN_DIR)/cts.tcl $(COMMON) $(ROOT)/constraints/$(DESIGN).shift.sdc
 route_inputs := $(BUILD)/cts.odb $(DESIGN_DIR)/route.tcl $(COMMON) $(ROOT)/constraints/$(DESIGN).shift.sdc
 final_inputs := $(BUILD)/route.odb $(DESIGN_DIR)/final.tcl $(COMMON)
-views_inputs := $(BUILD)/final.odb $(BUILD)/final.spef $(DESIGN_DIR)/views.tcl $(COMMON)
+views_inputs := $(BUILD)/final.odb $(BUILD)/final.spef $(DESIGN_DIR)/views.tcl $(FLOW_DIR)/common/views.tcl $(COMMON)
 
 # Run a stage when the hash of its inputs and command differs from its stamp
 # $(1) stage, $(2) database that it writes, $(3) command

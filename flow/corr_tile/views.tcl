@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common/session.tcl
+source $flow_dir/common/views.tcl
 
 # Load one corner only
 # With several corners loaded, every timing view would take the slow corner's clock-to-output.
@@ -33,33 +34,14 @@ if {$source_stage eq "final"} {
 }
 
 # Constrain without driving cells
-# A driving cell on the clock port would be counted into every arc of the model.
 set view_sdc $views_dir/$design.views.sdc
-set source [open $func_sdc]
-set target [open $view_sdc w]
-foreach line [split [string trimright [read $source]] \n] {
-  if {![string match "set_driving_cell *" $line]} {
-    puts $target $line
-  }
-}
-close $source
-close $target
+write_view_sdc $func_sdc $view_sdc
 read_sdc $view_sdc
 
 # Report the slack at this corner
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "views: %s corner setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
-
-# Write the timing model
-write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
-puts "views: wrote $views_dir/${design}_$corner.lib"
-
-# Write the abstract once
-if {$corner eq [lindex $view_corners 0]} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  puts "views: wrote $views_dir/$design.lef"
-}
 
 # Record the clock insertion delay
 # A placed tile has no clock tree yet, so its views carry an ideal clock and no insertion file.
@@ -88,4 +70,15 @@ if {$source_stage eq "final"} {
     $corner $mean_all $mean_ports $count]
 } else {
   puts "views: $corner corner written from $source_stage.odb"
+}
+
+# Write the timing model
+# The model is written after the arrivals are read, because writing it clears the timing graph.
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+puts "views: wrote $views_dir/${design}_$corner.lib"
+
+# Write the abstract once
+if {$corner eq [lindex $view_corners 0]} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  puts "views: wrote $views_dir/$design.lef"
 }
