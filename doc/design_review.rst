@@ -78,8 +78,8 @@ First review
    * - R13
      - 1,024 return wires do not fit through a 30 um spine.
      - high
-     - The two tiles of a column share one bus, ORed again at each column, and the spine is about 40 um high.
-     - Top global route (open until the top is routed)
+     - The two tiles of a column share one bus, ORed again at each column. A spine of 40 um still overflowed in global routing where the settings and status buses meet the scheduler, so it is about 60 um high.
+     - Top global route, recorded in the array routing run
    * - R14
      - The output budget would be eaten by clock insertion if it counted from the clock pin.
      - not a fault

@@ -165,7 +165,7 @@ Floorplan
    * - Top outline
      - Two rows of four tiles. The lower row is mirrored about the x axis, so its ports face the spine too. Channels between tiles in a row are at most 10 um wide and hold no logic.
    * - Spine
-     - About 40 um high between the rows, set by the horizontal tracks on M2, M4 and M6 that the return bus and the sample buses need. Deskew, crossbar and register file sit at the west end, the readout controller and output registers at the east end, and the scheduler in the middle.
+     - About 60 um high between the rows, set by the horizontal tracks on M2, M4 and M6. The widest crossing is where the settings, rotator and status buses of the eight tiles meet the scheduler. A spine of 40 um (about 1,500 tracks at a 25% reserve) overflowed there in global routing with about 1,900 wires, and 60 um gives about 2,400 tracks at a 20% reserve. Deskew, crossbar and register file sit at the west end, the readout controller and output registers at the east end, and the scheduler in the middle.
    * - Ports
      - Streams, AHB-Lite, clocks, resets and scan enter on the west edge at the spine. Results leave on the east edge at the spine.
    * - Layers

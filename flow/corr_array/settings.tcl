@@ -47,7 +47,8 @@ set lower_orientation MX
 # The channel is aimed below its 10 um limit, so that snapping a tile to the track grid keeps it there.
 set channel_limit 10.0
 set channel_target 9.6
-set spine_target 40.0
+# The spine is sized for the horizontal wires where the settings, rotator and status buses meet the scheduler.
+set spine_target 60.0
 set die_margin_x 6.0
 set die_margin_y 5.0
 set spine_halo_rows 1
@@ -102,7 +103,7 @@ set setup_margin 0
 set hold_margin 15
 
 # Global route
-set layer_adjustment 0.25
+set layer_adjustment 0.20
 set route_setup_limit -50
 
 # Layout stream
