@@ -328,6 +328,8 @@ Requests that meet
 Resets
 ------
 
+``rst_n`` must be held low for at least four ``clk`` cycles, with ``clk`` running, because the synchronous resets behind its synchronizer reach the tiles' registers through a further register stage. ``hresetn`` must be held low for at least one ``hclk`` cycle.
+
 A core reset alone (``rst_n`` low) clears the datapath, the lane alignment, the scheduler, every pending dump and the status counters. ``res_req_ready`` and ``res_valid`` are low until the internal reset has ended. Lane samples are dropped. The staged settings in the register file are kept, and ``COMMIT`` reads CORE_RESET. After the reset the core fetches one full copy of the staged settings, and the scheduler stays idle until it has arrived. Lanes then stay out of lock until the next ALIGN.
 
 A fabric reset alone (``hresetn`` low) clears the register file. If the core holds a full copy of the settings, the register file is then reloaded from it, and any transfer gets wait states until the reload is complete. If the core does not hold one, or is itself in reset, the register file keeps its reset values and the core fetches a copy of them. A copy in flight at either reset is cancelled at both ends.
