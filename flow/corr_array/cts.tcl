@@ -98,7 +98,7 @@ for {set column 0} {$column < $tile_columns} {incr column} {
   for {set hop 1} {$hop <= $hops} {incr hop} {
     set x [expr {$core_left + $hop * ($pin_x - $core_left) / $hops}]
     set master [expr {$hop == $hops ? $clock_root_buffer : [lindex $clock_buffers end]}]
-    set inst [place_buffer clk_tiles_c${column}_$hop $master $x $trunk_y]
+    set inst [place_buffer clk_tiles_c${column}_buffer$hop $master $x $trunk_y]
     [$inst findITerm A] connect $net
     set net [drive $inst clk_tiles_c${column}_$hop]
   }
@@ -135,15 +135,16 @@ proc mean_arrival {pins} {
 }
 
 # Find the clock pins of the registers behind the clk ports and of the tiles
+# The registers are matched by their database names, since the timing names of the kept hierarchy differ.
 proc port_register_clocks {} {
   set core [dict create]
   foreach cell [all_registers -clock clk -edge_triggered -cells] {
-    dict set core [get_full_name $cell] 1
+    dict set core [[sta::sta_to_db_inst $cell] getName] $cell
   }
   set pins {}
   foreach inst [port_registers] {
     if {[dict exists $core [$inst getName]]} {
-      lappend pins [get_pins [$inst getName]/CLK]
+      lappend pins [[dict get $core [$inst getName]] find_pin CLK]
     }
   }
   return $pins
@@ -261,7 +262,8 @@ for {set step 0} {$step < $clock_delay_limit} {incr step} {
   if {$previous ne ""} {
     set buffer_delay [expr {abs($late - $previous) / $count}]
   }
-  if {abs($late) <= $clock_balance_tolerance} {
+  # Stop once a further buffer would overshoot by more than it corrects, or the two sides alternate for ever.
+  if {abs($late) <= max($clock_balance_tolerance, $buffer_delay / 2)} {
     break
   }
   set count [buffers_for [expr {abs($late)}]]
