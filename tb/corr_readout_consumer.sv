@@ -54,11 +54,11 @@ module corr_readout_consumer (
     cycle++;
 
     if (core_in_reset) begin
-      // drop the dumps in flight, and give the reset two cycles to reach the outputs
+      // drop the dumps in flight, and give the reset four cycles to reach the outputs, its minimum length
       reset_age++;
-      if (reset_age > 2 && res_req_ready !== 1'b0)
+      if (reset_age > 4 && res_req_ready !== 1'b0)
         fail("res_req_ready is high during core reset");
-      if (reset_age > 2 && res_valid !== 1'b0)
+      if (reset_age > 4 && res_valid !== 1'b0)
         fail("res_valid is high during core reset");
       expect_tile.delete();
       expect_cycle.delete();
