@@ -79,6 +79,9 @@ set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The core samples those bundles only after the synchronized request, so they have no hold relation.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# The bound above counts from the hclk edge, so for hresetn it would also hold the port's 1.0 ns input budget.
+# Its path to the core's synchronizer gets that budget on top of the core period.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 # Every path from clk to hclk ends on a synchronizer or on a bundle that is held while its request is
 # synchronized, so one core period bounds its skew.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
