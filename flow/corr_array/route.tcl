@@ -15,6 +15,10 @@ set block [ord::get_db_block]
 # M8 and M9 carry the supplies alone.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+# M4 and M6 carry the spine's long buses and see few cell pins, so they keep a smaller reserve.
+foreach layer {M4 M6} {
+  set_global_routing_layer_adjustment $layer 0.10
+}
 
 # Route globally
 # The router stops with an error while any edge overflows, so a return means no overflow.
