@@ -1,0 +1,307 @@
+# Flat array timing
+
+# Load the tile's library list and the session helpers
+source [file join [file dirname [info script]] .. flow corr_tile settings.tcl]
+source $flow_dir/common/session.tcl
+
+# Take the mode and corner of this session
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out_dir $::env(FLAT_DIR)
+file mkdir $out_dir
+set figures [dict create mode $mode corner $corner]
+
+# Print a progress line
+proc step {text} {
+  global mode corner
+  puts "flat: $mode $corner: $text"
+}
+
+# Read this corner's libraries only
+# The kit's suppression file calls the OpenROAD command, which OpenSTA names suppress_msg.
+proc suppress_message {tool id} {
+  suppress_msg $id
+}
+set corners [dict create $corner [dict get $corners $corner]]
+step "reading the [dict get $corners $corner] libraries"
+load_libraries
+
+# Link the array with the tile netlist in every tile
+set tile_netlist $::env(FLAT_TILE_NETLIST)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+step "reading $tile_netlist and $top_netlist"
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design corr_array
+
+# Check that every tile holds the tile netlist
+set tiles {}
+for {set index 0} {$index < 8} {incr index} {
+  set cell [get_cells -quiet u_tile$index]
+  if {$cell eq "" || [get_property $cell ref_name] ne "corr_tile" || ![get_property $cell is_hierarchical]} {
+    error "u_tile$index is not a linked corr_tile"
+  }
+  lappend tiles u_tile$index
+}
+
+# Find the leaf cells without a timing model
+# Taps and fillers have neither Liberty nor pins and do no harm, so only an unmodelled cell with pins counts.
+set unmodelled [dict create]
+set unmodelled_logic 0
+set leaf_count 0
+foreach inst [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+  incr leaf_count
+  if {[$inst liberty_cell] ne "NULL"} {
+    continue
+  }
+  set master [get_property $inst ref_name]
+  if {![dict exists $unmodelled $master]} {
+    dict set unmodelled $master [dict create count 0 pins [llength [get_pins -quiet -of_objects $inst]]]
+  }
+  dict with unmodelled $master {
+    incr count
+    if {$pins} {
+      incr unmodelled_logic
+    }
+  }
+}
+dict set figures leaf_cells $leaf_count
+dict set figures unmodelled_cells $unmodelled_logic
+set listing [lmap master [dict keys $unmodelled] {
+  format "%s %d%s" $master [dict get $unmodelled $master count] \
+    [expr {[dict get $unmodelled $master pins] ? " with pins" : ""}]
+}]
+step "$leaf_count leaf cells, without a timing model [expr {[llength $listing] ? [join $listing ", "] : "none"}]"
+
+# Annotate the top and each tile copy
+# Read without -corner, because here read_spef -corner replaces the corner's parasitics instead of
+# adding to them. The session holds one corner, so every file still lands on it.
+set top_spef $::env(FLAT_TOP_SPEF)
+set tile_spef $::env(FLAT_TILE_SPEF)
+foreach path [concat top $tiles] {
+  set spef [expr {$path eq "top" ? $top_spef : $tile_spef}]
+  if {![file exists $spef]} {
+    step "no SPEF at $spef for $path, so this is a dry run"
+  } elseif {$path eq "top"} {
+    step "reading $spef"
+    read_spef $spef
+  } else {
+    step "reading $spef into $path"
+    read_spef -path $path $spef
+  }
+}
+
+# Tell whether a driver reaches a load
+proc drives_load {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "the annotation report names $name, which is not in the design"
+  }
+  set found 0
+  set pins [$pin connected_pin_iterator]
+  while {!$found && [$pins has_next]} {
+    set other [$pins next]
+    set found [expr {[$other is_load] && ![$other is_hierarchical]}]
+  }
+  $pins finish
+  return $found
+}
+
+# Count the drivers left without parasitics
+# A driver without a load (an unused input, a clock tree's dummy load) has no wire to annotate and is
+# counted apart. Every other driver is charged to the SPEF that should carry its net, the tile's for
+# pins inside a tile. The report lists the loads of a partly annotated driver below it.
+set annotation_report $out_dir/annotation.rpt
+report_parasitic_annotation -report_unannotated > $annotation_report
+set counts [dict create unannotated_top 0 unannotated_tile 0 unannotated_unloaded 0 partial_top 0 partial_tile 0]
+set totals [dict create]
+set section ""
+set stream [open $annotation_report]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+    dict set totals $section $count
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> pin]} {
+    set owner [expr {[regexp {^u_tile[0-7]/} $pin] ? "tile" : "top"}]
+    if {$section eq "unannotated" && ![drives_load $pin]} {
+      set owner unloaded
+    }
+    dict incr counts ${section}_$owner
+  } elseif {$section ne "partial" || ![regexp {^  \S+$} $line]} {
+    close $stream
+    error "unexpected line in $annotation_report: $line"
+  }
+}
+close $stream
+if {[lsort [dict keys $totals]] ne {partial unannotated}} {
+  error "$annotation_report lacks its driver counts"
+}
+foreach section {unannotated partial} {
+  set listed [expr {[dict get $counts ${section}_top] + [dict get $counts ${section}_tile]}]
+  if {$section eq "unannotated"} {
+    incr listed [dict get $counts unannotated_unloaded]
+  }
+  if {$listed != [dict get $totals $section]} {
+    error "$annotation_report lists other $section drivers than it counts"
+  }
+}
+set figures [dict merge $figures $counts]
+step "drivers without parasitics: [dict get $counts unannotated_top] top, [dict get $counts unannotated_tile]\
+ in tiles, [dict get $counts unannotated_unloaded] without a load, partly annotated [dict get $counts partial_top]\
+ top, [dict get $counts partial_tile] in tiles"
+
+# Read the mode's constraints with the tree counted as built
+set sdc_file $::env(FLAT_SDC)
+step "reading $sdc_file"
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Free the test controls in the shift mode
+# With the clock gates' test enable held at 1, OpenSTA passes no rising edge through the kit's gate, and most
+# registers would go untimed. Left free, the functional paths are timed too, at the shift period.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  step "scan_en and test_mode left free, so the gated clocks reach their registers"
+}
+
+# Time setup and hold
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack -$side]
+  set total [sta::total_negative_slack -$side]
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    error "no $check path found"
+  }
+  set path_end [lindex $ends 0]
+  set start [get_full_name [[[$path_end path] start_path] pin]]
+  set end [get_full_name [$path_end pin]]
+  dict set figures ${check}_wns_ps [format %.1f $worst]
+  dict set figures ${check}_tns_ps [format %.1f $total]
+  dict set figures ${check}_start $start
+  dict set figures ${check}_end $end
+  step [format "%s WNS %.1f ps, TNS %.1f ps, worst path %s to %s" $check $worst $total $start $end]
+  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 1 > $out_dir/$check.rpt
+}
+
+# Give the mid-point of the early and late rising arrivals at a clock pin in ps, or nothing
+proc pin_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set total 0.0
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if {$path eq "NULL"} {
+      return ""
+    }
+    set total [expr {$total + [$path arrival]}]
+  }
+  sta::time_sta_ui [expr {$total / 2}]
+}
+
+# Report the port reference of each clock
+# Flat, the constraints take the mean over every register, the tiles' included, while the top alone
+# averages its own registers. Both means are given, so that a shift of the port budgets shows.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set chosen [array names ::clock_arrival::chosen $name,*]
+  if {[llength $chosen] != 1} {
+    error "the constraints gave $name no reference pin, so its ports count from the ideal edge"
+  }
+  set reference $::clock_arrival::chosen([lindex $chosen 0])
+  set sums [dict create top {0 0.0} tile {0 0.0}]
+  set unclocked {}
+  foreach pin [all_registers -clock $name -clock_pins] {
+    set arrival [pin_arrival $pin]
+    if {$arrival eq ""} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    set side [expr {[regexp {^u_tile[0-7]/} [get_full_name $pin]] ? "tile" : "top"}]
+    lassign [dict get $sums $side] count total
+    dict set sums $side [list [incr count] [expr {$total + $arrival}]]
+  }
+  dict set figures ${name}_unclocked [llength $unclocked]
+  if {[llength $unclocked]} {
+    step "$name rises at none of [llength $unclocked] register clock pins, first [lindex $unclocked 0]"
+  }
+  dict set figures ${name}_reference [get_full_name $reference]
+  dict set figures ${name}_reference_ps [format %.1f [pin_arrival $reference]]
+  dict set figures ${name}_mean_ps [format %.1f [mean_clock_arrival $name]]
+  foreach side {top tile} {
+    lassign [dict get $sums $side] count total
+    dict set figures ${name}_${side}_mean_ps [expr {$count ? [format %.1f [expr {$total / $count}]] : "none"}]
+    dict set figures ${name}_${side}_registers $count
+  }
+  step "$name reference [get_full_name $reference] at [dict get $figures ${name}_reference_ps] ps,\
+ mean [dict get $figures ${name}_mean_ps] ps over all registers, [dict get $figures ${name}_top_mean_ps] ps over\
+ the top's [dict get $figures ${name}_top_registers], [dict get $figures ${name}_tile_mean_ps] ps over the tiles'\
+ [dict get $figures ${name}_tile_registers]"
+}
+
+# Split the worst slack by where the path runs
+# A path inside one tile can be compared with the tile's own timing, and the rest shows the boundary.
+set regions {inside boundary top}
+foreach side {max min} {
+  set worst [dict create inside none boundary none top none]
+  foreach pin [sta::endpoints] {
+    set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] $side]
+    if {$path eq "NULL"} {
+      continue
+    }
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$slack > 1e20} {
+      continue
+    }
+    set end [get_full_name [$path pin]]
+    set start [get_full_name [[$path start_path] pin]]
+    regexp {^(u_tile[0-7])/} $end -> end_tile
+    regexp {^(u_tile[0-7])/} $start -> start_tile
+    set end_inside [regexp {^u_tile[0-7]/} $end]
+    set start_inside [regexp {^u_tile[0-7]/} $start]
+    if {$end_inside && $start_inside && $start_tile eq $end_tile} {
+      set region inside
+    } elseif {$end_inside || $start_inside} {
+      set region boundary
+    } else {
+      set region top
+    }
+    if {[dict get $worst $region] eq "none" || $slack < [dict get $worst $region]} {
+      dict set worst $region $slack
+    }
+  }
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  foreach region $regions {
+    set value [dict get $worst $region]
+    dict set figures ${check}_${region}_ps [expr {$value eq "none" ? "none" : [format %.1f $value]}]
+  }
+  step "$check worst slack inside a tile [dict get $figures ${check}_inside_ps] ps, across a tile boundary\
+ [dict get $figures ${check}_boundary_ps] ps, top only [dict get $figures ${check}_top_ps] ps"
+}
+
+# Count the unconstrained endpoints
+set problems [sta::check_timing_cmd 0 0 0 0 1 0 0]
+set unconstrained 0
+foreach problem $problems {
+  if {![regexp {unconstrained endpoint} [lindex $problem 0]]} {
+    error "unexpected timing check result: [lindex $problem 0]"
+  }
+  incr unconstrained [llength [lrange $problem 1 end]]
+}
+set stream [open $out_dir/unconstrained.rpt w]
+foreach problem $problems {
+  foreach object [lrange $problem 1 end] {
+    puts $stream $object
+  }
+}
+close $stream
+dict set figures unconstrained $unconstrained
+step "$unconstrained unconstrained endpoints"
+
+# Write the figures for the summary
+set stream [open $out_dir/figures.txt w]
+dict for {name value} $figures {
+  puts $stream "$name\t$value"
+}
+close $stream
+step "figures in $out_dir/figures.txt"
