@@ -6,7 +6,7 @@ SHELL := /bin/bash
 TILE_FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 ARRAY_FLOW := $(MAKE) --no-print-directory -f flow/corr_array/Makefile
 
-.PHONY: test tile-place array-place tile signoff-tile signoff-array signoff
+.PHONY: test tile-place array-place tile array handoff signoff-tile signoff-array scripts signoff
 
 # Checks run on every landing
 test:
@@ -19,11 +19,30 @@ tile-place:
 array-place:
 	$(ARRAY_FLOW) place
 
+tile:
+	$(TILE_FLOW) views
+
+array: tile
+	$(ARRAY_FLOW) final
+
+# Hand-off views of both levels
+handoff: array
+	$(ARRAY_FLOW) views
+	scripts/handoff.sh
+
 # Sign-off of each level, the tile first
-signoff-tile:
+# The top's power sources are the bumps that its grid stage lays, kept in signoff/ for the configuration.
+signoff-tile: tile
 	signoff run signoff/corr_tile.toml --out build/signoff/corr_tile
 
-signoff-array: signoff-tile
+signoff-array: array signoff-tile
+	cmp build/corr_array/corr_array.bumps.toml signoff/corr_array.bumps.toml
 	signoff run signoff/corr_array.toml --out build/signoff/corr_array
 
-signoff: signoff-array
+# Own checks of what the sign-off command leaves out
+include scripts/four_state.mk scripts/scan_shift.mk scripts/flat_timing.mk scripts/check_targets.mk
+
+scripts: array
+	$(MAKE) --no-print-directory -k four-state scan-shift flat-timing check-targets
+
+signoff: signoff-array scripts

@@ -33,8 +33,8 @@ signoff_run() {
 
 # Function checks, four cores
 function_lane() {
-  check tile_bench signoff_run signoff/corr_tile.toml --only lock,design,bench,mutants --out build/signoff/corr_tile.bench
-  check array_bench signoff_run signoff/corr_array.toml --only lock,design,bench,mutants --out build/signoff/corr_array.bench
+  check tile_bench signoff_run signoff/corr_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/corr_tile.bench
+  check array_bench signoff_run signoff/corr_array.toml --only lock,design,bench,coverage,mutants --out build/signoff/corr_array.bench
 }
 
 # Flow checks, eight threads

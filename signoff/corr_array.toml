@@ -1,4 +1,4 @@
-include = "signoff/corr_array.limits.toml"
+include = ["signoff/corr_array.limits.toml", "signoff/corr_array.bumps.toml"]
 design = "designs/corr_array.json"
 patience = 4
 

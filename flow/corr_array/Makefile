@@ -44,6 +44,7 @@ cts_inputs := $(BUILD)/scan_stitch.odb $(DESIGN_DIR)/cts.tcl $(COMMON) \
   $(ROOT)/constraints/$(DESIGN).shift.sdc $(TILE_VIEWS)/insertion.txt
 route_inputs := $(BUILD)/cts.odb $(DESIGN_DIR)/route.tcl $(COMMON) $(ROOT)/constraints/$(DESIGN).shift.sdc
 final_inputs := $(BUILD)/route.odb $(DESIGN_DIR)/final.tcl $(COMMON) $(wildcard $(ROOT)/build/corr_tile/final.gds)
+views_inputs := $(BUILD)/final.odb $(BUILD)/final.spef $(DESIGN_DIR)/views.tcl $(COMMON)
 
 # Run a stage when the hash of its inputs differs from its stamp
 # $(1) stage, $(2) database that it writes, $(3) command
@@ -69,7 +70,7 @@ endef
 # The placement picture needs the viewer's offscreen backend.
 OPENROAD := cd $(BUILD) && QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth scan floorplan pdn place scan_stitch cts route final check
+.PHONY: synth scan floorplan pdn place scan_stitch cts route final views check
 
 synth:
 	$(call run_stage,synth,$(SYNTH_ODB),$(ORFS) clean_synth && $(ORFS) synth)
@@ -97,6 +98,11 @@ route: cts
 
 final: route
 	$(call run_stage,final,$(BUILD)/final.odb,$(OPENROAD) $(DESIGN_DIR)/final.tcl)
+
+# Views for the chip, each corner in a session of its own
+views: final
+	$(call run_stage,views,$(BUILD)/views/$(DESIGN).lef,for corner in slow fast; do \
+	  export VIEW_CORNER=$$corner && $(OPENROAD) $(DESIGN_DIR)/views.tcl || exit 1; done)
 
 check: place
 	$(OPENROAD) $(ROOT)/scripts/check_top_floorplan.tcl

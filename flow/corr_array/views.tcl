@@ -1,0 +1,35 @@
+# corr_array views for the chip
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/common/session.tcl
+source $flow_dir/common/views.tcl
+source $flow_dir/corr_array/load.tcl
+
+# Load one corner only
+# With several corners loaded, every timing view would take the slow corner's clock-to-output.
+set corner $::env(VIEW_CORNER)
+set corners [dict create $corner [dict get $corners $corner]]
+set tile_libs [dict create $corner [dict get $tile_libs $corner]]
+stage_start "views $corner"
+set ::clock_tree_built 1
+load_top_libraries
+read_db $build_dir/final.odb
+source $platform_dir/setRC.tcl
+read_spef $build_dir/final.spef
+
+# Constrain without driving cells
+set views_dir $build_dir/views
+file mkdir $views_dir
+set view_sdc $views_dir/$design.views.sdc
+write_view_sdc $func_sdc $view_sdc
+read_sdc $view_sdc
+puts [format "views: %s corner setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Write the timing model and the abstract
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+puts "views: wrote $views_dir/${design}_$corner.lib"
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  puts "views: wrote $views_dir/$design.lef"
+}
