@@ -1,0 +1,60 @@
+Tile routing, layout and first sign-off
+=======================================
+
+The tile of commit 7fe0cb0 (RTL of a37445a, flow of 2e7b746 and later) was taken from its clock-tree database through global and detailed routing, fill, extraction, the GDS and its timing views (``make -f flow/flow.mk views``, 8 threads). The route stage took 76 minutes, 65 of them in detailed routing (17.2 GB at its peak).
+
+.. code-block:: text
+
+   route: global route finished without overflow
+   route: after repair at global route: slow corner setup WNS 118.3 ps, TNS 0.0 ps
+   route: after repair at global route: fast corner hold WNS 15.0 ps, TNS 0.0 ps
+   [INFO DRT-0199]   Number of violations = 0.
+   final: slow corner setup WNS 127.1 ps, TNS 0.0 ps
+   final: fast corner hold WNS 5.4 ps, TNS 0.0 ps
+
+The views stage stopped after the slow corner's Liberty and the LEF with ``invalid command name "NULL"``. Writing the timing model clears the timing graph, so the insertion delay read after it found no arrival. The stage now reads the arrivals first. The tile's insertion to its port registers, from ``views/insertion.txt``, is 299.1 ps at the slow corner, 185.1 ps at the fast corner and 226.2 ps at the typical corner, against 310.3 and 190.2 ps in the early views written from the clock-tree database.
+
+Sign-off
+--------
+
+The first full run (``signoff run signoff/corr_tile.toml``) failed three checks.
+
+.. code-block:: text
+
+   fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR @3: res_valid is high during core reset
+   fail slew/func/TT: 65.321 ps (at most 60), u_delayed_port/read_data[0]$_DFFE_PP_/CLK; 1 of 6350 pins over
+   error run: runs/signoff.csv has no row for corr_tile: run once with --record, and commit it
+
+The netlist runs start every register at a random value, and the power-up reset reaches ``res_valid`` through the synchronizer, the reset fan-out register and the readout's own register. The bench judged ``res_valid`` from the third cycle of the reset, which only a register that starts at zero meets. The interface page now asks for at least four cycles of ``rst_n``, and the bench judges the outputs from the fifth. ``signoff run --only gatesim`` then passed all 24 runs.
+
+The slow clock edge is on one register at the end of a long leaf wire, whose buffer also drives the clock pin of bank 1. It stood in ``signoff/pending`` for the second run, which was recorded with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN corr_tile (not signed off): 26 passed; open: clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core, die
+     - 126.576 x 164.700 um, 128.736 x 166.860 um
+   * - Cells without fill and taps, utilization
+     - 51,872, 59.7%
+   * - Setup WNS, slow, fast, typical (func)
+     - +127.3 ps, +275.1 ps, +229.7 ps
+   * - Hold WNS, slow, fast, typical (func)
+     - +11.6 ps, +5.4 ps, +15.3 ps
+   * - Setup WNS, slow corner (shift, 10 ns)
+     - +7,657 ps
+   * - Clock skew, port skew
+     - 58.8 ps, 20.5 ps
+   * - Router violations, DRC (judged rules)
+     - 0, 0
+   * - Power on the workload
+     - 37.5 mW, 30.9 mW of it in the memories (estimate, typical-only views)
+   * - Static IR drop
+     - 0.58% (4.1 mV), limit 1.0%
+   * - Coverage, mutants
+     - 98.8% lines, 98.7% branches, 96.7% and 90.0% caught
