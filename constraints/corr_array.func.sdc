@@ -74,9 +74,9 @@ set_output_delay {*}$fabric -min 0 $fabric_scan_out
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # The asynchronous assertion of rst_n has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
-# hresetn is released in step with hclk and clears the fabric's flops synchronously, so it is budgeted
-# like the other AHB-Lite inputs.
-set_input_delay {*}$fabric -max 1000 [get_ports hresetn]
+# hresetn is released in step with hclk and clears the fabric's flops synchronously. It also resets the core's
+# synchronizers, whose crossing bound counts from the hclk edge, so its budget is half the fabric period.
+set_input_delay {*}$fabric -max 500 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # Crossings
@@ -85,9 +85,6 @@ set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The core samples those bundles only after the synchronized request, so they have no hold relation.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# The bound above counts from the hclk edge, so for hresetn it would also hold the port's 1.0 ns input budget.
-# Its path to the core's synchronizer gets that budget on top of the core period.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 # Every path from clk to hclk ends on a synchronizer or on a bundle that is held while its request is
 # synchronized, so one core period bounds its skew.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]

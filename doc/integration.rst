@@ -6,7 +6,7 @@ The array ``corr_array`` is delivered as a hard block for the chip floorplan, an
 Views
 -----
 
-``make`` rebuilds every view from the repository. Each level writes its views under ``build/<level>/``.
+``make handoff`` rebuilds both levels from the repository and collects their views in ``build/handoff/corr_tile`` and ``build/handoff/corr_array``.
 
 .. list-table::
    :header-rows: 1
@@ -15,19 +15,23 @@ Views
    * - View
      - Files
    * - Layout
-     - ``final.gds`` (with the kit's cell layouts merged; the memories are black boxes)
+     - ``final.gds`` with the kit's cell layouts merged, the array's with the tile's own stream. The memories are black boxes.
    * - Netlist
-     - ``final.v`` (scan chains stitched)
+     - ``final.v``, with the scan chains stitched
    * - Parasitics
-     - ``final.spef``
+     - ``final.spef``, extracted with the kit's rules
+   * - Placement
+     - ``final.def``
    * - Constraints
-     - ``constraints/<level>.func.sdc`` and ``constraints/<level>.shift.sdc``
-   * - Tile abstract
-     - ``build/corr_tile/views/corr_tile.lef``
-   * - Tile timing
-     - ``build/corr_tile/views/corr_tile_{slow,fast,typical}.lib``, one corner each
+     - ``<level>.func.sdc`` and ``<level>.shift.sdc``
+   * - Abstracts
+     - ``corr_tile.lef`` and ``corr_array.lef``
+   * - Timing models
+     - ``corr_tile_{slow,fast,typical}.lib`` and ``corr_array_{slow,fast}.lib``, each written in a session with its corner alone and without a driving cell on the clock port
+   * - Tile insertion delay
+     - ``insertion.txt``, the tile's clock arrival at its registers and at its port registers for each corner
    * - Tile pin order
-     - ``flow/corr_tile/pin_order.txt``
+     - ``pin_order.txt``
 
 Tile
 ----

@@ -43,7 +43,7 @@ Array ports
    * - ``hresetn``
      - in
      - ``hclk``
-     - Fabric reset, active low, asserted asynchronously and released in step with ``hclk`` (AMBA rule).
+     - Fabric reset, active low, asserted asynchronously and released in step with ``hclk`` (AMBA rule), at most 0.5 ns after the ``hclk`` edge.
    * - ``ahb_hsel`` ... ``ahb_hresp``
      - 
      - ``hclk``

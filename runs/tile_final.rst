@@ -58,3 +58,14 @@ The slow clock edge is on one register at the end of a long leaf wire, whose buf
      - 0.58% (4.1 mV), limit 1.0%
    * - Coverage, mutants
      - 98.8% lines, 98.7% branches, 96.7% and 90.0% caught
+
+ECO attempt on the slow clock edge
+----------------------------------
+
+A scripted ECO on ``route.odb`` read the typical corner alone, found the register clock pins over 55 ps (one, at 65.3 ps), and gave that register a BUFx4 of its own beside it, driven from the leaf net. The buffer was legalized with every other cell locked, the wires of the touched nets were destroyed, and the router was started between ``global_route -start_incremental`` and ``-end_incremental``. The script had extracted the parasitics before the edit, to find the slow pins, and extraction drops the router's patches from the database. The detailed router then treated the whole tile as unrouted and stood at 755,355 violations after 70% of its first pass, so it was stopped and the stage was not added to the flow. The tile's layout, GDS and views are those of the route stage. A second attempt should find the slow pins in a session of its own, or fix the leaf at the clock-tree stage with a tighter clock slew target.
+
+.. code-block:: text
+
+   eco: 1 register clock pins over 55.0 ps
+   eco: u_delayed_port/read_data[0]$_DFFE_PP_/CLK at 65.3 ps gets eco_clock_011038
+       Completing 70% with 755355 violations.

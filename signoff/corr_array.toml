@@ -39,11 +39,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's own chains are inserted after synthesis"
 
-# Fabric reset, released in step with hclk as AMBA requires
+# Fabric reset, released in step with hclk as AMBA requires, within half the fabric period
 [[timing.port]]
 name = "hresetn"
 modes = ["func", "shift"]
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
