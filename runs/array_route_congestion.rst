@@ -16,7 +16,7 @@ The first global route of the top, on the clock-tree database of the 40 um spine
 
 The overflow was horizontal and lay in the spine. Summed over 25 um strips, it peaked between x = 150 and 225 um (20,300 of the 27,400 counted), where the west units (register file, settings, status, crossbar) meet the scheduler. The nets named there are the per-tile settings, rotator and status buses (``held_phase``, ``rot_rate``, ``cmd_offset``, ``lost_count``, ``drop_count``). At x = 179 um, 50 of the spine's 69 routing cells overflowed by 419 tracks in all, so about 1,900 horizontal wires met about 1,500 tracks. The vertical layers were nearly idle, and only the spine offers horizontal tracks below M7, because the tiles block M1 to M6. The scan enable, buffered by the placement stage since, was not the cause.
 
-The spine was raised from 148 to 222 rows (40.0 to 59.9 um), which makes the die 554.8 x 402.8 um, and the reserve was cut from 25% to 20% on every layer. A trial on the early tile views then gave 3,738 tracks of overflow before the extra iterations (2,102 of them in routing cells over the tiles, on nets that reach four or more tiles), and 19 extra iterations did not clear it. With a 10% reserve on M4 and M6, which carry the long buses and see few cell pins, the run on the routed tile's views cleared every overflow after five extra iterations.
+The spine was raised from 148 to 222 rows (40.0 to 59.9 um), which makes the die 555.7 x 403.9 um with the routed tile's outline, and the reserve was cut from 25% to 20% on every layer. A trial on the early tile views then gave 3,738 tracks of overflow before the extra iterations (2,102 of them in routing cells over the tiles, on nets that reach four or more tiles), and 19 extra iterations did not clear it. With a 10% reserve on M4 and M6, which carry the long buses and see few cell pins, the run on the routed tile's views cleared every overflow after five extra iterations.
 
 .. list-table::
    :header-rows: 1

@@ -137,3 +137,73 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      -
      - 5,830
      - :doc:`array_placement_fences`
+   * - tile
+     - 7fe0cb0
+     - detailed route, fill, GDS
+     - +127.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,747
+     - :doc:`tile_final`
+   * - tile
+     - 42f82b9
+     - sign-off, 26 checks pass, clocks open
+     - +127.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,747
+     - :doc:`tile_final`
+   * - top
+     - 3b276a6 flow
+     - global route, 40 um spine
+     -
+     -
+     -
+     - 39,210
+     -
+     -
+     - :doc:`array_route_congestion`
+   * - top
+     - d2fdfe1 flow
+     - global route, 60 um spine, stopped
+     -
+     -
+     -
+     - 3,738
+     -
+     -
+     - :doc:`array_route_congestion`
+   * - top
+     - 783b08f flow
+     - placement, 555.7 x 403.9 um
+     - +108.9
+     - 0
+     -
+     -
+     -
+     - 5,914
+     - :doc:`array_final`
+   * - top
+     - 783b08f flow
+     - clock tree
+     - +3.1
+     - 0
+     - -33.0
+     -
+     -
+     - 7,374
+     - :doc:`array_final`
+   * - top
+     - ad7f75d flow
+     - global route after repair
+     - -4.3
+     - -4.7
+     - +14.5
+     - 0
+     -
+     -
+     - :doc:`array_final`
