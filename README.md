@@ -37,14 +37,20 @@ You need the tools of the `chip` machine: OpenROAD-flow-scripts in `/opt/orfs` w
 | `make test` | The landing checks: lock, design, bench and mutants of both levels, the tile flow through placement with its floorplan check, the early sign-off runs of both levels, and the top's synthesis from views of the placed tile. CI runs this command through `.ci/run`, and it ends with a line of passed and failed checks. |
 | `make tile-place` | The tile flow through placement, in `build/corr_tile`. `make -f flow/flow.mk views` continues to the routed tile and its views. |
 | `make array-place` | The top flow through placement, in `build/corr_array`, from the tile's views. |
-| `make signoff` | Sign-off of the tile, then of the top. |
+| `make tile`, `make array` | Both levels from synthesis to the routed layout, the GDS and the tile's views, in `build/corr_tile` and `build/corr_array`. |
+| `make handoff` | The hand-off views of both levels (GDS, netlist, SPEF, DEF, LEF, Liberty, SDC, the tile pin order), collected in `build/handoff`. |
+| `make signoff` | Both levels built, the sign-off command run on the tile and then on the top, and the project's own checks below. |
+| `make four-state` | Icarus simulation of the array's RTL from an unknown state: no control output may be unknown after reset. |
+| `make scan-shift` | Trace and Verilator shift of every scan chain of the routed tile and array. |
+| `make flat-timing` | OpenSTA on the routed top with all eight tile netlists and their parasitics, each mode at the slow and fast corners. |
+| `make check-targets` | The targets that the sign-off command does not measure: SLVT share, utilization, tile aspect, channel widths and the clock arrival at the port registers. |
 
 Every stage writes its database under `build/` and runs again only when the content of its inputs changes.
 
 ## Status
 
-- `make test` passed 8 of 8 checks in a clean clone of commit b88e7a5 with an empty home folder, in about 27 minutes.
-- The twelve bench runs pass on the RTL. Coverage and mutants pass at both levels. Six mutants survive and are listed in [runs/bench.rst](runs/bench.rst).
-- The tile routes globally with no overflow and positive setup and hold at its corners. A detailed route of the previous RTL finished with no router violations.
-- The top is placed against views written from the tile's clock-tree database, with +124.9 ps of setup slack at the slow corner. A clock tree built on the earlier placement balances the top's port registers to the tiles' port registers within 28 ps. Global routing of the top had not cleared its overflow when it was stopped, and the scan enable net (one driver for 8,806 pins) is the first suspect.
-- Not yet run: detailed routing of the top, the GDS of both levels, the full sign-off of both levels, static IR drop, flat timing, the scan shift simulation and the four-state simulation.
+- RTL freeze: the RTL of commit 3b276a6 is frozen (see the plan). The first full pass called for no RTL change.
+- The tile is routed with no router violations, streamed and signed off except one item: `signoff run signoff/corr_tile.toml` gives SIGNOFF OPEN, with 26 checks passing and the clock slew at one register (65.3 ps against 60 ps at the typical corner) pending. An ECO on the routed tile was tried and failed ([record](runs/tile_final.rst)).
+- The top's global route clears its overflow with a 60 um spine ([record](runs/array_route_congestion.rst)). Its detailed route ran one pass of the router only, so the top's layout is dirty and its sign-off lists the violations ([record](runs/array_final.rst)).
+- `make test` passed 7 of 8 checks in a clean clone of commit 42f82b9 with an empty home folder, in about 23 minutes. The eighth, the top's early sign-off, refused a 2.0 ns `set_max_delay` on `hresetn`. The constraint was replaced by a 0.5 ns input budget, and that early run then passed.
+- The project's own checks are recorded in [runs/own_checks.rst](runs/own_checks.rst). Every open sign-off item stands in `signoff/pending` with its figure and cause.
