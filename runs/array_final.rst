@@ -35,4 +35,4 @@ The global route cleared its overflow after five extra iterations (see the array
 Detailed route
 --------------
 
-The detailed router with the stage's 4 threads reached half of its first pass after 36 minutes, at 11,153 violations, and was stopped. A session of its own on ``route_global.odb`` with 11 threads reached 80% of the first pass after 36 minutes, at 14,118 violations. At that pace the router's later passes would have ended too late for a sign-off run in the same session, so it was stopped too, and the first pass alone was run with 14 threads (``-droute_end_iter 1``). The routed database is therefore dirty, and its violations stand in the sign-off results below. It was written by that session and not by the route stage, so ``make`` builds the top's route stage again.
+The detailed router with the stage's 4 threads reached half of its first pass after 36 minutes, at 11,153 violations, and was stopped. A session of its own on ``route_global.odb`` with 11 threads reached 80% of the first pass after 36 minutes, at 14,118 violations. At that pace the router's later passes would have ended too late for a sign-off run in the same session, so it was stopped too, and the router was started again with 14 threads and ``-droute_end_iter 1``, meant to stop after its first pass. That pass ended at 22,964 violations after 42 minutes. The option counts from zero, so the router went on to a second pass, which had reached 20% at 17,820 violations after 13 minutes.
