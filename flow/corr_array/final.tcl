@@ -40,14 +40,17 @@ puts "final: worst paths in $build_dir/final_paths.rpt and $build_dir/final_hold
 
 # Stream the layout with the kit's cells and the tile's own stream
 # The technology file names its LEFs relative to the DEF's folder, or the stream loses its vias.
+# The kit ships no layout for the memories inside the tiles, so their cells stay empty in the stream.
 set streams $cell_gds
+set empty_cells {fakeram.*}
 if {[file exists $tile_gds]} {
   lappend streams $tile_gds
   puts "final: tile stream from $tile_gds"
 } else {
-  set ::env(GDS_ALLOW_EMPTY) $tile_master
+  lappend empty_cells $tile_master
   puts "final: no tile stream at $tile_gds, so the tiles stay empty cells"
 }
+set ::env(GDS_ALLOW_EMPTY) [join $empty_cells |]
 puts "final: streaming $build_dir/final.gds"
 set technology $build_dir/final.lyt
 exec python3 [file join $::env(FLOW_HOME) util generate_klayout_tech.py] \

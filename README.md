@@ -2,7 +2,7 @@
 
 `corr_array` is the recirculating lag-correlator array of an FXF radio-telescope correlator: eight hardened `corr_tile` baseline tiles around a spine of top logic, on ASAP7 at 1.0 GHz. Each tile stores 4,096-sample segments of two sub-band streams, replays them in up to eight passes of 96 lags, and folds the lag sums into 32-bit banks that are read out on a 128-bit result port. The top deskews 16 lanes, routes any lane to any tile input, schedules the passes and holds the AHB-Lite registers. The design is described in [doc/plan.rst](doc/plan.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the hand-off in [doc/integration.rst](doc/integration.rst).
 
-![Placed tile](runs/corr_tile_placed.png)
+![Routed array](runs/corr_array_routed.png)
 
 The design is **not signed off**. The RTL and its testbench are complete, the tile is through global routing, and the top is through placement, with a clock tree built on an earlier placement. Detailed routing, the final views of the tile and the sign-off runs of both levels are open (see Status).
 
