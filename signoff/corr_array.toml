@@ -85,3 +85,36 @@ load_ff = 10
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Clock-domain crossings between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.copy_req", "u_regfile.reload_req", "u_regfile.snap_ack", "u_settings.copy_ack", "u_settings.core_ready", "u_settings.fetch", "u_settings.reload_ack", "u_status.snap_req"]
+reason = "request and acknowledge flags of the settings copy, reload and fetch and of the status snapshot, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.sync", "u_fabric_up_sync.meta", "u_fabric_up_sync.q"]
+reason = "core reset, asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_alive", "u_core_reset_sync.sync"]
+reason = "the fabric's state flag and the core's synchronized reset clear the other domain's synchronizer asynchronously, and its release is synchronized there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.g_tile[*].rate", "u_regfile.staged_phase_load", "u_regfile.g_tile[*].phase", "u_regfile.g_tile[*].passes", "u_regfile.g_tile[*].offset", "u_regfile.g_tile[*].length", "u_regfile.g_tile[*].enable", "u_regfile.g_skip[*].skip_word", "u_regfile.staged_route", "u_regfile.staged_lane_enable", "u_regfile.staged_deskew_window", "u_regfile.staged_clear", "u_regfile.staged_align", "u_settings.route", "u_settings.lane_enable", "u_settings.deskew_window", "u_status.snap_segment", "u_status.snap_pending", "u_status.snap_lost_count", "u_status.snap_lane_lock", "u_status.snap_lane_fault", "u_status.snap_gap_max", "u_settings.tile_rate", "u_settings.tile_phase", "u_settings.tile_passes", "u_settings.tile_offset", "u_settings.tile_length", "u_settings.tile_enable", "u_settings.skip", "u_status.snap_empty_request", "u_status.snap_drop_count", "u_status.snap_clip_count", "u_status.snap_busy", "u_status.snap_aligning"]
+reason = "settings and status bundles, held by the sender while its request is synchronized, and loaded by the receiver only after that synchronized request"
+
+# AHB-Lite signals that the register slave does not need
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave never answers with an error, so HRESP stays OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every register is a word, so the byte address bits are not decoded, and the slave treats each beat alone, so burst, protection and the SEQ/NONSEQ distinction are ignored"
