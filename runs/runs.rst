@@ -207,3 +207,23 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      -
      -
      - :doc:`array_final`
+   * - top
+     - 83ebaa0
+     - detailed route, two router passes, final
+     - -1.1
+     - -1.1
+     - -10.6
+     - 0
+     - 4,392
+     - 7,431
+     - :doc:`array_final`
+   * - top
+     - 83ebaa0
+     - sign-off in parts, extracted
+     - -5.2
+     - -8.0
+     - -10.6
+     - 0
+     - 3,728
+     - 7,431
+     - :doc:`array_final`

@@ -8,25 +8,28 @@ The design is **not signed off**. The RTL and its testbench are complete, the ti
 
 ## Targets and results
 
-Timing figures before extraction are estimates, and so is every figure that involves the memories, whose views are typical only.
+Figures from the sign-off command name its run. Every figure that involves the memories rests on their typical-only views and is an estimate. The top's layout comes from a detailed route stopped after two passes of the router, so its figures are those of a dirty layout.
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Pass gap | at most 62 cycles | 10 cycles | e0a7481, bench `test=workload` |
-| Readout latency | at most 8 cycles | 6 cycles for every tile | e0a7481, bench `test=readout` |
-| Readout latency spread | 0 | 0 | e0a7481, bench `test=readout` |
-| Bench runs | 12 at most, under 40 s | 12 pass, 14.4 s | e0a7481, `signoff run --only bench` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | e0a7481, `signoff run --only mutants` |
-| Coverage, top | 90% lines and branches | 99.6% lines, 98.0% branches | e0a7481, `signoff run --only coverage` |
-| Tile cells | 26,000 planned, 52,000 in the limits | 55,379 at LAGS 128, 44,308 at LAGS 96 | f9e3f3c and 2e7b746, tile synthesis ([record](runs/first_synthesis.rst)) |
-| Top cells | 15,000 planned, 30,000 in the limits | 37,584 at synthesis | 3b276a6, top synthesis ([record](runs/array_placement.rst)) |
-| Tile outline | about 1.3:1, 56% | 126.6 x 164.7 um core, 56.0% | 2e7b746, tile floorplan |
-| Tile setup, slow corner | WNS at least 0 | +120.6 ps at global route, TNS 0 | 2e7b746, tile route stage |
-| Tile hold, fast corner | at least 0 | +12.2 ps at global route | 2e7b746, tile route stage |
-| Top setup, slow corner | WNS at least 0 | +124.9 ps placed (ideal clock), TNS 0 | 3b276a6, top place stage ([record](runs/array_placement_fences.rst)) |
-| SLVT share | at most 32% of cells | 24.9% tile after the clock tree, 12.0% top | 2e7b746, tile and top clock tree stages |
-| Static IR drop | 1.0% tile, 2.0% top | not run | |
-| Sign-off verdict | SIGNOFF PASS at both levels | not run in full | |
+| Pass gap | at most 62 cycles | 10 cycles | 42f82b9, bench `test=workload` in `signoff run` |
+| Readout latency | at most 8 cycles, the same for every tile | 6 cycles, spread 0 | 42f82b9, bench `test=readout` in `signoff run` |
+| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | 42f82b9, `signoff run` of each level |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7% / 90.0%, top 93.3% / 90.0% | 42f82b9 and 85e10c4, `signoff run` |
+| Tile cells | 52,000 in the limits (1.5 times at synthesis) | 44,308 at synthesis, 51,872 placed | 7fe0cb0, tile `signoff run` ([record](runs/tile_final.rst)) |
+| Top cells | 30,000 in the limits (1.5 times at synthesis) | 37,584 at synthesis, 55,465 placed | 83ebaa0, top `signoff run` ([record](runs/array_final.rst)) |
+| Tile outline | about 1.3:1, 56% at floorplan | die 128.736 x 166.860 um, aspect 1.301, 59.3% routed | 7fe0cb0, `make check-targets` |
+| Top outline | channels at most 10 um | die 555.744 x 403.920 um, channels 9.552 um, spine 59.94 um | 83ebaa0, `make check-targets` |
+| Tile setup, SS, func | WNS at least 0 | +127.3 ps, TNS 0 (shift +7,657 ps) | 7fe0cb0, tile `signoff run` |
+| Tile hold, FF and SS | at least 0 | +5.4 ps FF, +11.6 ps SS | 7fe0cb0, tile `signoff run` |
+| Top setup, SS, func | WNS at least 0 | -5.2 ps, TNS -8.0 ps (shift -85.4 ps) | 83ebaa0, top `signoff run --only timing` |
+| Top hold, FF | at least 0 | -10.6 ps, TNS -199.6 ps | 83ebaa0, top `signoff run --only timing` |
+| Flat timing, all tiles and top | setup and hold at least 0 | setup -44.4 ps SS, hold -10.6 ps FF | 83ebaa0, `make flat-timing` |
+| SLVT share | at most 32% of cells | tile 24.9%, top 12.8%, array 23.5% | 83ebaa0, `make check-targets` |
+| Clock slew | 60 ps at TT | tile 65.3 ps on 1 pin, top 125.8 ps on 8 pins | tile and top `signoff run` |
+| Static IR drop | 1.0% tile, 2.0% top, 3% in all | tile 0.58%; top 7.42% VDD, 5.70% VSS | tile and top `signoff run` |
+| Routing | no violation | tile 0; top 3,728 markers and 448 shorts | tile and top `signoff run` |
+| Sign-off verdict | SIGNOFF PASS at both levels | tile OPEN (clock slew), top FAIL | tile 42f82b9, top 83ebaa0 in parts |
 
 ## Building
 
@@ -51,6 +54,6 @@ Every stage writes its database under `build/` and runs again only when the cont
 
 - RTL freeze: the RTL of commit 3b276a6 is frozen (see the plan). The first full pass called for no RTL change.
 - The tile is routed with no router violations, streamed and signed off except one item: `signoff run signoff/corr_tile.toml` gives SIGNOFF OPEN, with 26 checks passing and the clock slew at one register (65.3 ps against 60 ps at the typical corner) pending. An ECO on the routed tile was tried and failed ([record](runs/tile_final.rst)).
-- The top's global route clears its overflow with a 60 um spine ([record](runs/array_route_congestion.rst)). Its detailed route ran one pass of the router only, so the top's layout is dirty and its sign-off lists the violations ([record](runs/array_final.rst)).
-- `make test` passed 7 of 8 checks in a clean clone of commit 42f82b9 with an empty home folder, in about 23 minutes. The eighth, the top's early sign-off, refused a 2.0 ns `set_max_delay` on `hresetn`. The constraint was replaced by a 0.5 ns input budget, and that early run then passed.
+- The top's global route clears its overflow with a 60 um spine ([record](runs/array_route_congestion.rst)). Its detailed route was stopped after two passes of the router, so the top's layout is dirty. Its sign-off ran in four parts: the function, logic, placement, grid and power checks pass, and slack, electrical, clocks, routing, LVS and IR drop fail, each listed in `signoff/pending` ([record](runs/array_final.rst)). DRC of the top was still running when the record was written.
+- `make test` passed 8 of 8 checks in a clean clone of commit 85e10c4 with an empty home folder (47 minutes on a machine loaded by a routing run; 23 minutes for 42f82b9 on a quieter one).
 - The project's own checks are recorded in [runs/own_checks.rst](runs/own_checks.rst). Every open sign-off item stands in `signoff/pending` with its figure and cause.
