@@ -213,6 +213,11 @@ Sizes and margins
    * - Derate
      - 5% early and late on cells and nets, 10% on the memories, whose views are typical only.
    * - Port delays
-     - Streams 0.40 ns, readout 0.45 ns, AHB-Lite 1.0 ns, each from the mean clock arrival at the port registers.
+     - Streams 0.40 ns, readout 0.45 ns, AHB-Lite 1.0 ns, each from the mean clock arrival at the port registers. ``hresetn`` gets 0.5 ns, because its path into the core's synchronizers is bounded by one core period counted from the ``hclk`` edge.
    * - Tile port budget
      - 0.55 ns outside the tile on every input and output.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 3b276a6, the last commit that changed ``rtl/`` or ``models/``. The first full pass through routing and sign-off at both levels called for no further RTL change. The bench was changed once since, to judge the readout outputs only after the core reset has had its four cycles. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
