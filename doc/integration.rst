@@ -49,4 +49,4 @@ Array
 
 Streams, AHB-Lite, clocks, resets and test ports enter on the west edge at the spine, and the readout port leaves on the east edge at the spine. The array uses M1 to M7 for signals, and M8 and M9 carry power only. Its supply pins are on M9, and the static drop was budgeted for feed points every 50 um on each rail, as the chip's bumps give them.
 
-The port budgets of the array count from the mean clock arrival at its port registers, so the chip must allow for the array's clock insertion delay between its ``clk`` pin and those registers.
+The port budgets of the array count from the mean clock arrival at its port registers, so the chip must allow for the array's clock insertion delay between its ``clk`` pin and those registers. In the first sign-off run of the array (a layout whose detailed route was not finished, so the figures are estimates), the mean ``clk`` arrival at its registers was 700.6 ps at the slow corner, 523.6 ps at the typical corner and 424.0 ps at the fast corner, and the mean ``hclk`` arrival 302.5, 217.0 and 169.1 ps.
