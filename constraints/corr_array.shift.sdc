@@ -63,11 +63,9 @@ set_output_delay {*}$fabric -max 1000 [get_ports -filter "direction == output" a
 set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
 
 # Resets
-# In test mode rst_n bypasses its reset synchronizer, and the tester changes it only while the clocks
-# are stopped, so it is bounded like a crossing.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# The asynchronous assertion of rst_n has no hold relation to clk.
-set_false_path -hold -from [get_ports rst_n]
+# The tester holds rst_n released through every load and unload. In test mode it bypasses its reset
+# synchronizer and reaches every register's synchronous reset, which shift does not use.
+set_case_analysis 1 [get_ports rst_n]
 # hresetn is released in step with hclk and clears the fabric's flops synchronously. It also resets the core's
 # synchronizers, whose crossing bound counts from the hclk edge, so its budget is half the fabric period.
 set_input_delay {*}$fabric -max 500 [get_ports hresetn]

@@ -87,7 +87,7 @@ Array ports
    * - ``scan_en``
      - in
      - both
-     - Scan shift enable. Held at 0 in functional mode.
+     - Scan shift enable. Held at 0 in functional mode. ``rst_n`` must be held high while it is 1.
    * - ``test_mode``
      - in
      - both

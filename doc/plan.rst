@@ -145,7 +145,7 @@ Clocks, resets and crossings
 
 Settings cross from ``hclk`` to ``clk`` as a held bundle with a request and acknowledge pair, each through a two-stage synchronizer. The staged registers do not change while a copy is in flight, which the wait states on writes ensure. Status crosses back the same way as a snapshot. The reload after a fabric reset reads the core's held copy under a request and acknowledge pair. Each domain's reset state is synchronized into the other, and both ends of every handshake clear while either domain is in reset. A core flag, cleared by core reset and set when a full copy arrives, decides whether a fabric reset reloads from the core or starts from reset values. While it is clear the core keeps its fetch request raised, so a fetch is never lost to a fabric reset.
 
-Scan is muxed-D with the kit's scan flops. The tile has 10 chains of at most 800 flops. At the top, chain ``k`` of the two tiles of a column forms one top chain (40 chains), and the top's own flops form chains per clock domain. No chain ends on a synchronizer's first stage. Clock gates are the kit's integrated gate behind a wrapper. Their test enable is ``scan_en`` in the top, and ``scan_en`` or ``test_mode`` in the tile, so every tile flop is clocked in capture. The MAC array, the shadow chain and the delay line are gated when they have no work.
+Scan is muxed-D with the kit's scan flops. The tile has 10 chains of at most 800 flops. At the top, chain ``k`` of the two tiles of a column forms one top chain (40 chains), and the top's own flops form chains per clock domain. No chain ends on a synchronizer's first stage. Clock gates are the kit's integrated gate behind a wrapper. Their test enable is ``scan_en`` in the top, and ``scan_en`` or ``test_mode`` in the tile, so every tile flop is clocked in capture. The tester holds ``rst_n`` high through every scan load and unload. The MAC array, the shadow chain and the delay line are gated when they have no work.
 
 Floorplan
 ---------

@@ -40,9 +40,10 @@ floorplan_inputs := $(BUILD)/scan.odb $(DESIGN_DIR)/floorplan.tcl $(COMMON)
 pdn_inputs := $(BUILD)/floorplan.odb $(DESIGN_DIR)/pdn.tcl $(COMMON)
 place_inputs := $(BUILD)/pdn.odb $(DESIGN_DIR)/place.tcl $(COMMON)
 scan_stitch_inputs := $(BUILD)/placed.odb $(DESIGN_DIR)/scan_stitch.tcl $(COMMON)
-cts_inputs := $(BUILD)/scan_stitch.odb $(DESIGN_DIR)/cts.tcl $(COMMON) \
+cts_inputs := $(BUILD)/scan_stitch.odb $(DESIGN_DIR)/cts.tcl $(DESIGN_DIR)/balance.tcl $(COMMON) \
   $(ROOT)/constraints/$(DESIGN).shift.sdc $(TILE_VIEWS)/insertion.txt
-route_inputs := $(BUILD)/cts.odb $(DESIGN_DIR)/route.tcl $(COMMON) $(ROOT)/constraints/$(DESIGN).shift.sdc
+route_inputs := $(BUILD)/cts.odb $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/balance.tcl $(COMMON) \
+  $(ROOT)/constraints/$(DESIGN).shift.sdc $(TILE_VIEWS)/insertion.txt
 final_inputs := $(BUILD)/route.odb $(DESIGN_DIR)/final.tcl $(COMMON) $(wildcard $(ROOT)/build/corr_tile/final.gds)
 views_inputs := $(BUILD)/final.odb $(BUILD)/final.spef $(DESIGN_DIR)/views.tcl $(COMMON)
 

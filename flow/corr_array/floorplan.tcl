@@ -73,7 +73,9 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
 puts [format "floorplan: channel %.3f um, spine %.3f um (%d rows)" $channel $spine_height $spine_rows]
 
 # Keep the spine rows
-# A row of halo on each side keeps the cells clear of the tiles' edges.
+# The array's M5 straps stop at the tiles' grid halo, and a rail beyond them would be fed only along its
+# own length, so the rows keep clear of the halo and one row more.
+set spine_halo_rows [expr {int(ceil($tile_grid_halo / $row_height)) + 1}]
 set spine_bottom [expr {$core_bottom + $tile_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
 set row_bottom [expr {$core_bottom + ($tile_rows + $spine_halo_rows) * $row_height}]

@@ -23,9 +23,11 @@ add_pdn_stripe -grid array -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid array -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid array -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid array -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid array -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid array -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid array -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
+# The tiles draw their whole current through M7 to M9, so those straps are twice as dense as the spine's.
+add_pdn_stripe -grid array -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+set strap_width 1.6
+add_pdn_stripe -grid array -layer M8 -width $strap_width -spacing 1.525 -pitch 6.25 -offset 3.0
+add_pdn_stripe -grid array -layer M9 -width $strap_width -spacing 1.525 -pitch 6.25 -offset 3.0
 
 # Vias between the layers
 # V6 and V8 arrays need a wider cut pitch than pdngen's default to meet the deck's cut spacing.
@@ -39,7 +41,7 @@ add_pdn_connect -grid array -layers {M8 M9} -cut_pitch 0.114
 # Tile connections
 # The tiles' supply pins are their M6 straps, which the M7 straps of the array cross and join.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master \
-  -orient {R0 MX} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 MX} -halo [lrepeat 4 $tile_grid_halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.08
 
 # Build the grid
@@ -61,10 +63,12 @@ proc strap_centres {block net layer} {
 
 # Lay the bumps
 # Each rail has a bump every 50 um in both directions, and the ground lattice sits half a pitch off
-# the supply lattice. A bump feeds every strap of its rail under its pad.
+# the supply lattice. A bump feeds every strap of its rail along the whole length under its pad, so
+# each strap gets a feed point every strap width there.
 set core [$block getCoreArea]
 set pitch [ord::microns_to_dbu $bump_pitch]
 set reach [ord::microns_to_dbu [expr {$bump_pad / 2}]]
+set step [ord::microns_to_dbu $strap_width]
 set columns [expr {int(([$core dx] - $pitch / 2) / $pitch) + 1}]
 set rows [expr {int(([$core dy] - $pitch / 2) / $pitch) + 1}]
 set x0 [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch - $pitch / 2) / 2}]
@@ -82,7 +86,9 @@ foreach {net shift} [list VDD 0 VSS [expr {$pitch / 2}]] {
         error [format "%s bump at %.3f %.3f um has no M9 strap under it" $net [um $x] [um $y]]
       }
       foreach strap $under {
-        dict lappend sources $net [format {["M9", %.3f, %.3f]} [um $strap] [um $y]]
+        for {set point [expr {$y - $reach + $step / 2}]} {$point <= $y + $reach - $step / 2} {incr point $step} {
+          dict lappend sources $net [format {["M9", %.3f, %.3f]} [um $strap] [um $point]]
+        }
       }
       dict incr bumps $net
     }

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common/session.tcl
 source $flow_dir/corr_array/load.tcl
+source $flow_dir/corr_array/balance.tcl
 
 stage_start route
 set ::clock_tree_built 1
@@ -29,6 +30,22 @@ if {[catch {global_route -congestion_report_file $congestion_report -verbose} me
   error "global route overflows ($message), congestion in $congestion_report"
 }
 puts "route: global route finished without overflow"
+
+# Balance the clock trunk again on the global routes
+# The trunk's long nets take other layers than the placement estimate assumes, which moved the columns apart
+# by tens of picoseconds after routing.
+proc refresh_global_routes {} {
+  global congestion_report
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+balance_columns route refresh_global_routes
+balance_sides route refresh_global_routes
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
 
 # Time on the global routes
 estimate_parasitics -global_routing

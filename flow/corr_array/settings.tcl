@@ -8,7 +8,7 @@ if {[info exists ::env(BUILD_DIR)]} {
   set build_dir [file normalize $::env(BUILD_DIR)]
 }
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
-set thread_count 4
+set thread_count 8
 
 # Libraries
 set vt_flavors {LVT RVT SLVT}
@@ -51,7 +51,6 @@ set channel_target 9.6
 set spine_target 60.0
 set die_margin_x 6.0
 set die_margin_y 5.0
-set spine_halo_rows 1
 
 # Ports
 set west_ports {clk rst_n hclk hresetn lane_* ahb_* scan_* test_mode}
@@ -65,17 +64,19 @@ set clock_layers {M4 M7}
 
 # Power
 set tap_distance 25
+# The array's straps keep this far from the tiles, and the spine's rows keep clear of it too.
+set tile_grid_halo 2.0
 set bump_pitch 50.0
 set bump_pad 16.0
 
 # Placement
-set place_density 0.60
+set place_density 0.35
 set slvt_limit 32
 
 # Placement regions
 # Each unit is fenced into a span of the spine, sized for its cells at the given utilization. The
 # spans are set as fractions of the spine's length, from the west end.
-set region_utilization 0.40
+set region_utilization 0.30
 set regions {
   west {u_regfile u_deskew u_crossbar u_settings u_status u_core_reset_sync u_fabric_up_sync}
   middle {u_scheduler}

@@ -1,0 +1,228 @@
+# corr_array clock balance
+
+# Read the tile's insertion delay to its port registers
+# The mean over the tile's port registers is what the top's port registers are balanced against.
+set insertion_file [file join $tile_dir insertion.txt]
+set tile_insertion [dict create]
+if {![file exists $insertion_file]} {
+  error "tile insertion delays $insertion_file are missing"
+}
+set stream [open $insertion_file]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^\s*(slow|fast|typical)\s+\S+\s+(\S+)} $line -> corner port_mean]} {
+    dict set tile_insertion $corner $port_mean
+  }
+}
+close $stream
+foreach corner {slow fast} {
+  if {![dict exists $tile_insertion $corner]} {
+    error "$insertion_file gives no $corner insertion"
+  }
+  puts [format "balance: tile port registers %.1f ps after the tile's clk pin at the %s corner" \
+    [dict get $tile_insertion $corner] $corner]
+}
+
+# Give the mean early and late arrival of the rising clock at a set of pins
+# With both corners loaded, the early arrival is the fast corner's and the late one the slow corner's.
+proc mean_arrival {pins} {
+  sta::worst_slack -max
+  sta::worst_slack -min
+  set early 0.0
+  set late 0.0
+  set count 0
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set first [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    set last [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$first eq "NULL" || $last eq "NULL"} {
+      continue
+    }
+    set early [expr {$early + [sta::time_sta_ui [$first arrival]]}]
+    set late [expr {$late + [sta::time_sta_ui [$last arrival]]}]
+    incr count
+  }
+  if {!$count} {
+    error "no clock arrival at [llength $pins] pins"
+  }
+  list [expr {$early / $count}] [expr {$late / $count}] $count
+}
+
+# Mark the registers behind the ports
+# Hold repair later puts buffer chains behind the ports, which the search would no longer see through, so
+# the set found before repair is kept in the database for the later stages.
+proc mark_port_registers {} {
+  foreach inst [port_registers] {
+    odb::dbBoolProperty_create $inst port_register 1
+  }
+}
+
+# Find the clock pins of the marked registers and of the tiles
+# The registers are matched by their database names, since the timing names of the kept hierarchy differ.
+proc port_register_clocks {} {
+  set core [dict create]
+  foreach cell [all_registers -clock clk -edge_triggered -cells] {
+    dict set core [[sta::sta_to_db_inst $cell] getName] $cell
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[odb::dbBoolProperty_find $inst port_register] ne "NULL" && [dict exists $core [$inst getName]]} {
+      lappend pins [[dict get $core [$inst getName]] find_pin CLK]
+    }
+  }
+  if {![llength $pins]} {
+    error "no port registers are marked"
+  }
+  return $pins
+}
+proc tile_clock_pins {} {
+  global tile_instance tile_columns
+  set pins {}
+  for {set index 0} {$index < 2 * $tile_columns} {incr index} {
+    lappend pins [get_pins $tile_instance$index/clk]
+  }
+  return $pins
+}
+
+# Report the balance of the top's port registers against the tiles' port registers
+proc report_balance {label} {
+  global tile_insertion
+  set tile_pins [tile_clock_pins]
+  foreach pin $tile_pins {
+    lassign [mean_arrival [list $pin]] early late
+    puts [format "%s: clk at %-14s early %.1f ps, late %.1f ps" $label [get_full_name $pin] $early $late]
+  }
+  lassign [mean_arrival [port_register_clocks]] top_early top_late count
+  lassign [mean_arrival $tile_pins] tile_early tile_late
+  set fast [dict get $tile_insertion fast]
+  set slow [dict get $tile_insertion slow]
+  puts [format "%s: %d top port registers early %.1f ps, late %.1f ps" $label $count $top_early $top_late]
+  puts [format "%s: tile port registers early %.1f + %.1f ps, late %.1f + %.1f ps" $label \
+    $tile_early $fast $tile_late $slow]
+  set offsets [list [expr {$top_early - $tile_early - $fast}] [expr {$top_late - $tile_late - $slow}]]
+  puts [format "%s: top minus tile port registers %.1f ps early, %.1f ps late" $label {*}$offsets]
+  foreach corner {slow fast} {
+    puts [format "%s: mean clk arrival over the top's registers at the %s corner %.1f ps" \
+      $label $corner [mean_clock_arrival clk $corner]]
+  }
+  return $offsets
+}
+
+# Insert delay buffers in front of a tree's root
+# The late offset is the one the setup budgets see at the slow corner.
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_limit 40
+set clock_balance_tolerance 10.0
+proc delay_root {root name count} {
+  global clock_delay_buffer
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$root getName]/A] \
+      -buffer_name ${name}_$index
+    foreach iterm [[[$root findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set root [$iterm getInst]
+      }
+    }
+  }
+  return $root
+}
+
+# Guess how many delay buffers make up a gap, from the delay that one buffer added last time
+set buffer_delay 25.0
+proc buffers_for {gap} {
+  global buffer_delay
+  set delay [expr {min(60.0, max(5.0, $buffer_delay))}]
+  expr {max(1, int(round($gap / $delay)))}
+}
+
+# Find the buffers that drive the tiles' clk pins, column by column
+proc column_drivers {} {
+  global block tile_instance tile_columns memory_clock_pin
+  set drivers {}
+  for {set column 0} {$column < $tile_columns} {incr column} {
+    set net [[[$block findInst $tile_instance$column] findITerm $memory_clock_pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+# Even out the columns
+# The columns nearer the port are delayed until their tiles' pins see the late arrival of the farthest one.
+# The refresh command brings the parasitics up to date after each step.
+proc balance_columns {label refresh} {
+  global tile_columns tile_instance memory_clock_pin clock_delay_limit clock_balance_tolerance buffer_delay
+  set column_heads [column_drivers]
+  set added [lrepeat $tile_columns 0]
+  set previous {}
+  for {set step 0} {$step < $clock_delay_limit} {incr step} {
+    eval $refresh
+    set lates {}
+    for {set column 0} {$column < $tile_columns} {incr column} {
+      lassign [mean_arrival [list [get_pins $tile_instance$column/$memory_clock_pin]]] early late
+      lappend lates $late
+    }
+    foreach late $lates before $previous count $added {
+      if {$before ne "" && $count > 0} {
+        set buffer_delay [expr {($late - $before) / $count}]
+      }
+    }
+    set latest [tcl::mathfunc::max {*}$lates]
+    puts "$label: column step $step, late arrival [lmap late $lates {format %.1f $late}] ps"
+    set added {}
+    for {set column 0} {$column < $tile_columns} {incr column} {
+      set gap [expr {$latest - [lindex $lates $column]}]
+      # A buffer that would overshoot by more than it corrects makes the columns alternate for ever.
+      if {$gap > max($clock_balance_tolerance, $buffer_delay / 2)} {
+        set count [buffers_for $gap]
+        lset column_heads $column \
+          [delay_root [lindex $column_heads $column] clk_tiles_c${column}_${label}_delay$step $count]
+        lappend added $count
+      } else {
+        lappend added 0
+      }
+    }
+    if {[tcl::mathop::+ {*}$added] == 0} {
+      return
+    }
+    set previous $lates
+  }
+  error "the columns are still apart after $step steps"
+}
+
+# Balance the top's port registers against the tiles' port registers
+# Delay buffers go in front of the root of whichever side is early, until the late offset is within
+# half a buffer's delay.
+proc balance_sides {label refresh} {
+  global block clock_delay_limit clock_balance_tolerance buffer_delay
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clk_tiles* [$inst getName]]} {
+      set trunk_head $inst
+    } else {
+      set register_head $inst
+    }
+  }
+  set previous ""
+  for {set step 0} {$step < $clock_delay_limit} {incr step} {
+    eval $refresh
+    lassign [report_balance "$label: balance step $step"] early late
+    if {$previous ne ""} {
+      set buffer_delay [expr {abs($late - $previous) / $count}]
+    }
+    # Stop once a further buffer would overshoot by more than it corrects, or the two sides alternate for ever.
+    if {abs($late) <= max($clock_balance_tolerance, $buffer_delay / 2)} {
+      return
+    }
+    set count [buffers_for [expr {abs($late)}]]
+    if {$late < 0} {
+      set register_head [delay_root $register_head clk_regs_${label}_delay$step $count]
+    } else {
+      set trunk_head [delay_root $trunk_head clk_tiles_${label}_delay$step $count]
+    }
+    set previous $late
+  }
+  error "the trees are still $late ps apart after $step delay buffers"
+}
