@@ -176,7 +176,7 @@ The sizes measured at each run are in the run records.
 Power
 -----
 
-The tile grid uses the M1 rails with M5 and M6 straps, and its supply pins are the M6 straps. The top adds M7, M8 and M9 straps and reaches the tile pins with M7. The array is fed from the chip's flip-chip bumps, modelled as feed points on M9 every 50 um for each rail. Static IR drop is shared between the levels: 1.0% inside the tile and 2.0% from the bumps to the tile pins, within the 3% per rail of the specification. Each ``fakeram_256x64`` counts 2 mW and each ``fakeram_256x128`` 3 mW at full load.
+The tile grid uses the M1 rails with M5 and M6 straps, and its supply pins are the M6 straps. The top adds M7, M8 and M9 straps and reaches the tile pins with M7. The array is fed from the chip's flip-chip bumps, one every 50 um for each rail, each a 16 um pad that feeds the M9 straps under it along its whole length. The top's M7 straps repeat every 5.4 um and its M8 and M9 straps every 6.25 um, because the tiles draw their whole current through them. Static IR drop is shared between the levels: 1.0% inside the tile and 2.0% from the bumps to the tile pins, within the 3% per rail of the specification. Each ``fakeram_256x64`` counts 2 mW and each ``fakeram_256x128`` 3 mW at full load.
 
 Clock tree
 ----------

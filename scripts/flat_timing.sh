@@ -118,10 +118,12 @@ echo "flat: sessions took $((SECONDS - start)) s"
 # Collect the figures of every session
 declare -A figures
 keys="unmodelled_cells unannotated_top unannotated_tile unannotated_unloaded partial_top partial_tile
-  clk_reference_ps clk_mean_ps clk_top_mean_ps clk_tile_mean_ps clk_unclocked
-  hclk_reference_ps hclk_mean_ps hclk_top_mean_ps hclk_tile_mean_ps hclk_unclocked
+  gates gates_open gates_closed registers_top registers_tile unclocked_registers
+  clk_reference clk_reference_side clk_reference_ps clk_mean_ps clk_top_mean_ps clk_tile_mean_ps clk_unclocked
+  hclk_reference hclk_reference_side hclk_reference_ps hclk_mean_ps hclk_top_mean_ps hclk_tile_mean_ps hclk_unclocked
   setup_wns_ps setup_tns_ps setup_start setup_end hold_wns_ps hold_tns_ps hold_start hold_end
-  setup_inside_ps setup_boundary_ps setup_top_ps hold_inside_ps hold_boundary_ps hold_top_ps unconstrained"
+  setup_inside_ps setup_boundary_ps setup_top_ps hold_inside_ps hold_boundary_ps hold_top_ps
+  endpoints setup_endpoints hold_endpoints unconstrained held_gate_enables"
 sessions=""
 for mode in func shift; do
   for corner in $corners; do
@@ -139,7 +141,8 @@ for mode in func shift; do
     for key in $keys; do
       value=${figures[$mode.$corner.$key]:-}
       case $key in
-        *_start|*_end) pattern='.' ;;
+        *_start|*_end|*_reference) pattern='.' ;;
+        *_side) pattern='^(top|tile)$' ;;
         *_wns_ps|*_tns_ps|*_reference_ps|clk_mean_ps|hclk_mean_ps) pattern='^-?[0-9]+\.[0-9]$' ;;
         *_ps) pattern='^(-?[0-9]+\.[0-9]|none)$' ;;
         *) pattern='^[0-9]+$' ;;
@@ -179,7 +182,17 @@ for session in $sessions; do
   for clock in clk hclk; do
     count=${figures[$session.${clock}_unclocked]}
     [ "$count" -eq 0 ] || problem "$label: $clock reaches $count of its registers with no rising edge"
+    [ "${figures[$session.${clock}_reference_side]}" = top ] \
+      || problem "$label: the $clock port reference ${figures[$session.${clock}_reference]} is not a register of the top"
   done
+  count=${figures[$session.unclocked_registers]}
+  [ "$count" -eq 0 ] || problem "$label: $count register clock pins miss a rising or falling clock edge"
+  count=${figures[$session.gates_closed]}
+  [ "$count" -eq 0 ] || problem "$label: the constraints hold $count clock gates closed"
+  if [ "${session%%.*}" = shift ]; then
+    count=$((figures[$session.gates] - figures[$session.gates_open]))
+    [ "$count" -eq 0 ] || problem "$label: the constraints hold $count of ${figures[$session.gates]} clock gates not open"
+  fi
   [ "${figures[$session.unconstrained]}" -eq 0 ] \
     || problem "$label has ${figures[$session.unconstrained]} unconstrained endpoints"
   count=$(grep -c '^Warning.*\.spef' "$out/sessions/$session/session.log")
@@ -195,12 +208,24 @@ row() {
 }
 {
   echo
-  echo "Slack (ps), drivers without full parasitics and without a load, unconstrained endpoints"
-  row Mode Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" Unannotated "No load" Unconstrained
+  echo "Slack (ps), drivers without full parasitics and without a load, unconstrained endpoints and the"
+  echo "enables of held clock gates, which are constants and untimed"
+  row Mode Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" Unannotated "No load" Unconstrained "Held enables"
   for session in $sessions; do
     row ${session/./ } "${figures[$session.setup_wns_ps]}" "${figures[$session.setup_tns_ps]}" \
       "${figures[$session.hold_wns_ps]}" "${figures[$session.hold_tns_ps]}" "$(unannotated $session)" \
-      "${figures[$session.unannotated_unloaded]}" "${figures[$session.unconstrained]}"
+      "${figures[$session.unannotated_unloaded]}" "${figures[$session.unconstrained]}" \
+      "${figures[$session.held_gate_enables]}"
+  done
+  echo
+  echo "Endpoints with a setup and a hold check, clock gates held open and held closed by the constraints, and"
+  echo "register clock pins in the top and in the tiles with those that miss a rising or falling clock edge"
+  row Mode Corner Endpoints Setup Hold Gates Open Closed "Top regs" "Tile regs" Unclocked
+  for session in $sessions; do
+    row ${session/./ } "${figures[$session.endpoints]}" "${figures[$session.setup_endpoints]}" \
+      "${figures[$session.hold_endpoints]}" "${figures[$session.gates]}" "${figures[$session.gates_open]}" \
+      "${figures[$session.gates_closed]}" "${figures[$session.registers_top]}" "${figures[$session.registers_tile]}" \
+      "${figures[$session.unclocked_registers]}"
   done
   echo
   echo "Worst slack (ps) of the paths inside one tile, across a tile boundary and in the top only"
@@ -218,6 +243,13 @@ row() {
     for clock in clk hclk; do
       row ${session/./ } $clock "${figures[$session.${clock}_reference_ps]}" "${figures[$session.${clock}_mean_ps]}" \
         "${figures[$session.${clock}_top_mean_ps]}" "${figures[$session.${clock}_tile_mean_ps]}"
+    done
+  done
+  echo
+  echo "Port reference pins"
+  for session in $sessions; do
+    for clock in clk hclk; do
+      echo "  ${session/./ } $clock: ${figures[$session.${clock}_reference]}"
     done
   done
   echo

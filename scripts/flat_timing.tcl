@@ -150,20 +150,122 @@ step "drivers without parasitics: [dict get $counts unannotated_top] top, [dict 
  in tiles, [dict get $counts unannotated_unloaded] without a load, partly annotated [dict get $counts partial_top]\
  top, [dict get $counts partial_tile] in tiles"
 
+# List the leaf pins and ports that drive or load the net of a pin
+proc net_pins {pin role} {
+  set found {}
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {![$other is_hierarchical] && [$other is_$role]} {
+      lappend found $other
+    }
+  }
+  $pins finish
+  return $found
+}
+
+# Find where the clock enters each tile
+set tile_clock_loads {}
+foreach tile $tiles {
+  foreach pin [net_pins [sta::find_pin $tile/clk] load] {
+    if {[string first $tile/ [get_full_name $pin]] == 0} {
+      lappend tile_clock_loads $pin
+    }
+  }
+}
+if {[llength $tile_clock_loads] < [llength $tiles]} {
+  error "found [llength $tile_clock_loads] clock loads behind the clk pins of [llength $tiles] tiles"
+}
+
+# Find the enables of the clock gates
+set gate_enables [dict create]
+foreach gate [get_cells -hierarchical -filter "is_clock_gate == 1" *] {
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    if {![get_property [$pin liberty_port] is_clock]} {
+      dict lappend gate_enables [get_full_name $gate] $pin
+    }
+  }
+}
+step "[dict size $gate_enables] clock gates, [llength $tile_clock_loads] clock loads at the tiles' clk pins"
+
+# Keep the clock arc of the gates that the shift mode holds open
+# The kit's gate has its rising CLK to GCLK arc only in the timing group without a condition, and OpenSTA drops
+# that group once ENA or SE is a constant 1, so a register behind a gate held open would see falling edges only.
+# The shift mode holds every test enable at 1, so every gate enable is set to don't care before the constraints
+# measure the clock. The held enables themselves are then untimed, and each one is checked below to be held.
+if {$mode eq "shift"} {
+  set_logic_dc [concat {*}[dict values $gate_enables]]
+  step "enables of all [dict size $gate_enables] clock gates set to don't care, and OpenSTA will warn (1521) at\
+ those that the constraints hold"
+}
+
 # Read the mode's constraints with the tree counted as built
+# The constraints count the port budgets from the register nearest the mean clock arrival over every register
+# they can see. The top's own sign-off sees each tile as a timing view and so averages the top's registers only.
+# sdc.tcl offers no way in OpenSTA to leave instances out of the mean, so the clock is stopped at the tiles'
+# clk pins while the constraints are read, which leaves the tiles' registers without an arrival.
 set sdc_file $::env(FLAT_SDC)
-step "reading $sdc_file"
+step "reading $sdc_file with the tiles' clock inputs disabled"
+set_disable_timing $tile_clock_loads
 set ::clock_tree_built 1
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 
-# Free the test controls in the shift mode
-# With the clock gates' test enable held at 1, OpenSTA passes no rising edge through the kit's gate, and most
-# registers would go untimed. Left free, the functional paths are timed too, at the shift period.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  step "scan_en and test_mode left free, so the gated clocks reach their registers"
+# Check that no tile register took part in the reference
+sta::worst_slack -max
+set measured_in_tiles 0
+foreach pin [all_registers -clock_pins] {
+  if {![regexp {^u_tile[0-7]/} [get_full_name $pin]]} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    if {[sta::vertex_worst_arrival_path_rf $vertex $transition max] ne "NULL"} {
+      incr measured_in_tiles
+      break
+    }
+  }
 }
+if {$measured_in_tiles} {
+  error "$measured_in_tiles tile register clock pins saw a clock while the constraints were read"
+}
+
+# Let the clock into the tiles again
+# OpenSTA keeps its set of clock network pins from before unset_disable_timing, which leaves the tiles'
+# registers unclocked for check_timing. Setting the clocks propagated once more rebuilds that set.
+unset_disable_timing $tile_clock_loads
+set_propagated_clock [all_clocks]
+step "tiles' clock inputs enabled again, no tile register saw the clock while the constraints were read"
+
+# Sort the clock gates by the values that the mode holds at their enables
+# A gate is held open when an enable is driven by a constant 1, and closed when every enable is driven by a
+# constant 0. The value is taken at the driver, because a don't care at the gate pin hides it.
+set held_enables [dict create]
+set gates_open 0
+set gates_closed {}
+dict for {gate pins} $gate_enables {
+  set values {}
+  foreach pin $pins {
+    set drivers [net_pins $pin driver]
+    if {[llength $drivers] != 1} {
+      error "[get_full_name $pin] has [llength $drivers] drivers"
+    }
+    set value [sta::pin_sim_logic_value [lindex $drivers 0]]
+    lappend values $value
+    if {$value ne "X"} {
+      dict set held_enables [get_full_name $pin] $value
+    }
+  }
+  if {"1" in $values} {
+    incr gates_open
+  } elseif {[lsort -unique $values] eq "0"} {
+    lappend gates_closed $gate
+  }
+}
+dict set figures gates [dict size $gate_enables]
+dict set figures gates_open $gates_open
+dict set figures gates_closed [llength $gates_closed]
+step "clock gates held open [dict get $figures gates_open], held closed [dict get $figures gates_closed] of\
+ [dict get $figures gates]"
 
 # Time setup and hold
 foreach {check side} {setup max hold min} {
@@ -199,9 +301,37 @@ proc pin_arrival {pin} {
   sta::time_sta_ui [expr {$total / 2}]
 }
 
+# Count the register clock pins that see both edges of a clock
+set register_pins [dict create top 0 tile 0]
+set unclocked_registers {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set clocked [sta::is_clock $pin]
+  foreach transition {rise fall} {
+    if {[sta::vertex_worst_arrival_path_rf $vertex $transition max] eq "NULL"} {
+      set clocked 0
+    }
+  }
+  set side [expr {[regexp {^u_tile[0-7]/} [get_full_name $pin]] ? "tile" : "top"}]
+  dict incr register_pins $side
+  if {!$clocked} {
+    lappend unclocked_registers [get_full_name $pin]
+  }
+}
+set stream [open $out_dir/unclocked.rpt w]
+foreach name $unclocked_registers {
+  puts $stream $name
+}
+close $stream
+dict set figures registers_top [dict get $register_pins top]
+dict set figures registers_tile [dict get $register_pins tile]
+dict set figures unclocked_registers [llength $unclocked_registers]
+step "register clock pins: [dict get $register_pins top] in the top, [dict get $register_pins tile] in the tiles,\
+ [llength $unclocked_registers] of them miss a rising or falling clock edge"
+
 # Report the port reference of each clock
-# Flat, the constraints take the mean over every register, the tiles' included, while the top alone
-# averages its own registers. Both means are given, so that a shift of the port budgets shows.
+# The reference must be a register of the top, as in the top's own sign-off. The mean over every register,
+# the tiles' included, is given beside the means over the top's and the tiles' registers.
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set chosen [array names ::clock_arrival::chosen $name,*]
@@ -226,6 +356,7 @@ foreach clock [all_clocks] {
     step "$name rises at none of [llength $unclocked] register clock pins, first [lindex $unclocked 0]"
   }
   dict set figures ${name}_reference [get_full_name $reference]
+  dict set figures ${name}_reference_side [expr {[regexp {^u_tile[0-7]/} [get_full_name $reference]] ? "tile" : "top"}]
   dict set figures ${name}_reference_ps [format %.1f [pin_arrival $reference]]
   dict set figures ${name}_mean_ps [format %.1f [mean_clock_arrival $name]]
   foreach side {top tile} {
@@ -242,9 +373,12 @@ foreach clock [all_clocks] {
 # Split the worst slack by where the path runs
 # A path inside one tile can be compared with the tile's own timing, and the rest shows the boundary.
 set regions {inside boundary top}
+set endpoints [sta::endpoints]
+dict set figures endpoints [llength $endpoints]
 foreach side {max min} {
   set worst [dict create inside none boundary none top none]
-  foreach pin [sta::endpoints] {
+  set timed 0
+  foreach pin $endpoints {
     set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] $side]
     if {$path eq "NULL"} {
       continue
@@ -253,6 +387,7 @@ foreach side {max min} {
     if {$slack > 1e20} {
       continue
     }
+    incr timed
     set end [get_full_name [$path pin]]
     set start [get_full_name [[$path start_path] pin]]
     regexp {^(u_tile[0-7])/} $end -> end_tile
@@ -271,32 +406,60 @@ foreach side {max min} {
     }
   }
   set check [expr {$side eq "max" ? "setup" : "hold"}]
+  dict set figures ${check}_endpoints $timed
   foreach region $regions {
     set value [dict get $worst $region]
     dict set figures ${check}_${region}_ps [expr {$value eq "none" ? "none" : [format %.1f $value]}]
   }
   step "$check worst slack inside a tile [dict get $figures ${check}_inside_ps] ps, across a tile boundary\
- [dict get $figures ${check}_boundary_ps] ps, top only [dict get $figures ${check}_top_ps] ps"
+ [dict get $figures ${check}_boundary_ps] ps, top only [dict get $figures ${check}_top_ps] ps, $timed of\
+ [llength $endpoints] endpoints with a $check check"
 }
 
 # Count the unconstrained endpoints
+# The enables of a gate held by the mode are constants set to don't care above, so they are counted apart.
 set problems [sta::check_timing_cmd 0 0 0 0 1 0 0]
-set unconstrained 0
+set ends {}
 foreach problem $problems {
   if {![regexp {unconstrained endpoint} [lindex $problem 0]]} {
     error "unexpected timing check result: [lindex $problem 0]"
   }
-  incr unconstrained [llength [lrange $problem 1 end]]
+  lappend ends {*}[lrange $problem 1 end]
 }
+set unconstrained 0
+set held_gate_enables 0
+set groups [dict create]
 set stream [open $out_dir/unconstrained.rpt w]
-foreach problem $problems {
-  foreach object [lrange $problem 1 end] {
-    puts $stream $object
+puts $stream "Endpoint\tCell/pin\tValue\tDriver value\tReason"
+foreach name $ends {
+  set pin [sta::find_pin $name]
+  set kind [expr {[$pin is_top_level_port] ? "port" : "[get_property [$pin instance] ref_name]/[get_property $pin lib_pin_name]"}]
+  set driver [lindex [net_pins $pin driver] 0]
+  set value [expr {$driver eq "" ? "none" : [sta::pin_sim_logic_value $driver]}]
+  if {[dict exists $held_enables $name]} {
+    set reason "enable of a clock gate, held at [dict get $held_enables $name]"
+    incr held_gate_enables
+  } else {
+    set reason "unconstrained"
+    incr unconstrained
+    set side [expr {[regexp {^u_tile[0-7]/} $name] ? "tile" : "top"}]
+    dict incr groups "$side [regsub {\[\d+\]$} $kind {}]"
   }
+  puts $stream "$name\t$kind\t[sta::pin_sim_logic_value $pin]\t$value\t$reason"
 }
 close $stream
 dict set figures unconstrained $unconstrained
-step "$unconstrained unconstrained endpoints"
+dict set figures held_gate_enables $held_gate_enables
+step "[llength $ends] endpoints without a constraint: $held_gate_enables enables of held clock gates, $unconstrained\
+ unconstrained"
+set listed 0
+foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing $groups] {
+  if {[incr listed] > 12} {
+    step "  and [expr {[dict size $groups] - 12}] more groups in $out_dir/unconstrained.rpt"
+    break
+  }
+  step "  $count unconstrained at $group"
+}
 
 # Write the figures for the summary
 set stream [open $out_dir/figures.txt w]

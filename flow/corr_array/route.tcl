@@ -54,7 +54,25 @@ report_slack "route: global route"
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 1 > $build_dir/route_global_paths.rpt
 
-# Stop before detailed routing if setup is far off
+# Repair on the global routes
+# The router follows each repair incrementally, and the moved cells are legalized in between.
+puts "route: repair design"
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+repair_both_modes route -global_routing
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+report_slack "route: after repair at global route"
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $build_dir/route_repaired_paths.rpt
+write_db $build_dir/route_global.odb
+
+# Stop before detailed routing if setup is still far off after repair
 # The crossing from hresetn counts the port's input budget into its bound, so it is judged apart.
 set judged_apart {hresetn}
 set worst 1e9
@@ -70,25 +88,9 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
 }
 puts [format "route: slow corner setup WNS %.1f ps without the paths judged apart" $worst]
 if {$worst < $route_setup_limit} {
-  write_db $build_dir/route_global.odb
-  error [format "setup WNS %.1f ps at global route, paths in %s" $worst $build_dir/route_global_paths.rpt]
+  error [format "setup WNS %.1f ps after repair at global route, paths in %s" $worst \
+    $build_dir/route_repaired_paths.rpt]
 }
-
-# Repair on the global routes
-# The router follows each repair incrementally, and the moved cells are legalized in between.
-puts "route: repair design"
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-estimate_parasitics -global_routing
-repair_both_modes route -global_routing
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-estimate_parasitics -global_routing
-report_slack "route: after repair at global route"
-write_db $build_dir/route_global.odb
 
 # Route in detail
 puts "route: detailed route"
