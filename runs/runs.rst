@@ -227,3 +227,43 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      - 3,728
      - 7,431
      - :doc:`array_final`
+   * - top
+     - d78ec44
+     - placement, spine at 0.35
+     - +119.9
+     - 0
+     -
+     -
+     -
+     - 5,912
+     - :doc:`array_second_pass`
+   * - top
+     - d78ec44
+     - clock tree
+     - +2.8
+     - 0
+     - +2.9
+     -
+     -
+     - 7,353
+     - :doc:`array_second_pass`
+   * - top
+     - 21bbdad
+     - global route after repair
+     - 0.0
+     - 0
+     - +14.6
+     - 0
+     -
+     -
+     - :doc:`array_second_pass`
+   * - top
+     - 21bbdad
+     - detailed route, final, extracted
+     - +20.7
+     - 0
+     - -20.6
+     - 0
+     - 0
+     -
+     - :doc:`array_second_pass`

@@ -69,3 +69,18 @@ A scripted ECO on ``route.odb`` read the typical corner alone, found the registe
    eco: 1 register clock pins over 55.0 ps
    eco: u_delayed_port/read_data[0]$_DFFE_PP_/CLK at 65.3 ps gets eco_clock_011038
        Completing 70% with 755355 violations.
+
+Second ECO attempt
+------------------
+
+A second ECO stage was written with the extraction in a session of its own, which writes no database, and the edit in a second session on ``route.odb`` and that SPEF. Its own extraction reproduced sign-off's 65.3 ps at the register. Upsizing the leaf buffer (BUFx12 to BUFx24) left the register at 57.6 ps typical and 65.3 ps slow, over the stage's 55 ps target, so the memory's clock pin was moved to a buffer of its own fed from the leaf buffer's input net. Placement parasitics put the register at 29.3 ps after that split, which was not measured on extracted wires.
+
+The router did not keep to the touched nets. With the fillers removed and the edited nets' wires destroyed, pin access took 9 minutes and each of its first two passes reworked the whole tile on 4 threads (22 and 21 minutes), leaving 149 and then 140 M1 and M2 spacing violations on a tile that had been clean. The third pass stopped on a pin without an access point on a scan net that the ECO had not touched.
+
+.. code-block:: text
+
+   eco: u_bank1/u_ram/clk moved from clknet_leaf_58_clk_regs to clkbuf_eco_u_bank1_u_ram_net, driven by clkbuf_eco_u_bank1_u_ram (BUFx12_ASAP7_75t_L) from clknet_4_14__leaf_clk_regs
+   eco: 2 new, 0 resized, 0 moved and 0 removed cells, 6 nets to route again
+   [ERROR DRT-1231] Pin u_mac_array/g_group\[2\].u_group/sums\[0\]$_SDFF_PP0_/SI does not have access point
+
+At about two hours a round on 4 threads, with the tile's views and then the top to be rebuilt after it, the stage was not added to the flow, and the tile's layout, GDS and views stay those of the route stage. The slow edge stays open. The clock-tree stage is the better place for the fix, with each memory on a buffer of its own from the start.

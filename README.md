@@ -4,7 +4,7 @@
 
 ![Routed array](runs/corr_array_routed.png)
 
-The design is **not signed off**. The RTL and its testbench are complete, the tile is through global routing, and the top is through placement, with a clock tree built on an earlier placement. Detailed routing, the final views of the tile and the sign-off runs of both levels are open (see Status).
+The design is **not signed off**. The RTL and its testbench are complete and the RTL is frozen. The tile is routed, streamed and signed off except the clock slew at one register. The top has been through a first full pass to a dirty layout and sign-off in parts, and a second pass with a spread spine, a denser upper grid and the tile trunk balanced on the global routes is in detailed routing (see Status).
 
 ## Targets and results
 
@@ -54,6 +54,7 @@ Every stage writes its database under `build/` and runs again only when the cont
 
 - RTL freeze: the RTL of commit 3b276a6 is frozen (see the plan). The first full pass called for no RTL change.
 - The tile is routed with no router violations, streamed and signed off except one item: `signoff run signoff/corr_tile.toml` gives SIGNOFF OPEN, with 26 checks passing and the clock slew at one register (65.3 ps against 60 ps at the typical corner) pending. An ECO on the routed tile was tried and failed ([record](runs/tile_final.rst)).
-- The top's global route clears its overflow with a 60 um spine ([record](runs/array_route_congestion.rst)). Its detailed route was stopped after two passes of the router, so the top's layout is dirty. Its sign-off ran in four parts: the function, logic, placement, grid and power checks pass, and slack, electrical, clocks, routing, LVS and IR drop fail, each listed in `signoff/pending` ([record](runs/array_final.rst)). DRC of the top was still running when the record was written.
+- The top's global route clears its overflow with a 60 um spine ([record](runs/array_route_congestion.rst)). Its first detailed route was stopped after two passes of the router, and its sign-off in parts failed on slack, electrical, clocks, routing, LVS and IR drop ([record](runs/array_final.rst)).
+- The top's second pass spreads the spine's units, keeps the spine's rows clear of the tiles' grid halo, doubles the density of the M7 to M9 straps, feeds each bump along its pad, and balances the tile trunk again on the global routes ([record](runs/array_second_pass.rst)). Its detailed route ended with no violation after 3 hours 45 minutes on 8 threads. The extracted timing meets setup (+20.7 ps at SS) and misses hold at FF (-20.6 ps, in the readout). Its sign-off runs are listed below as they finish.
 - `make test` passed 8 of 8 checks in a clean clone of commit 85e10c4 with an empty home folder (47 minutes on a machine loaded by a routing run; 23 minutes for 42f82b9 on a quieter one).
 - The project's own checks are recorded in [runs/own_checks.rst](runs/own_checks.rst). Every open sign-off item stands in `signoff/pending` with its figure and cause.
