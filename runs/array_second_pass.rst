@@ -92,7 +92,7 @@ A trial with an 80 um spine (296 rows, die 555.744 x 423.900 um) was taken to gl
      - 469,025 (23.3%)
      - 167,817 (10.9%)
 
-The percentages count the whole die, tiles included. The 20 um of extra spine added 322,000 M2 resources, and counted against the spine alone M2 stays near half of its tracks in both outlines, so a taller spine alone would not relieve M2. A larger global-routing reserve on M2 moves the long buses onto M4 and M6, where both outlines have room. On the clock-tree database of this pass, a reserve of 50% on M2 and 30% on M3 cleared its overflow after extra iterations and moved a third of the M2 demand up, and setup after the repair at global route was +2.3 ps:
+That trial's route stage then stopped in the column balance, which still alternated between columns for 40 steps on its global routes (``the columns are still apart after 40 steps``), so the balance needs a firmer stop than the half-buffer rule. The percentages count the whole die, tiles included. The 20 um of extra spine added 322,000 M2 resources, and counted against the spine alone M2 stays near half of its tracks in both outlines, so a taller spine alone would not relieve M2. A larger global-routing reserve on M2 moves the long buses onto M4 and M6, where both outlines have room. On the clock-tree database of this pass, a reserve of 50% on M2 and 30% on M3 cleared its overflow after extra iterations and moved a third of the M2 demand up, and setup after the repair at global route was +2.3 ps:
 
 .. code-block:: text
 
@@ -101,3 +101,59 @@ The percentages count the whole die, tiles included. The 20 um of extra spine ad
    M6             1290508        271030           21.00%             0 /  0 /  0
 
 Its detailed route, on 6 threads beside the main run, stood at 5,075 violations after 30% of the first pass (5,288 for the main run) when it was stopped for the sign-off runs, so that trial did not show the router going faster.
+
+Sign-off in parts
+-----------------
+
+The sign-off command ran on the final layout in parts, each with its own output folder (``--only timing``, ``--only layout,project``, ``--only lock,gatesim,logic``, ``--only decks`` and then ``--only drc`` alone with more cores), with the new bump file. The function checks were not run again, since the RTL and the bench are unchanged since the first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First pass (83ebaa0)
+     - Second pass (21bbdad flow)
+   * - routing
+     - fail: 3,728 markers, 448 shorts
+     - pass: 0 violations, 0 opens, 0 shorts
+   * - lvs
+     - fail: 220 shorts
+     - pass
+   * - ir
+     - fail: 7.42% VDD, 5.70% VSS
+     - pass: 1.02% VDD (7.15 mV at ``u_tile2``), 1.00% VSS
+   * - slack, setup
+     - fail: -5.2 ps SS func, -85.4 ps SS shift
+     - pass: +20.7 ps SS func, +618.1 ps SS shift
+   * - slack, hold
+     - fail: -10.6 ps FF (73 endpoints)
+     - open: -20.6 ps FF (44 endpoints, TNS -320.1 ps), -1.0 ps TT (3 endpoints)
+   * - clocks
+     - fail: slew 125.8 ps TT on 8 pins, port skew 52.7 ps SS
+     - open: slew 78.9 ps TT on 4 pins, port skew 64.9 ps SS at 7 of 284 port registers
+   * - electrical
+     - fail: 439 pins over 0.32 ns at SS
+     - open: 162 pins over 0.32 ns at SS, 3 at TT
+   * - power
+     - pass: 309.0 mW
+     - pass: 309.1 mW (299.7 mW in the tiles)
+   * - size, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions
+     - pass
+     - pass (55,012 cells, 7,398 um2)
+   * - gatesim, equiv, rtl, structure, crossings
+     - pass
+     - pass
+
+The items in ``signoff/pending`` are shown as open by the command. The routing, LVS and IR rows were taken out of that file, since nothing fails under them any more.
+
+The hold misses are scan links inside the readout at the east end of the spine, where the port registers also arrive late (``u_readout/rd_release``), and scan links in the scheduler. The shift mode's setup passes because the tester now holds ``rst_n`` released through shift.
+
+The project's layout-target check on the extracted layout passes 13 of its 14 targets and fails the clock balance. The columns that the route stage balanced within 12 ps on the global routes are 58 ps apart in the extracted layout, the far column latest:
+
+.. code-block:: text
+
+   targets: u_tile0 slow: top 709.0, clk pin 435.3 + 299.1, offset -25.5 ps
+   targets: u_tile3 slow: top 709.0, clk pin 493.0 + 299.1, offset -83.2 ps
+   FAIL top clock balance against each tile at most 30.0 ps: worst offset -83.2 ps
+
+So the global routes do not predict the trunk's long nets well either. The trunk needs wires whose layer and width are fixed before routing (a non-default rule on M6 and M7), or a balance on the extracted layout by an ECO after the detailed route.

@@ -8,7 +8,7 @@ The design is **not signed off**. The RTL and its testbench are complete and the
 
 ## Targets and results
 
-Figures from the sign-off command name its run. Every figure that involves the memories rests on their typical-only views and is an estimate. The top's layout comes from a detailed route stopped after two passes of the router, so its figures are those of a dirty layout.
+Figures from the sign-off command name its run. Every figure that involves the memories rests on their typical-only views and is an estimate. The top's figures come from its second pass, built with the flow of commit 21bbdad and signed off in parts, so the top has no recorded row yet.
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
@@ -17,19 +17,19 @@ Figures from the sign-off command name its run. Every figure that involves the m
 | Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | 42f82b9, `signoff run` of each level |
 | Mutants caught | 85% of 30, 70% of 20 | tile 96.7% / 90.0%, top 93.3% / 90.0% | 42f82b9 and 85e10c4, `signoff run` |
 | Tile cells | 52,000 in the limits (1.5 times at synthesis) | 44,308 at synthesis, 51,872 placed | 7fe0cb0, tile `signoff run` ([record](runs/tile_final.rst)) |
-| Top cells | 30,000 in the limits (1.5 times at synthesis) | 37,584 at synthesis, 55,465 placed | 83ebaa0, top `signoff run` ([record](runs/array_final.rst)) |
+| Top cells | 30,000 in the limits (1.5 times at synthesis) | 37,584 at synthesis, 55,012 routed | 21bbdad flow, top `signoff run --only layout,project` ([record](runs/array_second_pass.rst)) |
 | Tile outline | about 1.3:1, 56% at floorplan | die 128.736 x 166.860 um, aspect 1.301, 59.3% routed | 7fe0cb0, `make check-targets` |
-| Top outline | channels at most 10 um | die 555.744 x 403.920 um, channels 9.552 um, spine 59.94 um | 83ebaa0, `make check-targets` |
+| Top outline | channels at most 10 um | die 555.744 x 403.920 um, channels 9.552 um, spine 59.94 um (204 rows) | 21bbdad flow, `make check-targets` |
 | Tile setup, SS, func | WNS at least 0 | +127.3 ps, TNS 0 (shift +7,657 ps) | 7fe0cb0, tile `signoff run` |
 | Tile hold, FF and SS | at least 0 | +5.4 ps FF, +11.6 ps SS | 7fe0cb0, tile `signoff run` |
-| Top setup, SS, func | WNS at least 0 | -5.2 ps, TNS -8.0 ps (shift -85.4 ps) | 83ebaa0, top `signoff run --only timing` |
-| Top hold, FF | at least 0 | -10.6 ps, TNS -199.6 ps | 83ebaa0, top `signoff run --only timing` |
+| Top setup, SS, func | WNS at least 0 | +20.7 ps (shift +618.1 ps) | 21bbdad flow, top `signoff run --only timing` |
+| Top hold, FF and TT | at least 0 | -20.6 ps FF (TNS -320.1 ps, 44 endpoints), -1.0 ps TT, +6.3 ps SS | 21bbdad flow, top `signoff run --only timing` |
 | Flat timing, all tiles and top | setup and hold at least 0 | setup -44.4 ps SS, hold -10.6 ps FF | 83ebaa0, `make flat-timing` |
-| SLVT share | at most 32% of cells | tile 24.9%, top 12.8%, array 23.5% | 83ebaa0, `make check-targets` |
-| Clock slew | 60 ps at TT | tile 65.3 ps on 1 pin, top 125.8 ps on 8 pins | tile and top `signoff run` |
-| Static IR drop | 1.0% tile, 2.0% top, 3% in all | tile 0.58%; top 7.42% VDD, 5.70% VSS | tile and top `signoff run` |
-| Routing | no violation | tile 0; top 3,728 markers and 448 shorts | tile and top `signoff run` |
-| Sign-off verdict | SIGNOFF PASS at both levels | tile OPEN (clock slew), top FAIL | tile 42f82b9, top 83ebaa0 in parts |
+| SLVT share | at most 32% of cells | tile 24.9%, top 12.9%, array 23.5% | 21bbdad flow, `make check-targets` |
+| Clock slew | 60 ps at TT | tile 65.3 ps on 1 pin, top 78.9 ps on 4 pins | tile 42f82b9, top 21bbdad flow `signoff run --only timing` |
+| Static IR drop | 1.0% tile, 2.0% top, 3% in all | tile 0.58%; top 1.02% VDD, 1.00% VSS | tile 42f82b9, top 21bbdad flow `signoff run --only layout,project` |
+| Routing | no violation | tile 0; top 0 violations, 0 opens, 0 shorts, LVS clean | tile 42f82b9, top 21bbdad flow `signoff run --only layout,project` and `--only decks` |
+| Sign-off verdict | SIGNOFF PASS at both levels | tile OPEN (clock slew); top open on slack (hold), clocks and electrical, in parts | tile 42f82b9, top 21bbdad flow in parts |
 
 ## Building
 
@@ -55,6 +55,6 @@ Every stage writes its database under `build/` and runs again only when the cont
 - RTL freeze: the RTL of commit 3b276a6 is frozen (see the plan). The first full pass called for no RTL change.
 - The tile is routed with no router violations, streamed and signed off except one item: `signoff run signoff/corr_tile.toml` gives SIGNOFF OPEN, with 26 checks passing and the clock slew at one register (65.3 ps against 60 ps at the typical corner) pending. An ECO on the routed tile was tried and failed ([record](runs/tile_final.rst)).
 - The top's global route clears its overflow with a 60 um spine ([record](runs/array_route_congestion.rst)). Its first detailed route was stopped after two passes of the router, and its sign-off in parts failed on slack, electrical, clocks, routing, LVS and IR drop ([record](runs/array_final.rst)).
-- The top's second pass spreads the spine's units, keeps the spine's rows clear of the tiles' grid halo, doubles the density of the M7 to M9 straps, feeds each bump along its pad, and balances the tile trunk again on the global routes ([record](runs/array_second_pass.rst)). Its detailed route ended with no violation after 3 hours 45 minutes on 8 threads. The extracted timing meets setup (+20.7 ps at SS) and misses hold at FF (-20.6 ps, in the readout). Its sign-off runs are listed below as they finish.
+- The top's second pass spreads the spine's units, keeps the spine's rows clear of the tiles' grid halo, doubles the density of the M7 to M9 straps, feeds each bump along its pad, and balances the tile trunk again on the global routes ([record](runs/array_second_pass.rst)). Its detailed route ended with no violation after 3 hours 45 minutes on 8 threads. The extracted timing meets setup (+20.7 ps at SS) and misses hold at FF (-20.6 ps, in the readout). Its sign-off in parts passes routing, LVS, IR drop (1.02%), power, grid, placement, logic and timing constraints, and leaves hold, clock slew and port skew, and signal slew open; DRC is listed in the record.
 - `make test` passed 8 of 8 checks in a clean clone of commit 85e10c4 with an empty home folder (47 minutes on a machine loaded by a routing run; 23 minutes for 42f82b9 on a quieter one).
 - The project's own checks are recorded in [runs/own_checks.rst](runs/own_checks.rst). Every open sign-off item stands in `signoff/pending` with its figure and cause.
