@@ -84,3 +84,29 @@ The router did not keep to the touched nets. With the fillers removed and the ed
    [ERROR DRT-1231] Pin u_mac_array/g_group\[2\].u_group/sums\[0\]$_SDFF_PP0_/SI does not have access point
 
 At about two hours a round on 4 threads, with the tile's views and then the top to be rebuilt after it, the stage was not added to the flow, and the tile's layout, GDS and views stay those of the route stage. The slow edge stays open. The clock-tree stage is the better place for the fix, with each memory on a buffer of its own from the start.
+
+Memory clock buffers at the clock-tree stage
+--------------------------------------------
+
+The tile was built again from synthesis with the flow of this pass (10 threads, the machine's build folder having been lost). The clock-tree stage now gives each memory a clock buffer of its own beside its clock pin, fed from the net that feeds the nearest leaf buffer of the memory's tree, so the memory is clocked one buffer after that net as the leaf's registers are, and no leaf carries a memory's pin to far registers:
+
+.. code-block:: text
+
+   cts: u_bank0/u_ram    on clkbuf_mem_u_bank0_u_ram from clknet_4_9__leaf_clk_regs, its leaf buffer 34.2 um away
+   cts: u_bank1/u_ram    on clkbuf_mem_u_bank1_u_ram from clknet_4_14__leaf_clk_regs, its leaf buffer 39.6 um away
+   cts: clock at 248 port registers, early 203.3 to 213.0 ps (mean 207.3), late 409.7 to 425.0 ps (mean 415.6)
+   cts: clock at u_bank1/u_ram    early 221.8 ps, late 439.8 ps
+
+The rest of the flow is unchanged. The route stage took 60 minutes on 10 threads, and the router reached no violation in five passes:
+
+.. code-block:: text
+
+   route: after repair at global route: slow corner setup WNS 118.6 ps, TNS 0.0 ps
+   route: after repair at global route: fast corner hold WNS 15.0 ps, TNS 0.0 ps
+   [INFO DRT-0199]   Number of violations = 12936.
+   [INFO DRT-0199]   Number of violations = 0.
+   final: slow corner setup WNS 129.4 ps, TNS 0.0 ps
+   final: fast corner hold WNS 6.7 ps, TNS 0.0 ps
+   views: slow corner insertion 287.9 ps over all registers, 298.9 ps at 248 port registers
+   views: fast corner insertion 174.8 ps over all registers, 184.9 ps at 248 port registers
+   views: typical corner insertion 215.9 ps over all registers, 225.9 ps at 248 port registers

@@ -37,7 +37,7 @@ function_lane() {
   check array_bench signoff_run signoff/corr_array.toml --only lock,design,bench,coverage,mutants --out build/signoff/corr_array.bench
 }
 
-# Flow checks, eight threads
+# Flow checks, on the thread count of the tile's settings
 flow_lane() {
   check tile_place make --no-print-directory -f flow/flow.mk place
   check tile_floorplan make --no-print-directory -f flow/flow.mk check

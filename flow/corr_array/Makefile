@@ -17,6 +17,7 @@ TILE_FILES := $(TILE_VIEWS)/corr_tile.lef $(TILE_VIEWS)/corr_tile_slow.lib $(TIL
 
 # Thread count and cells kept out of mapping, from the stage settings
 THREADS := $(shell sed -n 's/^set thread_count //p' $(DESIGN_DIR)/settings.tcl)
+export THREAD_COUNT := $(THREADS)
 DONT_USE := $(shell sed -n 's/^set dont_use_cells {\(.*\)}/\1/p' $(DESIGN_DIR)/settings.tcl)
 
 # Synthesis

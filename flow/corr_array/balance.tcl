@@ -157,6 +157,8 @@ proc balance_columns {label refresh} {
   set column_heads [column_drivers]
   set added [lrepeat $tile_columns 0]
   set previous {}
+  set best_spread ""
+  set stalls 0
   for {set step 0} {$step < $clock_delay_limit} {incr step} {
     eval $refresh
     set lates {}
@@ -170,7 +172,17 @@ proc balance_columns {label refresh} {
       }
     }
     set latest [tcl::mathfunc::max {*}$lates]
+    set spread [expr {$latest - [tcl::mathfunc::min {*}$lates]}]
     puts "$label: column step $step, late arrival [lmap late $lates {format %.1f $late}] ps"
+    # Stop when two steps in a row have not narrowed the spread: the columns then only alternate, as they
+    # did for 40 steps in a trial on global routes.
+    if {$best_spread eq "" || $spread < $best_spread} {
+      set best_spread $spread
+      set stalls 0
+    } elseif {[incr stalls] >= 2} {
+      puts [format "%s: columns stay %.1f ps apart (best %.1f ps), the balance stops" $label $spread $best_spread]
+      return
+    }
     set added {}
     for {set column 0} {$column < $tile_columns} {incr column} {
       set gap [expr {$latest - [lindex $lates $column]}]
@@ -225,4 +237,83 @@ proc balance_sides {label refresh} {
     set previous $late
   }
   error "the trees are still $late ps apart after $step delay buffers"
+}
+
+# Split the leaf nets whose far registers see a slow clock edge
+# The second pass left four register clock pins in the scheduler at 78.9 ps at the typical corner, over the
+# 60 ps limit. For each leaf net with register clock pins over the target at the slow corner, those registers
+# move to a new buffer of the leaf buffer's own master, placed at their centre. Beside the leaf buffer, the
+# new buffer is fed from the leaf buffer's input, so that the registers stay at the same depth of the tree;
+# in series, it is fed from the leaf net itself by the resizer's own insertion, which the estimates on the
+# global routes follow (a buffer made beside them in the database left the parasitics inconsistent, EST-0104,
+# at the next repair). The caller legalizes and refreshes the routes.
+proc split_slow_leaves {label target how} {
+  global block
+  sta::worst_slack -max
+  set slow [dict create]
+  set worst 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $target} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    # The tiles' clk pins are judged by the column balance, not here.
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set worst [expr {max($worst, $slew)}]
+    incr count
+    set net [$iterm getNet]
+    dict lappend slow [$net getName] [list $iterm $pin]
+  }
+  puts [format "%s: %d register clock pins over %.1f ps at the slow corner, worst %.1f ps" \
+    $label $count $target $worst]
+  set split 0
+  dict for {net_name iterms} $slow {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts "$label: $net_name is not driven by a buffer, left as it is"
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $iterms {
+      lassign [[[lindex $sink 0] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    set name [string map {\\ {} / _ \[ _ \] _ . _} $net_name]_split_$label
+    if {$how eq "beside"} {
+      set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
+      set new_net [odb::dbNet_create $block clknet_$name]
+      $new_net setSigType CLOCK
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      [$buffer findITerm Y] connect $new_net
+      foreach sink $iterms {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    } else {
+      insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [lmap sink $iterms {lindex $sink 1}] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_$name \
+        -net_name clknet_$name
+    }
+    puts [format "%s: %d registers of %s moved to clkbuf_%s %s the leaf buffer" $label [llength $iterms] \
+      $net_name $name [expr {$how eq "beside" ? "beside" : "after"}]]
+    incr split
+  }
+  return $split
 }

@@ -27,8 +27,10 @@ for {set index 0} {$index < 2 * $tile_columns} {incr index} {
 
 # Build both trees from their ports
 puts "cts: clock tree synthesis"
+# The upper half of the register tree's levels is routed at double width and spacing: its long nets moved
+# the readout's port registers late by tens of picoseconds from the estimates to the extracted layout.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -apply_ndr $register_tree_ndr
 
 # Find the buffer that the tree builder hung on the clk port
 set port_net [[$block findBTerm clk] getNet]
@@ -44,8 +46,12 @@ if {$register_root eq "" || [llength [$port_net getITerms]] != 1} {
 
 # Build the tile trunk from the clk port
 # A second run of the tree builder on the trunk alone stops in its characterization (CTS-0065), so the
-# trunk is laid by hand. Each column gets a chain of repeaters along the middle of the spine from a root
-# beside the port, ending in a buffer that drives the clk pins of both of its tiles.
+# trunk is laid by hand, as an H-tree along the middle of the spine: a chain of repeaters from a root beside
+# the port to the middle of the four columns, where one buffer drives a branch buffer midway between each
+# pair of columns, and each of those drives the buffers of its two columns. A column's buffer drives the clk
+# pins of both of its tiles. Buffers are named apart from the nets they drive, as Verilog requires. Every tile is then reached through the same buffers and the same wire lengths,
+# so that routing moves all columns alike. The first passes gave each column a chain of its own from the
+# root; balanced on the estimates, those chains were 58 ps apart after detailed routing.
 proc place_buffer {name master x y} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -54,36 +60,75 @@ proc place_buffer {name master x y} {
   return $inst
 }
 proc drive {inst net_name} {
-  global block
+  global block trunk_nets
   set net [odb::dbNet_create $block $net_name]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
+  lappend trunk_nets $net_name
   return $net
 }
+if {$tile_columns != 4} {
+  error "the trunk is laid as an H-tree over four columns, not $tile_columns"
+}
+set trunk_nets {}
 set trunk_repeater_distance 120.0
 lassign [spine_span] spine_low spine_high
 set trunk_y [expr {($spine_low + $spine_high) / 2}]
 set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set pins_x {}
+for {set column 0} {$column < $tile_columns} {incr column} {
+  lappend pins_x [ord::dbu_to_microns [[[[lindex $tiles $column] findITerm $memory_clock_pin] getBBox] xMin]]
+}
+set branch_x [list [expr {([lindex $pins_x 0] + [lindex $pins_x 1]) / 2}] \
+  [expr {([lindex $pins_x 2] + [lindex $pins_x 3]) / 2}]]
+set centre_x [expr {([lindex $branch_x 0] + [lindex $branch_x 1]) / 2}]
+
+# Root and the chain to the middle, whose last buffer is the centre of the H
 set trunk_root [place_buffer clk_tiles_root $clock_root_buffer $core_left $trunk_y]
 [$trunk_root findITerm A] connect $port_net
-set trunk_net [drive $trunk_root clk_tiles]
-for {set column 0} {$column < $tile_columns} {incr column} {
-  set upper [lindex $tiles $column]
-  set lower [lindex $tiles [expr {$column + $tile_columns}]]
-  set pin_x [ord::dbu_to_microns [[[$upper findITerm $memory_clock_pin] getBBox] xMin]]
-  set hops [expr {max(1, int(ceil(($pin_x - $core_left) / $trunk_repeater_distance)))}]
-  set net $trunk_net
-  for {set hop 1} {$hop <= $hops} {incr hop} {
-    set x [expr {$core_left + $hop * ($pin_x - $core_left) / $hops}]
-    set master [expr {$hop == $hops ? $clock_root_buffer : [lindex $clock_buffers end]}]
-    set inst [place_buffer clk_tiles_c${column}_buffer$hop $master $x $trunk_y]
+set net [drive $trunk_root clk_tiles]
+set hops [expr {max(1, int(ceil(($centre_x - $core_left) / $trunk_repeater_distance)))}]
+for {set hop 1} {$hop <= $hops} {incr hop} {
+  set x [expr {$core_left + $hop * ($centre_x - $core_left) / $hops}]
+  if {$hop == $hops} {
+    set inst [place_buffer clk_tiles_centre_buffer $clock_root_buffer $x $trunk_y]
     [$inst findITerm A] connect $net
-    set net [drive $inst clk_tiles_c${column}_$hop]
+    set net [drive $inst clk_tiles_centre]
+  } else {
+    set inst [place_buffer clk_tiles_buffer$hop [lindex $clock_buffers end] $x $trunk_y]
+    [$inst findITerm A] connect $net
+    set net [drive $inst clk_tiles_$hop]
   }
-  [$upper findITerm $memory_clock_pin] connect $net
-  [$lower findITerm $memory_clock_pin] connect $net
-  puts [format "cts: trunk to column %d at %.1f um in %d repeaters" $column $pin_x $hops]
 }
+puts [format "cts: trunk centre at %.1f um after %d repeaters" $centre_x [expr {$hops - 1}]]
+set centre_net $net
+
+# Branches and columns
+foreach side {west east} x $branch_x first {0 2} {
+  set branch [place_buffer clk_tiles_${side}_buffer $clock_root_buffer $x $trunk_y]
+  [$branch findITerm A] connect $centre_net
+  set branch_net [drive $branch clk_tiles_$side]
+  foreach column [list $first [expr {$first + 1}]] {
+    set upper [lindex $tiles $column]
+    set lower [lindex $tiles [expr {$column + $tile_columns}]]
+    set pin_x [lindex $pins_x $column]
+    set inst [place_buffer clk_tiles_c${column}_buffer $clock_root_buffer $pin_x $trunk_y]
+    [$inst findITerm A] connect $branch_net
+    set net [drive $inst clk_tiles_c$column]
+    [$upper findITerm $memory_clock_pin] connect $net
+    [$lower findITerm $memory_clock_pin] connect $net
+    puts [format "cts: trunk to column %d at %.1f um from the %s branch at %.1f um" $column $pin_x $side $x]
+  }
+}
+
+# Route the trunk's nets at twice the width and spacing
+# Wider wires with room on both sides leave the trunk less resistance and less coupling to its neighbours,
+# which the estimates before routing do not see, and so less to drift after routing.
+create_ndr -name $trunk_rule -width $trunk_rule_factor -spacing $trunk_rule_factor
+foreach name $trunk_nets {
+  assign_ndr -ndr $trunk_rule -net $name
+}
+puts "cts: [llength $trunk_nets] trunk nets on rule $trunk_rule"
 detailed_placement
 
 # Time the ports from the built tree
@@ -98,6 +143,10 @@ balance_columns cts {estimate_parasitics -placement}
 balance_sides cts {estimate_parasitics -placement}
 detailed_placement
 read_sdc $func_sdc
+estimate_parasitics -placement
+if {[split_slow_leaves cts $clock_slew_target beside]} {
+  detailed_placement
+}
 
 # Repair both modes
 estimate_parasitics -placement

@@ -44,6 +44,7 @@ proc refresh_global_routes {} {
 global_route -start_incremental
 balance_columns route refresh_global_routes
 balance_sides route refresh_global_routes
+split_slow_leaves route $clock_slew_target series
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
@@ -56,12 +57,17 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format full_clo
 
 # Repair on the global routes
 # The router follows each repair incrementally, and the moved cells are legalized in between.
+# The second pass left 162 pins over the slew limit at the slow corner once extracted, so the slew and load
+# limits are kept with a margin.
 puts "route: repair design"
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
+# Hold at the fast corner fell by 35 ps from these estimates to the extracted layout in the second pass, so
+# the repair on the global routes keeps a larger margin than the clock-tree stage.
+set hold_margin $route_hold_margin
 repair_both_modes route -global_routing
 global_route -start_incremental
 detailed_placement

@@ -8,7 +8,11 @@ if {[info exists ::env(BUILD_DIR)]} {
   set build_dir [file normalize $::env(BUILD_DIR)]
 }
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
-set thread_count 8
+set thread_count 12
+# A trial beside other runs may pin a smaller count, which make passes on.
+if {[info exists ::env(THREAD_COUNT)]} {
+  set thread_count $::env(THREAD_COUNT)
+}
 
 # Libraries
 set vt_flavors {LVT RVT SLVT}
@@ -98,10 +102,21 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set memory_clock_pin clk
+# The tile trunk's nets are routed under a rule of their own, at this many times the width and spacing.
+set trunk_rule clk_trunk
+set register_tree_ndr half
+# Register clock pins slower than this at the slow corner get a leaf buffer of their own, in ps. The
+# specification's limit is 60 ps at the typical corner, where edges are about a quarter faster.
+set clock_slew_target 70.0
+set trunk_rule_factor {*2}
 
 # Timing repair
 set setup_margin 0
 set hold_margin 15
+set route_hold_margin 30
+# Repair of slew and load on the global routes keeps this share of each limit in hand, in percent.
+set route_slew_margin 20
+set route_cap_margin 10
 
 # Global route
 set layer_adjustment 0.20

@@ -50,8 +50,11 @@ proc tree_root {net} {
   $net getName
 }
 
-# Hang each memory on the nearest leaf of the tree that its clock came from
-# A leaf is a buffered net that clocks registers, so the memory shares their arrival.
+# Give each memory a clock buffer of its own, beside its clock pin
+# The buffer takes its input from the net that feeds the nearest leaf buffer of the memory's tree, so the
+# memory is clocked one buffer after that net, as the leaf's registers are. Hung on the leaf net itself, a
+# memory's pin loaded a leaf that also ran to distant registers, and one of them saw a 65 ps clock edge at
+# the typical corner.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -69,8 +72,11 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: [llength $leaves] leaf nets"
+set memory_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+set memory_buffer_width [$memory_buffer_master getWidth]
 dict for {name root} $memory_clocks {
-  set pin [[$block findInst $name] findITerm $memory_clock_pin]
+  set memory [$block findInst $name]
+  set pin [$memory findITerm $memory_clock_pin]
   set box [$pin getBBox]
   set best ""
   set best_distance 0
@@ -82,17 +88,36 @@ dict for {name root} $memory_clocks {
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    set best [$block findNet $root]
+    error "cts: no leaf buffer of $root found for $name"
   }
-  $pin connect $best
-  puts [format "cts: %-16s on %s, %.1f um from its driver" $name [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  set feed [[$best findITerm A] getNet]
+  set safe [string map {/ _} $name]
+  set buffer [odb::dbInst_create $block $memory_buffer_master clkbuf_mem_$safe]
+  set net [odb::dbNet_create $block clknet_mem_$safe]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # The pins face the logic on one side of the memory, so the buffer stands just outside that edge.
+  set outline [$memory getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gap [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
+  if {[$box xMin] - [$outline xMin] < [$outline xMax] - [$box xMax]} {
+    set x [expr {[$outline xMin] - $gap - $memory_buffer_width}]
+  } else {
+    set x [expr {[$outline xMax] + $gap}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %-16s on clkbuf_mem_%s from %s, its leaf buffer %.1f um away" $name $safe \
+    [$feed getName] [ord::dbu_to_microns $best_distance]]
 }
+detailed_placement
 
 # Time the ports from the built tree
 set ::clock_tree_built 1

@@ -5,7 +5,7 @@ set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set project_root [file dirname $flow_dir]
 set build_dir [file join $project_root build $design]
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
-set thread_count 8
+set thread_count 10
 
 # Libraries
 set vt_flavors {LVT RVT SLVT}
@@ -75,6 +75,7 @@ set signal_wire_layer M3
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set memory_clock_pin clk
+set memory_clock_buffer BUFx12_ASAP7_75t_L
 
 # Timing repair
 set setup_margin 0
