@@ -110,3 +110,31 @@ The rest of the flow is unchanged. The route stage took 60 minutes on 10 threads
    views: slow corner insertion 287.9 ps over all registers, 298.9 ps at 248 port registers
    views: fast corner insertion 174.8 ps over all registers, 184.9 ps at 248 port registers
    views: typical corner insertion 215.9 ps over all registers, 225.9 ps at 248 port registers
+
+The sign-off run of this tile (``signoff run signoff/corr_tile.toml --record -j 3``, commit 6eb06cf, with the pending row of the clock slew removed, since its first run reported that nothing failed under it any more):
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed, 1694 s
+   PASS  drc          3 of 3 items passed, 3012 s
+   SIGNOFF PASS corr_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS, func, SS / TT / FF
+     - +129.6 ps / +231.8 ps / +273.1 ps, TNS 0
+   * - Hold WNS, func, SS / TT / FF
+     - +7.9 ps / +11.3 ps / +6.7 ps
+   * - Setup WNS, shift (10 ns), SS
+     - +7,659.6 ps
+   * - Clock skew, port skew
+     - 53.0 ps, 18.8 ps
+   * - Static IR drop
+     - 0.58% VDD (4.08 mV), 0.62% VSS (4.35 mV), worst at ``clkbuf_mem_u_smp_d1_u_ram``
+   * - Power on the workload
+     - 37.5 mW, 30.9 mW of it in the memories (estimate, typical-only views)
+   * - Cell area, wire length
+     - 6,727.9 um2, 207,740 um

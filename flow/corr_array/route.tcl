@@ -65,8 +65,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
-# Hold at the fast corner fell by 35 ps from these estimates to the extracted layout in the second pass, so
-# the repair on the global routes keeps a larger margin than the clock-tree stage.
+# Hold at the fast corner fell by 35 ps from these estimates to the extracted layout in the second pass. A
+# margin of 30 ps here found 9,381 endpoints to repair and had not ended its first round after 12 minutes, so
+# the margin is a setting of its own, kept at the clock-tree stage's value for now.
 set hold_margin $route_hold_margin
 repair_both_modes route -global_routing
 global_route -start_incremental

@@ -113,7 +113,8 @@ set trunk_rule_factor {*2}
 # Timing repair
 set setup_margin 0
 set hold_margin 15
-set route_hold_margin 30
+# The hold margin of the repair on the global routes, in ps.
+set route_hold_margin 15
 # Repair of slew and load on the global routes keeps this share of each limit in hand, in percent.
 set route_slew_margin 20
 set route_cap_margin 10

@@ -1,0 +1,38 @@
+Top third pass: H-tree trunk, split clock leaves and margins on the global routes
+================================================================================
+
+The build folder of the second pass was lost with its machine, so both levels were built again from synthesis with the flow of commit 6eb06cf: the tile (10 threads, :doc:`tile_final`, last section) and then the top on the new tile's views (``make array``, 12 threads). Four changes were made, each from a finding of the second pass (:doc:`array_second_pass`).
+
+Trunk as an H-tree
+------------------
+
+The second pass gave each tile column a chain of repeaters of its own from a root at the west end. Balanced within 12 ps on the global routes, the columns were 58 ps apart in the extracted layout, the far column latest, so the estimates before routing do not follow wires of such different lengths alike. The trunk is now an H-tree along the middle of the spine: a chain of two repeaters from the root to the middle of the four columns, one buffer there that drives a branch buffer midway between each pair of columns, and one buffer for each column that drives the ``clk`` pins of its two tiles. Every tile is reached through the same five buffers and the same wire lengths. The trunk's ten nets are routed under a rule of twice the width and spacing, which leaves them less resistance and less coupling to their neighbours, and the upper half of the register tree's levels is built under the tree builder's own double rule (``-apply_ndr half``).
+
+.. code-block:: text
+
+   cts: trunk centre at 274.4 um after 2 repeaters
+   cts: trunk to column 0 at 67.0 um from the west branch at 136.1 um
+   cts: trunk to column 3 at 481.8 um from the east branch at 412.7 um
+   cts: 10 trunk nets on rule clk_trunk
+   cts: column step 0, late arrival 423.0 423.0 422.7 422.5 ps
+   route: column step 0, late arrival 434.9 434.4 442.7 442.7 ps
+
+The columns came out within 0.5 ps of each other on placement estimates and within 8.3 ps on the global routes, so the column balance added no buffer at either stage. The balance of the columns also stops now once two steps in a row leave the spread no narrower, since a trial on the second pass's flow alternated between columns for 40 steps.
+
+Slow clock leaves
+-----------------
+
+The second pass's sign-off found four register clock pins in the scheduler at 78.9 ps at the typical corner (limit 60 ps). The clock-tree stage and the route stage now look for register clock pins over 70 ps at the slow corner, where edges are about a quarter slower than at the typical corner, and move them to a leaf buffer of their own at their centre. At the clock-tree stage the new buffer stands beside the leaf buffer, fed from the same net, so that the registers keep their depth in the tree. At the route stage it follows the leaf buffer, inserted by the resizer: a buffer made beside it in the database left the estimates on the global routes inconsistent (``EST-0104`` at the next ``repair_design``, seen in a trial).
+
+.. code-block:: text
+
+   cts: 3 register clock pins over 70.0 ps at the slow corner, worst 71.7 ps
+   cts: 3 registers of clknet_4_9__leaf_hclk_regs moved to clkbuf_clknet_4_9__leaf_hclk_regs_split_cts beside the leaf buffer
+   route: 4 register clock pins over 70.0 ps at the slow corner, worst 84.9 ps
+   route: 3 registers of clknet_leaf_106_clk_regs moved to clkbuf_clknet_leaf_106_clk_regs_split_route after the leaf buffer
+   route: 1 registers of clknet_leaf_98_clk_regs moved to clkbuf_clknet_leaf_98_clk_regs_split_route after the leaf buffer
+
+Margins on the global routes
+----------------------------
+
+The second pass's extracted layout had 162 pins over the slew limit at the slow corner, and hold at the fast corner 35 ps below the figure on the global routes, in the readout at the spine's east end. The repair on the global routes now keeps 20% of the slew limit and 10% of the load limit in hand, and a hold margin of 30 ps in place of the clock-tree stage's 15 ps.
