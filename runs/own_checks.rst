@@ -12,21 +12,25 @@ These are the project's own short checks of what the sign-off command does not c
      - Result
      - Bad input
    * - Four-state reset (``make four-state``)
-     - Icarus on the array's RTL as elaborated by ``read_slang``, commit 8cf62ab
-     - 58 outputs checked, none unknown after reset, about 20 s
+     - Icarus on the array's RTL as elaborated by ``read_slang``, commit 8cf62ab, and again at d482bc3
+     - 58 outputs checked, none unknown after reset, about 20 s; the same at d482bc3
      - ``xstate_floating_request.args``: 2 outputs unknown, FAIL
    * - Scan shift, array (``make scan-shift``)
      - Trace and Verilator shift of the routed ``build/corr_array/final.v`` with the tile's ``final.v`` in all eight tiles
      - 48 chains: 40 of 1,270 through the tiles, six of 1,171 or 1,172 and two of 706 and 707 on the top's own flops, every length and all 257 bits of each chain right
      - as for the tile
    * - Scan shift, tile (``make scan-shift``)
-     - Trace and Verilator shift of ``build/corr_tile/final.v``, commit 42f82b9
-     - 10 chains of 635 flops, every length and all 257 bits of each chain right, inversion 1 on each chain
+     - Trace and Verilator shift of ``build/corr_tile/final.v``, commit 42f82b9, and of the tile rebuilt at 6eb06cf (``--level tile``)
+     - 10 chains of 635 flops, every length and all 257 bits of each chain right, inversion 1 on each chain; the same on the rebuilt tile, whose capture changed 342 of 635 bits of chain 9
      - ``scan_tile_dropped_flop.txt``: chain 3 measured 635 against 634 listed, FAIL
    * - Flat timing (``make flat-timing``)
      - OpenSTA with both routed netlists and their SPEFs, each mode at the slow and fast corners, commit 83ebaa0 layout
      - FAIL: func setup -44.4 ps at slow (``res_ready``), hold -10.6 ps at fast; inside the tiles setup +195.3 ps and hold +5.4 ps; across the tile boundary setup +52.4 ps and hold -7.2 ps. The shift mode leaves 59,719 endpoints unconstrained once the test controls are freed, which the script counts as a fail
      - ``flat_clk_500ps.sdc``: setup inside a tile from +190.8 to -309.2 ps
+   * - Flat timing, second pass (``make flat-timing``)
+     - The same on the second pass's routed top (flow of 21bbdad), after the script was changed to keep the shift mode's test controls held, to set the clock gates' enables free (``set_logic_dc``) and to count the port budgets from the top's own registers (mean 696.5 ps at the slow corner)
+     - FAIL, four findings: hold -15.3 ps at the slow corner and -23.7 ps at the fast corner, across the tile boundary (-20.6 ps at the fast corner on the top's own paths, as in its sign-off), setup +20.7 ps at the slow corner; no endpoint unconstrained, and all 476 clock gates open in shift. The summary was read in the session that ran it; the build folder holding it was lost with its machine
+     - ``flat_shift_scan_en_free.sdc``: shift mode with ``scan_en`` left free, FAIL
    * - Layout targets (``make check-targets``)
      - Tile on ``final.odb`` with its SPEF, top on ``cts.odb`` with placement parasitics (a development run, as the top's final layout was not written), commit ee12920
      - Tile: all 6 pass (SLVT 24.9%, utilization 59.3%, aspect 1.301, 271 of 271 ports on the spine edge, clock spread 14.8 ps slow and 12.1 ps fast at 248 port registers). Top on ``cts.odb``: 7 of 8 pass, and the clock balance fails at 35.7 ps. Top on the routed ``final.odb`` with its SPEF: 7 of 8 pass (SLVT 12.8% own and 23.5% with the tiles, spine 23.0%, channels 9.552 um, tiles and orientations). The clock balance fails: the tiles of column 3 see their port registers 61.8 ps after the top's registers that face them, against a bound of 30 ps, because the trunk's columns drifted apart in routing (column 0 at 430 ps and column 3 at 475 ps at the slow corner)

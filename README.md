@@ -4,7 +4,7 @@
 
 ![Routed array](runs/corr_array_routed.png)
 
-The design is **not signed off**. The RTL and its testbench are complete and the RTL is frozen. The tile is routed, streamed and signed off except the clock slew at one register. The top has been through a first full pass to a dirty layout and sign-off in parts, and a second pass with a spread spine, a denser upper grid and the tile trunk balanced on the global routes is in detailed routing (see Status).
+The design is **not signed off**. The RTL and its testbench are complete and the RTL is frozen. The tile is routed, streamed and signed off: SIGNOFF PASS. The top has been through a first full pass to a dirty layout, a second pass to a clean layout signed off in parts, and a third pass with the tile trunk laid as an H-tree is in detailed routing (see Status).
 
 ## Targets and results
 
@@ -12,24 +12,24 @@ Figures from the sign-off command name its run. Every figure that involves the m
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Pass gap | at most 62 cycles | 10 cycles | 42f82b9, bench `test=workload` in `signoff run` |
-| Readout latency | at most 8 cycles, the same for every tile | 6 cycles, spread 0 | 42f82b9, bench `test=readout` in `signoff run` |
-| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | 42f82b9, `signoff run` of each level |
+| Pass gap | at most 62 cycles | 10 cycles | 6eb06cf, bench `test=workload` in the tile's `signoff run --record` |
+| Readout latency | at most 8 cycles, the same for every tile | 6 cycles, spread 0 | 6eb06cf, bench `test=readout` in the tile's `signoff run --record` |
+| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | tile 6eb06cf, top 42f82b9, `signoff run` of each level |
 | Mutants caught | 85% of 30, 70% of 20 | tile 96.7% / 90.0%, top 93.3% / 90.0% | 42f82b9 and 85e10c4, `signoff run` |
-| Tile cells | 52,000 in the limits (1.5 times at synthesis) | 44,308 at synthesis, 51,872 placed | 7fe0cb0, tile `signoff run` ([record](runs/tile_final.rst)) |
+| Tile cells | 52,000 in the limits (1.5 times at synthesis) | 44,308 at synthesis, 41,307 routed without buffers and ties | 6eb06cf, tile `signoff run --record` ([record](runs/tile_final.rst)) |
 | Top cells | 30,000 in the limits (1.5 times at synthesis) | 37,584 at synthesis, 55,012 routed | 21bbdad flow, top `signoff run --only layout,project` ([record](runs/array_second_pass.rst)) |
 | Tile outline | about 1.3:1, 56% at floorplan | die 128.736 x 166.860 um, aspect 1.301, 59.3% routed | 7fe0cb0, `make check-targets` |
 | Top outline | channels at most 10 um | die 555.744 x 403.920 um, channels 9.552 um, spine 59.94 um (204 rows) | 21bbdad flow, `make check-targets` |
-| Tile setup, SS, func | WNS at least 0 | +127.3 ps, TNS 0 (shift +7,657 ps) | 7fe0cb0, tile `signoff run` |
-| Tile hold, FF and SS | at least 0 | +5.4 ps FF, +11.6 ps SS | 7fe0cb0, tile `signoff run` |
+| Tile setup, SS, func | WNS at least 0 | +129.6 ps, TNS 0 (TT +231.8 ps, FF +273.1 ps; shift +7,659.6 ps) | 6eb06cf, tile `signoff run --record` |
+| Tile hold, FF and SS | at least 0 | +6.7 ps FF, +11.3 ps TT, +7.9 ps SS | 6eb06cf, tile `signoff run --record` |
 | Top setup, SS, func | WNS at least 0 | +20.7 ps (shift +618.1 ps) | 21bbdad flow, top `signoff run --only timing` |
 | Top hold, FF and TT | at least 0 | -20.6 ps FF (TNS -320.1 ps, 44 endpoints), -1.0 ps TT, +6.3 ps SS | 21bbdad flow, top `signoff run --only timing` |
-| Flat timing, all tiles and top | setup and hold at least 0 | setup -44.4 ps SS, hold -10.6 ps FF | 83ebaa0, `make flat-timing` |
+| Flat timing, all tiles and top | setup and hold at least 0 | setup +20.7 ps SS, hold -15.3 ps SS and -23.7 ps FF (across the tile boundary) | 21bbdad flow, second pass, `make flat-timing` ([record](runs/own_checks.rst)) |
 | SLVT share | at most 32% of cells | tile 24.9%, top 12.9%, array 23.5% | 21bbdad flow, `make check-targets` |
-| Clock slew | 60 ps at TT | tile 65.3 ps on 1 pin, top 78.9 ps on 4 pins | tile 42f82b9, top 21bbdad flow `signoff run --only timing` |
-| Static IR drop | 1.0% tile, 2.0% top, 3% in all | tile 0.58%; top 1.02% VDD, 1.00% VSS | tile 42f82b9, top 21bbdad flow `signoff run --only layout,project` |
-| Routing | no violation | tile 0; top 0 violations, 0 opens, 0 shorts, LVS clean | tile 42f82b9, top 21bbdad flow `signoff run --only layout,project` and `--only decks` |
-| Sign-off verdict | SIGNOFF PASS at both levels | tile OPEN (clock slew); top open on slack (hold), clocks and electrical, in parts | tile 42f82b9, top 21bbdad flow in parts |
+| Clock slew | 60 ps at TT | tile 29.6 ps; top 78.9 ps on 4 pins | tile 6eb06cf `signoff run --record`, top 21bbdad flow `signoff run --only timing` |
+| Static IR drop | 1.0% tile, 2.0% top, 3% in all | tile 0.58% VDD, 0.62% VSS; top 1.02% VDD, 1.00% VSS | tile 6eb06cf, top 21bbdad flow `signoff run --only layout,project` |
+| Routing | no violation | tile 0, DRC deck clean (258 rules); top 0 violations, 0 opens, 0 shorts, LVS clean | tile 6eb06cf, top 21bbdad flow `signoff run --only layout,project` and `--only decks` |
+| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top open on slack (hold), clocks and electrical, in parts | tile 6eb06cf `signoff run --record`, top 21bbdad flow in parts |
 
 ## Building
 
@@ -53,7 +53,7 @@ Every stage writes its database under `build/` and runs again only when the cont
 ## Status
 
 - RTL freeze: the RTL of commit 3b276a6 is frozen (see the plan). The first full pass called for no RTL change.
-- The tile is routed with no router violations, streamed and signed off except one item: `signoff run signoff/corr_tile.toml` gives SIGNOFF OPEN, with 26 checks passing and the clock slew at one register (65.3 ps against 60 ps at the typical corner) pending. An ECO on the routed tile was tried and failed ([record](runs/tile_final.rst)).
+- The tile is signed off: `signoff run signoff/corr_tile.toml --record` gives SIGNOFF PASS with 27 checks passing, on the tile of commit 6eb06cf, whose clock-tree stage gives each memory a clock buffer of its own. That cleared the one register clock pin at 65.3 ps (limit 60 ps at the typical corner) that two ECOs on the routed tile had failed to fix ([record](runs/tile_final.rst)).
 - The top's global route clears its overflow with a 60 um spine ([record](runs/array_route_congestion.rst)). Its first detailed route was stopped after two passes of the router, and its sign-off in parts failed on slack, electrical, clocks, routing, LVS and IR drop ([record](runs/array_final.rst)).
 - The top's second pass spreads the spine's units, keeps the spine's rows clear of the tiles' grid halo, doubles the density of the M7 to M9 straps, feeds each bump along its pad, and balances the tile trunk again on the global routes ([record](runs/array_second_pass.rst)). Its detailed route ended with no violation after 3 hours 45 minutes on 8 threads. The extracted timing meets setup (+20.7 ps at SS) and misses hold at FF (-20.6 ps, in the readout). Its sign-off in parts passes routing, LVS, IR drop (1.02%), power, grid, placement, logic and timing constraints, and leaves hold, clock slew and port skew, and signal slew open; DRC is listed in the record.
 - `make test` passed 8 of 8 checks in a clean clone of commit 85e10c4 with an empty home folder (47 minutes on a machine loaded by a routing run; 23 minutes for 42f82b9 on a quieter one).
