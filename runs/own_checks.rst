@@ -35,6 +35,10 @@ These are the project's own short checks of what the sign-off command does not c
      - Tile on ``final.odb`` with its SPEF, top on ``cts.odb`` with placement parasitics (a development run, as the top's final layout was not written), commit ee12920
      - Tile: all 6 pass (SLVT 24.9%, utilization 59.3%, aspect 1.301, 271 of 271 ports on the spine edge, clock spread 14.8 ps slow and 12.1 ps fast at 248 port registers). Top on ``cts.odb``: 7 of 8 pass, and the clock balance fails at 35.7 ps. Top on the routed ``final.odb`` with its SPEF: 7 of 8 pass (SLVT 12.8% own and 23.5% with the tiles, spine 23.0%, channels 9.552 um, tiles and orientations). The clock balance fails: the tiles of column 3 see their port registers 61.8 ps after the top's registers that face them, against a bound of 30 ps, because the trunk's columns drifted apart in routing (column 0 at 430 ps and column 3 at 475 ps at the slow corner)
      - ``targets_wide_channel.tcl``: channel 13.6 um and SLVT 40.0%, FAIL
+   * - Layout targets, third pass (``TARGETS_TOP_STAGE=cts make check-targets``)
+     - Tile of commit 6eb06cf on ``final.odb`` with its SPEF; top of the third pass (H-tree trunk) on ``cts.odb`` with placement parasitics, a development run, since its detailed route was still running
+     - 14 of 14 pass. Tile: SLVT 25.0%, utilization 59.2%, aspect 1.301, 271 of 271 ports on the spine edge, clock spread 12.4 ps slow and 11.5 ps fast at 248 port registers. Top: SLVT 13.0% own and 23.6% with the tiles, spine 24.4%, channels 9.552 um; clock balance within -13.6 ps slow and -4.3 ps fast at every tile (bound 30 ps), the eight clk pins within 0.4 ps of each other. Not yet measured on the routed top
+     - as above
 
 Icarus cannot compile three constructs of the RTL (an unpacked array parameter in the rotator, and part-selects across packed two-dimensional arrays), so the four-state run simulates the word-level netlist that Yosys elaborates from the RTL, in which every conditional is a multiplexer. Unknowns therefore spread somewhat further than in a plain RTL simulation. The run checks ``res_data``, ``res_tile`` and ``res_last`` only while ``res_valid`` is high, which it never is in the idle run, so those three outputs are not judged.
 

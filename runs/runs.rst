@@ -267,3 +267,43 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      - 0
      -
      - :doc:`array_second_pass`
+   * - tile
+     - 6eb06cf
+     - clock tree, memories on own buffers
+     - +131.1
+     - 0
+     - +11.7
+     -
+     -
+     - 6,724
+     - :doc:`tile_final`
+   * - tile
+     - 6eb06cf
+     - detailed route, final, extracted
+     - +129.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 6,728
+     - :doc:`tile_final`
+   * - top
+     - 6eb06cf
+     - clock tree, H-tree trunk
+     - +5.0
+     - 0
+     - +11.3
+     -
+     -
+     - 7,319
+     - :doc:`array_third_pass`
+   * - top
+     - 6eb06cf
+     - global route after repair
+     - +2.1
+     - 0
+     - +15.0
+     - 0
+     -
+     -
+     - :doc:`array_third_pass`
