@@ -91,4 +91,14 @@ The clock-tree stage ended at setup +5.0 ps and hold +11.3 ps on placement estim
 Detailed route
 --------------
 
-The detailed router started on 12 threads, and its first pass stood at 13,304 violations at 80% after about 37 minutes, no faster than the second pass's first pass on 8 threads (45 minutes in all), so the spine's routing does not gain from the extra threads in that pass.
+The detailed router started on 12 threads, and its first pass stood at 13,304 violations at 80% after about 37 minutes, no faster than the second pass's first pass on 8 threads (45 minutes in all), so the spine's routing does not gain from the extra threads in that pass. The first pass ended at 19,797 violations after 47 minutes (8 hours 28 minutes of CPU time), the second at 2,916 after another 72 minutes, against 19,456 and 2,733 in the second pass of the top. As before, M2 holds most of the first pass's violations:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   1093      0    116      0    210      0     25      0      5      0      2
+   Metal Spacing       18    448      0    850      0   1179      0     97      0     39      0      4
+   Short                0   1730     43    312      4    984     13     39      6     83      1      2
+   eolKeepOut           0   5517      0    470      0   1000      0     88      0     15      0      6
+   [INFO DRT-0267] cpu time = 08:28:29, elapsed time = 00:47:02, memory = 12628.56 (MB), peak = 15628.89 (MB)
+   [INFO DRT-0199]   Number of violations = 2916.
