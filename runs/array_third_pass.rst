@@ -102,3 +102,8 @@ The detailed router started on 12 threads, and its first pass stood at 13,304 vi
    eolKeepOut           0   5517      0    470      0   1000      0     88      0     15      0      6
    [INFO DRT-0267] cpu time = 08:28:29, elapsed time = 00:47:02, memory = 12628.56 (MB), peak = 15628.89 (MB)
    [INFO DRT-0199]   Number of violations = 2916.
+   [INFO DRT-0199]   Number of violations = 1631.
+   [INFO DRT-0199]   Number of violations = 131.
+   [INFO DRT-0199]   Number of violations = 82.
+
+The third, fourth and fifth passes took 48, 22 and 5 minutes. The router was in its sixth pass, at 82 violations, 3 hours 20 minutes after it started, when this record was written, so the third pass's routed layout, its extraction and its sign-off are not recorded here. ``make array`` keeps every finished stage of the build folder and continues from the route stage.
