@@ -32,7 +32,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_ODB := $(BUILD)/results/asap7/$(DESIGN)/base/1_synth.odb
 
 # Stage inputs
-COMMON := $(DESIGN_DIR)/Makefile $(DESIGN_DIR)/settings.tcl $(DESIGN_DIR)/load.tcl \
+# The stages after synthesis run a script of their own, so this file counts only for synthesis, whose options
+# it passes.
+COMMON := $(DESIGN_DIR)/settings.tcl $(DESIGN_DIR)/load.tcl \
   $(ROOT)/flow/common/session.tcl $(ROOT)/constraints/$(DESIGN).func.sdc $(TILE_FILES)
 synth_inputs := $(RTL) $(DESIGN_DIR)/config.mk $(DESIGN_DIR)/Makefile \
   $(ROOT)/constraints/$(DESIGN).func.sdc $(TILE_FILES)
@@ -43,9 +45,12 @@ place_inputs := $(BUILD)/pdn.odb $(DESIGN_DIR)/place.tcl $(COMMON)
 scan_stitch_inputs := $(BUILD)/placed.odb $(DESIGN_DIR)/scan_stitch.tcl $(COMMON)
 cts_inputs := $(BUILD)/scan_stitch.odb $(DESIGN_DIR)/cts.tcl $(DESIGN_DIR)/balance.tcl $(COMMON) \
   $(ROOT)/constraints/$(DESIGN).shift.sdc $(TILE_VIEWS)/insertion.txt
-route_inputs := $(BUILD)/cts.odb $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/balance.tcl $(COMMON) \
+global_route_inputs := $(BUILD)/cts.odb $(DESIGN_DIR)/global_route.tcl $(DESIGN_DIR)/balance.tcl $(COMMON) \
   $(ROOT)/constraints/$(DESIGN).shift.sdc $(TILE_VIEWS)/insertion.txt
-final_inputs := $(BUILD)/route.odb $(DESIGN_DIR)/final.tcl $(COMMON) $(wildcard $(ROOT)/build/corr_tile/final.gds)
+route_inputs := $(BUILD)/route_global.odb $(DESIGN_DIR)/route.tcl $(COMMON)
+eco_inputs := $(BUILD)/route.odb $(DESIGN_DIR)/eco_extract.tcl $(DESIGN_DIR)/eco.tcl \
+  $(ROOT)/flow/common/eco.tcl $(COMMON) $(ROOT)/constraints/$(DESIGN).shift.sdc
+final_inputs := $(BUILD)/eco.odb $(DESIGN_DIR)/final.tcl $(COMMON) $(wildcard $(ROOT)/build/corr_tile/final.gds)
 views_inputs := $(BUILD)/final.odb $(BUILD)/final.spef $(DESIGN_DIR)/views.tcl $(COMMON)
 
 # Run a stage when the hash of its inputs differs from its stamp
@@ -72,7 +77,7 @@ endef
 # The placement picture needs the viewer's offscreen backend.
 OPENROAD := cd $(BUILD) && QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth scan floorplan pdn place scan_stitch cts route final views check
+.PHONY: synth scan floorplan pdn place scan_stitch cts global_route route eco final views check
 
 synth:
 	$(call run_stage,synth,$(SYNTH_ODB),$(ORFS) clean_synth && $(ORFS) synth)
@@ -95,10 +100,19 @@ scan_stitch: place
 cts: scan_stitch
 	$(call run_stage,cts,$(BUILD)/cts.odb,$(OPENROAD) $(DESIGN_DIR)/cts.tcl)
 
-route: cts
+# Global routing and its repairs, then detailed routing, each with a database of its own
+global_route: cts
+	$(call run_stage,global_route,$(BUILD)/route_global.odb,$(OPENROAD) $(DESIGN_DIR)/global_route.tcl)
+
+route: global_route
 	$(call run_stage,route,$(BUILD)/route.odb,$(OPENROAD) $(DESIGN_DIR)/route.tcl)
 
-final: route
+# Repair on the extracted routed layout, each step in a session of its own
+eco: route
+	$(call run_stage,eco,$(BUILD)/eco.odb,$(OPENROAD) $(DESIGN_DIR)/eco_extract.tcl && \
+	  $(OPENROAD) $(DESIGN_DIR)/eco.tcl)
+
+final: eco
 	$(call run_stage,final,$(BUILD)/final.odb,$(OPENROAD) $(DESIGN_DIR)/final.tcl)
 
 # Views for the chip, each corner in a session of its own

@@ -70,3 +70,30 @@ proc load_top_stage {db_file sdc_file} {
   source $platform_dir/setRC.tcl
   read_sdc $sdc_file
 }
+
+# Fill every row and connect the supplies
+# The filler takes each threshold flavor's own cells to fill the gaps between cells of that flavor.
+proc fill_rows {} {
+  set fillers {}
+  foreach flavor {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+}
+
+# Count the detailed router's violations in its report, which it writes only when some remain
+proc count_router_violations {drc_file} {
+  set violations 0
+  if {[file exists $drc_file]} {
+    set stream [open $drc_file]
+    foreach line [split [read $stream] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $stream
+  }
+  return $violations
+}

@@ -1,0 +1,144 @@
+# Post-route timing ECO helpers
+#
+# A round reads the routed database with the parasitics extracted from it in an earlier session (extraction
+# drops the router's patches from the database it runs on), repairs on them, and routes only what changed:
+# the wires of each net whose pins changed or whose cells moved are destroyed, the global router follows the
+# edits incrementally, and the detailed router fills in the missing wires.
+
+# Record each signal net's pins, and each instance's master, place and orientation
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set nets [$net getName] [eco_net_pins $net]
+  }
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [eco_inst_state $inst]
+  }
+  return [list $nets $insts]
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+proc eco_inst_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Lock every placed instance that the repair left as it was, so that the legalizer moves only the cells
+# that the repair added or resized
+proc eco_lock_unchanged {snapshot} {
+  set insts [lindex $snapshot 1]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts $name]
+        && [dict get $insts $name] eq [eco_inst_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc eco_unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# List the signal nets whose pins changed, and the nets of each added, resized or moved instance
+proc eco_changed_nets {snapshot} {
+  lassign $snapshot nets insts
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [eco_net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts $name] && [dict get $insts $name] eq [eco_inst_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $changed]
+}
+
+# Destroy the detailed wires of the named nets and return how many had one
+proc eco_destroy_wires {net_names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Find the nets of the pins named in a router error as INSTANCE/PIN
+proc eco_nets_in_message {message} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach word [regexp -all -inline {[^ \t\n(){}]+/[^ \t\n(){}.]+} $message] {
+    set slash [string last / $word]
+    set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Route the destroyed and new wires in detail
+# A detailed route on a routed database can stop with DRT-1231 (a pin without an access point) on a net that
+# the repair did not touch. The wires of the nets that the message names are then destroyed as well and the
+# route runs again, at most twice more. Any other error, or a message that names no pin, stops the stage.
+proc eco_detailed_route {label drc_file} {
+  file delete -force $drc_file
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    if {$attempt >= 3 || ![string match "*DRT-1231*" $message]} {
+      error "$label: detailed route failed: $message"
+    }
+    set nets [eco_nets_in_message $message]
+    if {$nets eq {}} {
+      error "$label: detailed route failed and the message names no pin: $message"
+    }
+    puts "$label: DRT-1231 on [join $nets {, }]; their wires are destroyed and the route runs again"
+    eco_destroy_wires $nets
+  }
+}

@@ -1,0 +1,71 @@
+# corr_array post-route ECO: slew, load and hold repair on the extracted routed layout
+#
+# Hold at the fast corner fell by about 35 ps from the global-route estimates to the extracted layout, and
+# repairing with that much margin at global route is too slow for the whole design, so the last misses are
+# repaired here on the extracted parasitics. Only the added cells move, and only the nets that changed are
+# routed again.
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/common/session.tcl
+source $flow_dir/common/eco.tcl
+source $flow_dir/corr_array/load.tcl
+
+# Margins of the repair, in ps for hold and in percent of each limit for slew and load
+set eco_hold_margin 10
+set eco_slew_margin 10
+set eco_cap_margin 10
+
+stage_start eco
+set ::clock_tree_built 1
+load_top_stage $build_dir/route.odb $func_sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $build_dir/eco_route.spef
+}
+set block [ord::get_db_block]
+
+proc report_eco {label} {
+  global func_sdc shift_sdc
+  report_slack "$label, functional mode"
+  puts [format "%s: %d slew and %d load limit misses" $label [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+  read_sdc $shift_sdc
+  puts [format "%s, shift mode: fast corner hold WNS %.1f ps, TNS %.1f ps" $label \
+    [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+  read_sdc $func_sdc
+}
+report_eco "eco: before repair"
+
+# Repair with the fillers out of the rows, then legalize the added and resized cells around the others
+remove_fillers
+set snapshot [eco_snapshot]
+global_route -start_incremental
+puts "eco: repair design"
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+puts "eco: repair hold, functional mode"
+repair_timing -hold -hold_margin $eco_hold_margin
+puts "eco: repair hold, shift mode"
+read_sdc $shift_sdc
+repair_timing -hold -hold_margin $eco_hold_margin
+read_sdc $func_sdc
+set locked [eco_lock_unchanged $snapshot]
+detailed_placement
+eco_unlock $locked
+set changed [eco_changed_nets $snapshot]
+set destroyed [eco_destroy_wires $changed]
+puts "eco: [llength $changed] nets changed, wires of $destroyed destroyed"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+report_eco "eco: after repair, new nets without parasitics"
+
+# Route the changed nets
+puts "eco: detailed route"
+eco_detailed_route eco $build_dir/eco_drc.rpt
+puts "eco: [count_router_violations $build_dir/eco_drc.rpt] violations left by the router, listed in\
+  $build_dir/eco_drc.rpt"
+
+# Fill the rows again and connect the supplies
+fill_rows
+
+report_cells "eco"
+stage_finish $build_dir/eco.odb
