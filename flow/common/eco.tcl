@@ -1,6 +1,10 @@
 # Post-route timing ECO helpers
 #
-# A round reads the routed database with the parasitics extracted from it in an earlier session (extraction
+# Hold is mended first by threshold swaps: the kit's flavors of a cell share one layout apart from their
+# threshold implants, so a cell on a hold path that is swapped for its slower RVT twin keeps its pins and
+# wires, and the routed layout needs no new routing.
+#
+# A buffer round, for misses that swaps cannot mend, reads the routed database with the parasitics extracted from it in an earlier session (extraction
 # drops the router's patches from the database it runs on), repairs on them, and routes only what changed:
 # the wires of each net whose pins changed or whose cells moved are destroyed, the global router follows the
 # edits incrementally, and the detailed router fills in the missing wires.
@@ -141,4 +145,114 @@ proc eco_detailed_route {label drc_file} {
     puts "$label: DRT-1231 on [join $nets {, }]; their wires are destroyed and the route runs again"
     eco_destroy_wires $nets
   }
+}
+
+# The RVT twin of an LVT or SLVT cell, or nothing
+proc eco_slower_master {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} $master_name -> base flavor]} {
+    set twin ${base}R
+    if {[get_lib_cells -quiet */$twin] ne {}} {
+      return $twin
+    }
+  }
+  return {}
+}
+
+# The instances on the data part of a timing path, from its start, that have a slower twin
+proc eco_path_candidates {path_end} {
+  set insts {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set name [get_full_name $inst]
+    if {[eco_slower_master [get_property $inst ref_name]] ne {} && $name ni $insts} {
+      lappend insts $name
+    }
+  }
+  return $insts
+}
+
+# The worst setup slack over an instance's pins, in ps
+proc eco_setup_slack {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -quiet $inst_name/*] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The worst hold slack at an endpoint, a register pin or an output port, in ps
+proc eco_endpoint_slack {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq {}} {
+    set object [get_ports $name]
+  }
+  return [get_property $object slack_min]
+}
+
+# Swap cells on the hold paths of the mode in force for their slower twins
+# Each endpoint below the margin at the fast corner has its path's cells swapped one at a time, from the
+# start, until it meets the margin. A swap that leaves setup at an instance's pins below the guard is undone.
+# Setup is judged in the functional mode: the constraints of another mode are read again afterwards, and its
+# candidates need the guard plus the allowance, since their swaps add up on functional paths unseen.
+proc eco_swap_for_hold {label margin guard allowance mode_sdc} {
+  global func_sdc
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 100000 \
+    -endpoint_path_count 1]
+  puts "$label: [llength $paths] endpoints below the $margin ps hold margin at the fast corner"
+  set candidates [dict create]
+  set path_insts {}
+  foreach path $paths {
+    set insts [eco_path_candidates $path]
+    lappend path_insts [list [get_full_name [get_property $path endpoint]] $insts]
+    foreach inst $insts {
+      dict set candidates $inst 1
+    }
+  }
+  set live [expr {$mode_sdc eq $func_sdc}]
+  set bound [dict create]
+  if {!$live} {
+    read_sdc $func_sdc
+    foreach inst [dict keys $candidates] {
+      dict set bound $inst [eco_setup_slack $inst]
+    }
+    read_sdc $mode_sdc
+  }
+  set swaps 0
+  set refused 0
+  set done [dict create]
+  foreach item $path_insts {
+    lassign $item endpoint insts
+    foreach inst $insts {
+      if {[eco_endpoint_slack $endpoint] >= $margin} {
+        break
+      }
+      if {[dict exists $done $inst]} {
+        continue
+      }
+      dict set done $inst 1
+      set cell [get_cells $inst]
+      set master [get_property $cell ref_name]
+      set twin [eco_slower_master $master]
+      if {!$live && [dict get $bound $inst] < $guard + $allowance} {
+        incr refused
+        continue
+      }
+      replace_cell $cell $twin
+      if {$live && [eco_setup_slack $inst] < $guard} {
+        replace_cell $cell $master
+        incr refused
+        continue
+      }
+      incr swaps
+    }
+  }
+  puts "$label: $swaps cells swapped for their RVT twins, $refused refused for setup"
+  return $swaps
 }

@@ -50,7 +50,7 @@ global_route_inputs := $(BUILD)/cts.odb $(DESIGN_DIR)/global_route.tcl $(DESIGN_
 route_inputs := $(BUILD)/route_global.odb $(DESIGN_DIR)/route.tcl $(COMMON)
 eco_inputs := $(BUILD)/route.odb $(DESIGN_DIR)/eco_extract.tcl $(DESIGN_DIR)/eco.tcl \
   $(ROOT)/flow/common/eco.tcl $(COMMON) $(ROOT)/constraints/$(DESIGN).shift.sdc
-final_inputs := $(BUILD)/route.odb $(DESIGN_DIR)/final.tcl $(COMMON) $(wildcard $(ROOT)/build/corr_tile/final.gds)
+final_inputs := $(BUILD)/eco.odb $(DESIGN_DIR)/final.tcl $(COMMON) $(wildcard $(ROOT)/build/corr_tile/final.gds)
 views_inputs := $(BUILD)/final.odb $(BUILD)/final.spef $(DESIGN_DIR)/views.tcl $(COMMON)
 
 # Run a stage when the hash of its inputs differs from its stamp
@@ -108,12 +108,11 @@ route: global_route
 	$(call run_stage,route,$(BUILD)/route.odb,$(OPENROAD) $(DESIGN_DIR)/route.tcl)
 
 # Repair on the extracted routed layout, each step in a session of its own
-# The stage is not yet in the chain to the final layout: it has run on a copy of the routed tile only.
 eco: route
 	$(call run_stage,eco,$(BUILD)/eco.odb,$(OPENROAD) $(DESIGN_DIR)/eco_extract.tcl && \
 	  $(OPENROAD) $(DESIGN_DIR)/eco.tcl)
 
-final: route
+final: eco
 	$(call run_stage,final,$(BUILD)/final.odb,$(OPENROAD) $(DESIGN_DIR)/final.tcl)
 
 # Views for the chip, each corner in a session of its own

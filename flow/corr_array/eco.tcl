@@ -1,17 +1,22 @@
-# corr_array post-route ECO: slew, load and hold repair on the extracted routed layout
+# corr_array post-route ECO: hold repair on the extracted routed layout
 #
 # Hold at the fast corner fell by about 35 ps from the global-route estimates to the extracted layout, and
 # repairing with that much margin at global route is too slow for the whole design, so the last misses are
-# repaired here on the extracted parasitics. Only the added cells move, and only the nets that changed are
-# routed again.
+# repaired here on the extracted parasitics. Threshold swaps come first, since they need no new routing. The
+# buffer round after them places new cells and routes the changed nets again; on a copy of the routed tile its
+# detailed route took 40 minutes a pass on 3 threads and converged slowly, so it runs only when enabled.
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common/session.tcl
 source $flow_dir/common/eco.tcl
 source $flow_dir/corr_array/load.tcl
 
-# Margins of the repair, in ps for hold and in percent of each limit for slew and load
+# Margins of the repair: hold and the setup guard of a swap in ps, slew and load in percent of each limit
 set eco_hold_margin 10
+set eco_setup_guard 10
+# A swap made in the shift mode needs this much more functional setup slack, in ps.
+set eco_shift_allowance 30
+set eco_insert_buffers 0
 set eco_slew_margin 10
 set eco_cap_margin 10
 
@@ -37,35 +42,44 @@ proc report_eco {label} {
 }
 report_eco "eco: before repair"
 
-# Repair with the fillers out of the rows, then legalize the added and resized cells around the others
-remove_fillers
-set snapshot [eco_snapshot]
-global_route -start_incremental
-puts "eco: repair design"
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-puts "eco: repair hold, functional mode"
-repair_timing -hold -hold_margin $eco_hold_margin
-puts "eco: repair hold, shift mode"
+# Swap cells on the hold paths for their slower twins, in the functional mode and then in the shift mode
+eco_swap_for_hold "eco: functional mode" $eco_hold_margin $eco_setup_guard 0 $func_sdc
 read_sdc $shift_sdc
-repair_timing -hold -hold_margin $eco_hold_margin
+eco_swap_for_hold "eco: shift mode" $eco_hold_margin $eco_setup_guard $eco_shift_allowance $shift_sdc
 read_sdc $func_sdc
-set locked [eco_lock_unchanged $snapshot]
-detailed_placement
-eco_unlock $locked
-set changed [eco_changed_nets $snapshot]
-set destroyed [eco_destroy_wires $changed]
-puts "eco: [llength $changed] nets changed, wires of $destroyed destroyed"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-report_eco "eco: after repair, new nets without parasitics"
+report_eco "eco: after the swaps"
 
-# Route the changed nets
-puts "eco: detailed route"
-eco_detailed_route eco $build_dir/eco_drc.rpt
-puts "eco: [count_router_violations $build_dir/eco_drc.rpt] violations left by the router, listed in\
-  $build_dir/eco_drc.rpt"
+if {$eco_insert_buffers} {
+  # Repair with the fillers out of the rows, then legalize the added and resized cells around the others
+  remove_fillers
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  puts "eco: repair design"
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  puts "eco: repair hold, functional mode"
+  repair_timing -hold -hold_margin $eco_hold_margin
+  puts "eco: repair hold, shift mode"
+  read_sdc $shift_sdc
+  repair_timing -hold -hold_margin $eco_hold_margin
+  read_sdc $func_sdc
+  set locked [eco_lock_unchanged $snapshot]
+  detailed_placement
+  eco_unlock $locked
+  set changed [eco_changed_nets $snapshot]
+  set destroyed [eco_destroy_wires $changed]
+  puts "eco: [llength $changed] nets changed, wires of $destroyed destroyed"
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+  report_eco "eco: after repair, new nets without parasitics"
 
-# Fill the rows again and connect the supplies
-fill_rows
+  # Route the changed nets
+  puts "eco: detailed route"
+  eco_detailed_route eco $build_dir/eco_drc.rpt
+  puts "eco: [count_router_violations $build_dir/eco_drc.rpt] violations left by the router, listed in\
+    $build_dir/eco_drc.rpt"
+
+  # Fill the rows again and connect the supplies
+  fill_rows
+}
 
 report_cells "eco"
 stage_finish $build_dir/eco.odb

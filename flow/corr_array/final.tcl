@@ -6,7 +6,7 @@ source $flow_dir/corr_array/load.tcl
 
 stage_start final
 set ::clock_tree_built 1
-load_top_stage $build_dir/route.odb $func_sdc
+load_top_stage $build_dir/eco.odb $func_sdc
 set block [ord::get_db_block]
 
 # Write the layout and the netlist
