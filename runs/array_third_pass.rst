@@ -107,3 +107,35 @@ The detailed router started on 12 threads, and its first pass stood at 13,304 vi
    [INFO DRT-0199]   Number of violations = 82.
 
 The third, fourth and fifth passes took 48, 22 and 5 minutes. The router was in its sixth pass, at 82 violations, 3 hours 20 minutes after it started, when this record was written, so the third pass's routed layout, its extraction and its sign-off are not recorded here. ``make array`` keeps every finished stage of the build folder and continues from the route stage.
+
+Post-route hold repair, trials on the routed tile
+--------------------------------------------------
+
+The second pass missed hold at the fast corner by 20.6 ps after the detailed route, and a 30 ps margin at global route was too slow for the whole top, so an ECO stage on the extracted routed layout was written (``flow/corr_array/eco.tcl``, procedures in ``flow/common/eco.tcl``). Both of its ways of repair were first run on a copy of the tile's routed database (``route.odb`` of the signed-off tile, with its ``final.spef``), on 3 threads beside the top's detailed route, with the hold margin raised above the tile's own slack so that there was something to repair. The signed-off tile itself was not changed.
+
+Buffer insertion, 12 ps margin. The repair added 2 buffers for slew and 77 hold buffers. Only those were legalized (every other cell locked), 157 nets had changed and the wires of 78 were destroyed. On those estimates hold was +12.1 ps at FF and setup +129.4 ps at SS. The detailed router then read the design again, took 16 minutes for pin access, and worked over the whole block in every pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 248.
+   [INFO DRT-0267] cpu time = 01:56:53, elapsed time = 00:40:18, memory = 15233.03 (MB), peak = 15933.89 (MB)
+   [INFO DRT-0199]   Number of violations = 156.
+   [INFO DRT-0267] cpu time = 01:52:15, elapsed time = 00:39:03, memory = 15708.61 (MB), peak = 16419.52 (MB)
+   [INFO DRT-0199]   Number of violations = 150.
+
+It was stopped there. The first pass's violations (M1 and M2 spacing and M2 shorts among them) suggest that the new cells landed under wires of nets that were not destroyed, which the router then has to move. At the top, whose first detailed pass took 47 minutes on 12 threads, such a round would cost hours, so buffer insertion is left off in the stage (``eco_insert_buffers``).
+
+Threshold swaps, 12 ps margin. The kit's LVT, RVT and SLVT flavors of a cell have the same pins and obstructions in their LEF and differ only in the implant layers, so a cell swapped for its slower RVT twin keeps its wires. The stage swaps the cells of each path below the margin, from the path's start, until the endpoint meets it, and undoes any swap that leaves functional setup at the cell's pins under 10 ps:
+
+.. code-block:: text
+
+   eco: before repair, functional mode: slow corner setup WNS 133.6 ps, TNS 0.0 ps
+   eco: before repair, functional mode: fast corner hold WNS 6.7 ps, TNS 0.0 ps
+   eco: functional mode: 77 endpoints below the 12 ps hold margin at the fast corner
+   eco: functional mode: 76 cells swapped for their RVT twins, 0 refused for setup
+   eco: after the swaps, functional mode: slow corner setup WNS 129.4 ps, TNS 0.0 ps
+   eco: after the swaps, functional mode: fast corner hold WNS 12.1 ps, TNS 0.0 ps
+   == eco: wrote /var/cache/bayonne-corr/trial_eco/eco_swap.odb after 284.9 s
+
+The before figures equal those of the tile's sign-off at FF (+6.7 ps hold) and read setup 4 ps better (+133.6 against +129.6 ps). The swapped database was not extracted again or signed off, so the after figures rest on the routed layout's parasitics with the swapped cells' pins. The swaps became the stage's repair.
+
