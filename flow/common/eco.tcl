@@ -1,13 +1,17 @@
 # Post-route timing ECO helpers
 #
-# Hold is mended first by threshold swaps: the kit's flavors of a cell share one layout apart from their
-# threshold implants, so a cell on a hold path that is swapped for its slower RVT twin keeps its pins and
-# wires, and the routed layout needs no new routing.
+# Slew and hold are mended first by threshold swaps. The kit's flavors of a cell share one layout apart from
+# their threshold implants, so a driver swapped for its faster SLVT twin, or a cell on a hold path swapped for
+# its slower RVT twin, keeps its pins and wires, and the routed layout needs no new routing.
 #
-# A buffer round, for misses that swaps cannot mend, reads the routed database with the parasitics extracted from it in an earlier session (extraction
-# drops the router's patches from the database it runs on), repairs on them, and routes only what changed:
-# the wires of each net whose pins changed or whose cells moved are destroyed, the global router follows the
-# edits incrementally, and the detailed router fills in the missing wires.
+# A buffer round, for misses that swaps cannot mend, reads the routed database with the parasitics extracted
+# from it in an earlier session (extraction drops the router's patches from the database it runs on), repairs
+# on them, and routes only what changed: the wires of each net whose pins changed or whose cells moved are
+# destroyed, the global router follows the edits incrementally, and the detailed router fills in the missing
+# wires.
+
+# Cells swapped for a faster twin, which the hold swaps leave alone
+set ::eco_faster_cells [dict create]
 
 # Record each signal net's pins, and each instance's master, place and orientation
 proc eco_snapshot {} {
@@ -233,7 +237,7 @@ proc eco_swap_for_hold {label margin guard allowance mode_sdc} {
       if {[eco_endpoint_slack $endpoint] >= $margin} {
         break
       }
-      if {[dict exists $done $inst]} {
+      if {[dict exists $done $inst] || [dict exists $::eco_faster_cells $inst]} {
         continue
       }
       dict set done $inst 1
@@ -254,5 +258,75 @@ proc eco_swap_for_hold {label margin guard allowance mode_sdc} {
     }
   }
   puts "$label: $swaps cells swapped for their RVT twins, $refused refused for setup"
+  return $swaps
+}
+
+# The SLVT twin of an RVT or LVT cell, or nothing
+proc eco_faster_master {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> base flavor]} {
+    set twin ${base}SL
+    if {[get_lib_cells -quiet */$twin] ne {}} {
+      return $twin
+    }
+  }
+  return {}
+}
+
+# The pins over their slew limit, as report_check_types lists them
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+
+# Swap the drivers of nets with pins over their slew limit for their SLVT twins
+# A faster flavor drives the same load with a sharper edge and keeps the layout. A swap that leaves hold at
+# the driver's pins below the margin in the mode in force is undone.
+proc eco_swap_for_slew {label hold_margin} {
+  set pins [eco_slew_violators]
+  set drivers [dict create]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set swaps 0
+  set refused 0
+  foreach inst [dict keys $drivers] {
+    set cell [get_cells $inst]
+    set master [get_property $cell ref_name]
+    set twin [eco_faster_master $master]
+    if {$twin eq {}} {
+      continue
+    }
+    replace_cell $cell $twin
+    set worst 1e9
+    foreach pin [get_pins -quiet $inst/*] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst < $hold_margin} {
+      replace_cell $cell $master
+      incr refused
+      continue
+    }
+    dict set ::eco_faster_cells $inst 1
+    incr swaps
+  }
+  puts "$label: [llength $pins] pins over their slew limit, [dict size $drivers] drivers, $swaps swapped for\
+ their SLVT twins, $refused refused for hold"
   return $swaps
 }

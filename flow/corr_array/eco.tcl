@@ -42,7 +42,9 @@ proc report_eco {label} {
 }
 report_eco "eco: before repair"
 
-# Swap cells on the hold paths for their slower twins, in the functional mode and then in the shift mode
+# Swap the drivers of slow edges for their faster twins, then the cells on the hold paths for their slower
+# twins, in the functional mode and then in the shift mode
+eco_swap_for_slew "eco: functional mode" $eco_hold_margin
 eco_swap_for_hold "eco: functional mode" $eco_hold_margin $eco_setup_guard 0 $func_sdc
 read_sdc $shift_sdc
 eco_swap_for_hold "eco: shift mode" $eco_hold_margin $eco_setup_guard $eco_shift_allowance $shift_sdc
