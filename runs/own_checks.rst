@@ -19,6 +19,10 @@ These are the project's own short checks of what the sign-off command does not c
      - Trace and Verilator shift of the routed ``build/corr_array/final.v`` with the tile's ``final.v`` in all eight tiles
      - 48 chains: 40 of 1,270 through the tiles, six of 1,171 or 1,172 and two of 706 and 707 on the top's own flops, every length and all 257 bits of each chain right
      - as for the tile
+   * - Scan shift, array, third pass (``scripts/scan_shift.sh --level array``)
+     - Trace and Verilator shift of the netlist written from the third pass's global-route database (``route_global.odb``, flow of 6eb06cf) with the tile's ``final.v`` of 6eb06cf in all eight tiles. Detailed routing and the ECO stage's threshold swaps do not change the netlist's connections
+     - PASS, 48 chains: 40 of 1,270 through the tiles, six of 1,171 or 1,172 and two of 706 and 707 on the top's own flops, every length, inversion and all 257 payload bits of each chain right; capture changed 346 of 706 and 327 of 707 bits of the two ``hclk`` chains. Built in 408 s, simulated in 2 s
+     - as for the tile
    * - Scan shift, tile (``make scan-shift``)
      - Trace and Verilator shift of ``build/corr_tile/final.v``, commit 42f82b9, and of the tile rebuilt at 6eb06cf (``--level tile``)
      - 10 chains of 635 flops, every length and all 257 bits of each chain right, inversion 1 on each chain; the same on the rebuilt tile, whose capture changed 342 of 635 bits of chain 9
