@@ -181,7 +181,7 @@ The tile grid uses the M1 rails with M5 and M6 straps, and its supply pins are t
 Clock tree
 ----------
 
-``clk`` enters on the west edge at the spine. Its trunk runs along the middle of the spine as an H-tree: a chain of repeaters from the port to the middle of the four columns, a branch buffer midway between each pair of columns, and one buffer for each column that drives the ``clk`` pins of its two tiles on the spine edge, where the trunk meets the tile's own tree. Every tile is thus reached through the same buffers and wire lengths, and the trunk's nets are routed at twice the width and spacing. The top tree is balanced against the tile's insertion delay, taken from the tile's timing view, so that the port registers of the top and of every tile see the same mean arrival. The port budgets count from that arrival, so the integration notes give the array's insertion delay.
+``clk`` enters on the west edge at the spine. Its trunk runs along the middle of the spine as an H-tree: a chain of repeaters from the port to the middle of the four columns, a branch buffer midway between each pair of columns, and one buffer for each column that drives the ``clk`` pins of its two tiles on the spine edge, where the trunk meets the tile's own tree. Every tile is thus reached through the same buffers and wire lengths, and the trunk's nets are routed at twice the spacing. The top tree is balanced against the tile's insertion delay, taken from the tile's timing view, so that the port registers of the top and of every tile see the same mean arrival. The port budgets count from that arrival, so the integration notes give the array's insertion delay.
 
 Sizes and margins
 -----------------

@@ -108,6 +108,52 @@ The detailed router started on 12 threads, and its first pass stood at 13,304 vi
 
 The third, fourth and fifth passes took 48, 22 and 5 minutes. The router was in its sixth pass, at 82 violations, 3 hours 20 minutes after it started, when this record was written, so the third pass's routed layout, its extraction and its sign-off are not recorded here. ``make array`` keeps every finished stage of the build folder and continues from the route stage.
 
+Detailed route again from the global-route database, stopped on the trunk's rule
+----------------------------------------------------------------------------------
+
+The build folder came back, but the session that ran the detailed route had ended in its sixth pass, so no routed database was written. The route stage was split in two (``global_route`` writes ``route_global.odb``, ``route`` routes it in detail), and since the global-route part of the script was moved unchanged, the kept ``route_global.odb`` was taken as the new stage's output: the stamps of synthesis to the clock tree were written again by hand after the Makefile change (their old hashes matched), and that of ``global_route`` for the kept database. The detailed route then ran again from it on 12 threads, with a violation report after each pass. It repeated the first run's passes exactly:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19797.
+   [INFO DRT-0199]   Number of violations = 2916.
+   [INFO DRT-0199]   Number of violations = 1631.
+   [INFO DRT-0267] cpu time = 06:37:56, elapsed time = 00:40:51, memory = 10563.98 (MB), peak = 15328.32 (MB)
+   [INFO DRT-0199]   Number of violations = 131.
+   [INFO DRT-0267] cpu time = 03:11:03, elapsed time = 00:22:18, memory = 10492.79 (MB), peak = 15328.32 (MB)
+   [INFO DRT-0199]   Number of violations = 82.
+   [INFO DRT-0267] cpu time = 00:17:38, elapsed time = 00:04:56, memory = 10492.79 (MB), peak = 15328.32 (MB)
+   [INFO DRT-0199]   Number of violations = 79.
+   [INFO DRT-0267] cpu time = 00:44:23, elapsed time = 00:41:29, memory = 10608.56 (MB), peak = 17111.61 (MB)
+
+The sixth pass ran on one thread for 41 minutes, with the machine otherwise idle. The reports after each pass show why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After pass
+     - Markers
+     - On the trunk's nets (``clk_tiles*``)
+     - Where
+   * - 3
+     - 1,631
+     - 
+     - 891 between x = 100 and 200 um, in the west fence; all on the spine's middle band (y = 180 to 230 um)
+   * - 4
+     - 131
+     - 76 source lines name a trunk net
+     - the spine's middle, y = 200 to 210 um
+   * - 5
+     - 82
+     - 70
+     - the rest in ``u_regfile``'s AHB read multiplexer (x = 96 to 108 um, y = 200 to 204 um), a packed cluster of OA222, OA31 and AO32 cells
+   * - 6
+     - 79
+     - 79
+     - at the trunk buffers on the spine's middle (M4 and M5) and at the tiles' ``clk`` pins (M5, y = 172.1 and 231.8 um)
+
+The remaining markers are ``Rect`` and ``Metal`` markers on M2 to M5 at the trunk's vias and pin connections, where its wires are twice the layer's width under the ``clk_trunk`` rule, and spacing markers between those wires and the supply straps. The register tree's nets, under the tree builder's ``half`` rule at the layer's width, left none. The second pass, whose trunk had no rule of its own, routed clean. The route was stopped, and the trunk's rule now doubles the spacing only (``trunk_rule_spacing``). The clock-tree and global-route stages run again from the kept scan-stitched database; the stamps of synthesis to scan stitching were written again by hand, since none of their inputs changed except the Makefile, added procedures in ``load.tcl`` and the trunk rule, which only the clock-tree stage reads.
+
 Post-route hold repair, trials on the routed tile
 --------------------------------------------------
 

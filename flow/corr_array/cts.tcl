@@ -121,10 +121,11 @@ foreach side {west east} x $branch_x first {0 2} {
   }
 }
 
-# Route the trunk's nets at twice the width and spacing
-# Wider wires with room on both sides leave the trunk less resistance and less coupling to its neighbours,
-# which the estimates before routing do not see, and so less to drift after routing.
-create_ndr -name $trunk_rule -width $trunk_rule_factor -spacing $trunk_rule_factor
+# Route the trunk's nets at twice the spacing
+# Room on both sides leaves the trunk less coupling to its neighbours, which the estimates before routing do
+# not see, and so less to drift after routing. The wires keep the layer's width, since the router could not
+# clear the vias and pin connections of wires at twice the width.
+create_ndr -name $trunk_rule -spacing $trunk_rule_spacing
 foreach name $trunk_nets {
   assign_ndr -ndr $trunk_rule -net $name
 }

@@ -102,13 +102,15 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set memory_clock_pin clk
-# The tile trunk's nets are routed under a rule of their own, at this many times the width and spacing.
+# The tile trunk's nets are routed under a rule of their own, at this many times the spacing. At twice the
+# width as well, every one of the 79 markers that the detailed router left after its sixth pass in the third
+# pass lay on a trunk net, at its vias and pins.
 set trunk_rule clk_trunk
 set register_tree_ndr half
 # Register clock pins slower than this at the slow corner get a leaf buffer of their own, in ps. The
 # specification's limit is 60 ps at the typical corner, where edges are about a quarter faster.
 set clock_slew_target 70.0
-set trunk_rule_factor {*2}
+set trunk_rule_spacing {*2}
 
 # Timing repair
 set setup_margin 0
