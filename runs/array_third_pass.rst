@@ -154,6 +154,41 @@ The sixth pass ran on one thread for 41 minutes, with the machine otherwise idle
 
 The remaining markers are ``Rect`` and ``Metal`` markers on M2 to M5 at the trunk's vias and pin connections, where its wires are twice the layer's width under the ``clk_trunk`` rule, and spacing markers between those wires and the supply straps. The register tree's nets, under the tree builder's ``half`` rule at the layer's width, left none. The second pass, whose trunk had no rule of its own, routed clean. The route was stopped, and the trunk's rule now doubles the spacing only (``trunk_rule_spacing``). The clock-tree and global-route stages run again from the kept scan-stitched database; the stamps of synthesis to scan stitching were written again by hand, since none of their inputs changed except the Makefile, added procedures in ``load.tcl`` and the trunk rule, which only the clock-tree stage reads.
 
+Clock tree and global route again, trunk at twice the spacing
+--------------------------------------------------------------
+
+With the trunk at the layer's width (commit ed8f019), the clock-tree stage took 13 minutes and the global-route stage 15.5 minutes, on 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trunk at twice the width and spacing
+     - Trunk at twice the spacing
+   * - Tiles' ``clk`` pins, slow corner, after the clock-tree stage
+     - 422.5 to 423.0 ps
+     - 464.8 to 465.8 ps
+   * - Top minus tile port registers, late, after the clock-tree stage
+     - +5.6 ps
+     - +13.4 ps
+   * - Setup and hold after the clock-tree stage
+     - +5.0 ps SS, +11.3 ps FF
+     - +5.0 ps SS, +11.3 ps FF
+   * - Columns on the global routes, before and after balancing
+     - 434.9 / 434.4 / 442.7 / 442.7, then within 8.3 ps
+     - 478.4 / 477.9 / 496.0 / 495.8, then 498.7 / 503.5 / 496.0 / 495.8 ps
+   * - Global route
+     - no overflow, M2 26.87%, M4 27.59%
+     - no overflow, M2 26.92%, M4 27.34%
+   * - Setup and hold on the global routes, before repair
+     - -59.5 ps SS, -11.1 ps FF
+     - -51.0 ps SS, -10.1 ps FF
+   * - After repair on the global routes
+     - +2.1 ps SS, +15.0 ps FF (762 hold buffers)
+     - +1.2 ps SS, +14.4 ps FF (640 hold buffers)
+
+The narrower wires make the trunk about 42 ps slower, which the side balance matches by delaying the register tree. The project's layout-target check on the new clock-tree database (``TARGETS_TOP_STAGE=cts make check-targets``, a development run) passes 14 of 14 targets, the top's clock balance within -20.0 ps of every tile (bound 30 ps), SLVT 13.0% of the top's cells and 23.6% of the array's. The detailed route started from the new global-route database at 23:05 and had not ended when this record was written.
+
 Post-route hold repair, trials on the routed tile
 --------------------------------------------------
 
