@@ -167,10 +167,10 @@ With the trunk at the layer's width (commit ed8f019), the clock-tree stage took 
      - Trunk at twice the spacing
    * - Tiles' ``clk`` pins, slow corner, after the clock-tree stage
      - 422.5 to 423.0 ps
-     - 464.8 to 465.8 ps
+     - 464.8 to 465.4 ps
    * - Top minus tile port registers, late, after the clock-tree stage
      - +5.6 ps
-     - +13.4 ps
+     - +11.9 ps
    * - Setup and hold after the clock-tree stage
      - +5.0 ps SS, +11.3 ps FF
      - +5.0 ps SS, +11.3 ps FF
