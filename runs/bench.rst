@@ -53,7 +53,7 @@ These survive at the ports and are listed as open weaknesses of the bench:
 - ``corr_lane_fifo.sv:59``, a pop on a lane that is not in lock: the lane's pointers are flushed at the next alignment before anything reads them.
 - ``corr_fold.sv:130``, the clearing of the counts of passes at or above ``R``: the top masks those counts in the count words, so only a bench of the tile alone can see it.
 - ``corr_replay.sv:153`` and ``corr_fold.sv:88``: the extra step or write is overwritten before it shows.
-- ``corr_reset_sync.sv:14``, the core reset synchronizer's second stage without its reset (survivor 15 of the top's run with ``--only bench,coverage,mutants,rtl`` at commit 3834adf, 28 of 30 caught). Without the asynchronous clear, the stage follows its first stage one clock later, so the core reset reaches the outputs one cycle later on assertion. The bench gives the reset four cycles to reach ``res_valid`` and ``res_req_ready``, the minimum reset length of the interface page, so it cannot see that cycle.
-- ``corr_array.sv:178``, ``fabric_alive`` stuck at 1 (survivor 28 of the same run): the core's ends of the settings and status handshakes are then not cleared by a fabric reset. The fabric-reset test resets the fabric outside any copy in flight, and the handshakes recover by themselves afterwards, so nothing differs at the ports. A test that resets the fabric inside a copy, between the request and the acknowledge, is still to be written.
+- ``corr_reset_sync.sv:14``, the core reset synchronizer's second stage without its reset, survived the top's run with ``--only bench,coverage,mutants,rtl`` at commit 3834adf (survivor 15). Without the asynchronous clear the stage follows its first stage one clock later, so the core reset reaches the outputs one cycle later on assertion, and the bench gave the reset four cycles, the interface's minimum reset length. The readout consumer now requires ``res_valid`` and ``res_req_ready`` low from the third clock edge of a core reset: the synchronizer clears at once, and the spine's reset flop and the readout's registers take the reset on the next two edges. With that check the bench passes 16 of 16 tests (``--only bench``), and ``--only mutants`` catches the mutant (``test=empty_request``): 29 of 30 over all modules and 18 of 20 in control logic.
+- ``corr_array.sv:178``, ``fabric_alive`` stuck at 1 (survivor 28 of the same run, and again after the check above): the core's ends of the settings and status handshakes are then not cleared by a fabric reset. The fabric-reset test resets the fabric outside any copy in flight, and the handshakes recover by themselves afterwards, so nothing differs at the ports. A test that resets the fabric inside a copy, between the request and the acknowledge, is still to be written.
 
 The empty-request run provokes a lane FIFO overflow during an alignment with skip counts of 0 and 36. The pause that lets a wrongly kept FIFO drain was found by trying values against the mutant, so that check depends on the timing of the lane driver.

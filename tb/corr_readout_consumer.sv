@@ -54,11 +54,12 @@ module corr_readout_consumer (
     cycle++;
 
     if (core_in_reset) begin
-      // drop the dumps in flight, and give the reset four cycles to reach the outputs, its minimum length
+      // drop the dumps in flight; rst_n clears the synchronizer at once, and the spine's reset flop and the
+      // readout's registers take the reset on the next two edges, so the outputs are low from the third edge
       reset_age++;
-      if (reset_age > 4 && res_req_ready !== 1'b0)
+      if (reset_age > 2 && res_req_ready !== 1'b0)
         fail("res_req_ready is high during core reset");
-      if (reset_age > 4 && res_valid !== 1'b0)
+      if (reset_age > 2 && res_valid !== 1'b0)
         fail("res_valid is high during core reset");
       expect_tile.delete();
       expect_cycle.delete();
