@@ -187,7 +187,7 @@ With the trunk at the layer's width (commit ed8f019), the clock-tree stage took 
      - +2.1 ps SS, +15.0 ps FF (762 hold buffers)
      - +1.2 ps SS, +14.4 ps FF (640 hold buffers)
 
-The narrower wires make the trunk about 42 ps slower, which the side balance matches by delaying the register tree. The project's layout-target check on the new clock-tree database (``TARGETS_TOP_STAGE=cts make check-targets``, a development run) passes 14 of 14 targets, the top's clock balance within -20.0 ps of every tile (bound 30 ps), SLVT 13.0% of the top's cells and 23.6% of the array's. The detailed route started from the new global-route database at 23:05 and had not ended when this record was written.
+The narrower wires make the trunk about 42 ps slower, which the side balance matches by delaying the register tree. The project's layout-target check on the new clock-tree database (``TARGETS_TOP_STAGE=cts make check-targets``, a development run) passes 14 of 14 targets, the top's clock balance within -20.0 ps of every tile (bound 30 ps), SLVT 13.0% of the top's cells and 23.6% of the array's. The detailed route started from the new global-route database at 23:05. Its first two passes left 19,373 and 2,798 violations (59 and 73 minutes, on 12 threads), against 19,797 and 2,916 with the wide trunk. After the second pass, 1 of the 2,798 markers names a trunk net, against 134 of 2,916 with the wide trunk. The session ended before the route did, so no routed database of this build exists.
 
 Post-route hold repair, trials on the routed tile
 --------------------------------------------------
