@@ -4,7 +4,7 @@
 
 ![Routed array](runs/corr_array_routed.png)
 
-The design is **not signed off**. The RTL and its testbench are complete and the RTL is frozen. The tile is routed, streamed and signed off: SIGNOFF PASS. The top has been through a first full pass to a dirty layout, a second pass to a clean layout signed off in parts, and a third pass with the tile trunk laid as an H-tree was stopped in detailed routing on the trunk's wide wires; its clock tree and global route are being rebuilt with a spacing-only trunk rule (see Status).
+The design is **not signed off**. The RTL and its testbench are complete and the RTL is frozen. The tile is routed, streamed and signed off: SIGNOFF PASS. The top has been through a first full pass to a dirty layout, a second pass to a clean layout signed off in parts, and a third pass with the tile trunk laid as an H-tree was stopped in detailed routing on the trunk's wide wires; it is being routed again with a spacing-only trunk rule (see Status).
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ Every stage writes its database under `build/` and runs again only when the cont
 - The tile is signed off: `signoff run signoff/corr_tile.toml --record` gives SIGNOFF PASS with 27 checks passing, on the tile of commit 6eb06cf, whose clock-tree stage gives each memory a clock buffer of its own. That cleared the one register clock pin at 65.3 ps (limit 60 ps at the typical corner) that two ECOs on the routed tile had failed to fix ([record](runs/tile_final.rst)).
 - The top's global route clears its overflow with a 60 um spine ([record](runs/array_route_congestion.rst)). Its first detailed route was stopped after two passes of the router, and its sign-off in parts failed on slack, electrical, clocks, routing, LVS and IR drop ([record](runs/array_final.rst)).
 - The top's second pass spreads the spine's units, keeps the spine's rows clear of the tiles' grid halo, doubles the density of the M7 to M9 straps, feeds each bump along its pad, and balances the tile trunk again on the global routes ([record](runs/array_second_pass.rst)). Its detailed route ended with no violation after 3 hours 45 minutes on 8 threads. The extracted timing meets setup (+20.7 ps at SS) and misses hold at FF (-20.6 ps, in the readout). Its sign-off in parts passes routing, LVS, IR drop (1.02%), power, grid, placement, logic and timing constraints, and leaves hold, clock slew and port skew, and signal slew open; DRC is listed in the record.
-- The top's third pass lays the tile trunk as an H-tree, splits slow clock leaves and keeps slew margins on the global routes ([record](runs/array_third_pass.rst)). Its global route has no overflow, with the columns within 8.3 ps and setup +2.1 ps, hold +15.0 ps after repair; on its clock-tree database the project's layout-target check passes all 14 targets, the clock balance within 13.6 ps. Its detailed route did not converge: restarted from the saved global-route database, it repeated 19,797 / 2,916 / 1,631 / 131 / 82 / 79 violations over six passes in nearly four hours on 12 threads, the sixth on one thread, and every one of the last 79 markers lay on the trunk's nets at twice the layer's width. It was stopped, and the trunk now keeps the layer's width at twice the spacing; the clock tree and global route are running again. The top's figures in the table above are therefore still those of the second pass. The netlist of the third pass passes the array scan shift (48 chains).
+- The top's third pass lays the tile trunk as an H-tree, splits slow clock leaves and keeps slew margins on the global routes ([record](runs/array_third_pass.rst)). Its global route has no overflow, with the columns within 8.3 ps and setup +2.1 ps, hold +15.0 ps after repair; on its clock-tree database the project's layout-target check passes all 14 targets, the clock balance within 13.6 ps. Its detailed route did not converge: restarted from the saved global-route database, it repeated 19,797 / 2,916 / 1,631 / 131 / 82 / 79 violations over six passes in nearly four hours on 12 threads, the sixth on one thread, and every one of the last 79 markers lay on the trunk's nets at twice the layer's width. It was stopped, and the trunk now keeps the layer's width at twice the spacing. Built again with that rule, the global route has no overflow (setup +1.2 ps, hold +14.4 ps after repair), and the detailed route's first two passes left 19,373 and 2,798 violations, only 1 of them on a trunk net; the session ended before the route did. The top's figures in the table above are therefore still those of the second pass. The netlist of the third pass passes the array scan shift (48 chains).
 - The top's flow now saves the global route as a stage of its own and repairs the routed layout in an ECO stage by threshold swaps, which keep every wire: slow edges get an SLVT driver and hold paths RVT cells. On a copy of the routed tile the swaps took hold from +6.7 to +12.1 ps in 5 minutes; inserting buffers and routing them again took 40 minutes a router pass on 3 threads and was left off ([record](runs/array_third_pass.rst)).
 - `make test` passed 8 of 8 checks in a clean clone of commit 18963f8 with an empty home folder, in about 35 minutes beside a detailed-route run (47 minutes for 85e10c4 beside a routing run, 23 minutes for 42f82b9 on a quieter machine).
 - The project's own checks are recorded in [runs/own_checks.rst](runs/own_checks.rst). Every open sign-off item stands in `signoff/pending` with its figure and cause.
