@@ -29,7 +29,7 @@ The runs first took 69 s in all under a load of about 20, and 21 s on a quieter 
      - 14.4 s
    * - Mutants caught, top, all
      - 25 of 30
-     - 29 of 30 (1 proved equivalent)
+     - 30 of 30 (2 proved equivalent)
    * - Mutants caught, top, control
      - 14 of 20
      - 18 of 20 (1 proved equivalent)
@@ -48,12 +48,31 @@ Surviving mutants
 
 These survive at the ports and are listed as open weaknesses of the bench:
 
-- ``corr_settings_receiver.sv:73``, ``fabric_up`` stuck at 1 in the logic of ``copy_ack``: it only leaves a stale acknowledge for a few cycles after a short fabric reset, while transfers still wait for the reload.
+- ``corr_settings_receiver.sv:73``, ``fabric_up`` stuck at 1 in the logic of ``copy_ack``, is proved equivalent by the mutants run at the end of this list (mutant 14). The synchronized ``copy_req`` falls on the same clock edge as ``fabric_up``, and ``copy_ack`` follows it down.
 - ``corr_tile_scheduler.sv:302``, the reset value of ``open_distance``: the value is overwritten before it is first used.
 - ``corr_lane_fifo.sv:59``, a pop on a lane that is not in lock: the lane's pointers are flushed at the next alignment before anything reads them.
 - ``corr_fold.sv:130``, the clearing of the counts of passes at or above ``R``: the top masks those counts in the count words, so only a bench of the tile alone can see it.
 - ``corr_replay.sv:153`` and ``corr_fold.sv:88``: the extra step or write is overwritten before it shows.
 - ``corr_reset_sync.sv:14``, the core reset synchronizer's second stage without its reset, survived the top's run with ``--only bench,coverage,mutants,rtl`` at commit 3834adf (survivor 15). Without the asynchronous clear the stage follows its first stage one clock later, so the core reset reaches the outputs one cycle later on assertion, and the bench gave the reset four cycles, the interface's minimum reset length. The readout consumer now requires ``res_valid`` and ``res_req_ready`` low from the third clock edge of a core reset: the synchronizer clears at once, and the spine's reset flop and the readout's registers take the reset on the next two edges. With that check the bench passes 16 of 16 tests (``--only bench``), and ``--only mutants`` catches the mutant (``test=empty_request``): 29 of 30 over all modules and 18 of 20 in control logic.
-- ``corr_array.sv:178``, ``fabric_alive`` stuck at 1 (survivor 28 of the same run, and again after the check above): the core's ends of the settings and status handshakes are then not cleared by a fabric reset. The fabric-reset test resets the fabric outside any copy in flight, and the handshakes recover by themselves afterwards, so nothing differs at the ports. A test that resets the fabric inside a copy, between the request and the acknowledge, is still to be written.
+- ``corr_array.sv:178``, ``fabric_alive`` stuck at 1 (survivor 28 of the same run, and again after the check above). The core then keeps its ends of the settings and status handshakes through a fabric reset. On the settings side this changes nothing at the ports. ``copy_req``, ``reload_req`` and ``fabric_alive`` are cleared on the same ``hclk`` edge and reach the core through identical two-stage synchronizers, so ``copy_ack`` and ``reload_ack`` fall with the synchronized requests in any case, and after the release neither request is seen before ``fabric_up`` rises. This follows from the RTL and was not proved for the whole mutant. The status side does show. ``snap_req`` stays high through the reset with a snapshot taken within a few cycles of the assertion, and the register file takes that snapshot a few ``hclk`` cycles after the release, ahead of a fresh one.
+
+  The fabric-reset test now holds ``hresetn`` low from mid-segment until the lanes are 200 samples past the next segment boundary, and reads ``SEGMENT`` from the first ``hclk`` cycle after the release for 48 ``hclk`` cycles. A status read may lag the core by up to 20 ``hclk`` cycles and reads 0 after a fabric reset, so every read must return 0 or the new segment, and the last read must return the segment that the lanes are in. The test asserts the reset in segment 3 and releases it in segment 4. The first read is held by the reload's wait states.
+
+  .. code-block:: text
+
+     design:  [12925] fabric released in segment 4, SEGMENT reads 4 4 4 4 4 4 4 4 4 4 4 4 4 4 4
+     mutant:  [12925] fabric released in segment 4, SEGMENT reads 3 3 4 4 4 4 4 4 4 4 4 4 4 4 4
+              ERROR @12925: SEGMENT read 0 after the fabric reset returns 3, a snapshot from before the reset
+              ERROR @12925: SEGMENT read 1 after the fabric reset returns 3, a snapshot from before the reset
+
+  With that check the bench passes 16 of 16 tests (``signoff run signoff/corr_array.toml --only bench -j 2``), and the fabric-reset run takes 13,613 cycles, so its watchdog was raised from 14,000 to 18,000. ``--only mutants -j 2`` catches the mutant (``test=fabric_reset``) and took 1,237 s. Its mutant 7 (``corr_regfile.sv:287``, ``reloading`` inverted) hangs, which counts as caught. A single mutant is repeated with the command in ``mutants/runs/NUMBER.log.cmd``, which runs the mutated bench with ``+signoff_mutant=NUMBER``.
+
+  .. code-block:: text
+
+     PASS  bench        16 of 16 items passed, 84 s
+     PASS  mutants      2 of 2 items passed, 1237 s
+     all      100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+     control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+     28,all,caught,test=fabric_reset,rtl/array/corr_array.sv:178: fabric_alive stuck at 1
 
 The empty-request run provokes a lane FIFO overflow during an alignment with skip counts of 0 and 36. The pause that lets a wrongly kept FIFO drain was found by trying values against the mutant, so that check depends on the timing of the lane driver.

@@ -459,8 +459,12 @@
     logic [31:0] data;
     logic [31:0] core_config [TILES];
     logic [31:0] core_length [TILES];
+    int segment;
+    realtime released;
+    logic [15:0] reads [$];
+    string read_list = "";
 
-    watchdog_cycles = 14000;
+    watchdog_cycles = 18000;
     auto_request = 1'b1;
     default_lanes();
     set_tile(0, 1, 0, 0, 0, 0);
@@ -527,6 +531,45 @@
     check_lanes_locked(16'hffff, 16'h0000);
     for (int t = 0; t < 4; t++)
       check_counters(t, 0, 0);
+
+    // hold the fabric in reset while the lanes cross a segment boundary
+    wait_mid_segment();
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b0;
+    segment = (samples_sent() - 1) / SEGMENT_STEP;
+    note($sformatf("fabric reset asserted in segment %0d", segment));
+    if (segment < 1)
+      fail($sformatf("bench: fabric reset asserted in segment %0d, which reads as the reset value", segment));
+    wait_samples((segment + 1) * SEGMENT_STEP + 200);
+
+    // poll SEGMENT from the first cycle after the release
+    // A snapshot kept across the reset would still show the segment of the assertion, long after the
+    // 20 hclk cycles that a status read may lag. Every read must give the reset value or the new segment.
+    u_ahb.enqueue(SEGMENT, 32'd0, 1'b0, 3'd2);
+    @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    released = $realtime;
+    u_ahb.wait_done(data);
+    reads.push_back(data[15:0]);
+    while ($realtime - released < 48 * hclk_period) begin
+      read_register(SEGMENT, data);
+      reads.push_back(data[15:0]);
+    end
+    foreach (reads[k])
+      read_list = {read_list, $sformatf(" %0d", reads[k])};
+    note($sformatf("fabric released in segment %0d, SEGMENT reads%s", (samples_sent() - 1) / SEGMENT_STEP,
+                   read_list));
+
+    // check each read against the segment of the assertion
+    foreach (reads[k])
+      if (reads[k] != 16'd0 && int'(reads[k]) <= segment)
+        fail($sformatf("SEGMENT read %0d after the fabric reset returns %0d, a snapshot from before the reset",
+                       k, reads[k]));
+    if (int'(reads[$]) != (samples_sent() - 1) / SEGMENT_STEP)
+      fail($sformatf("SEGMENT reads %0d 48 hclk cycles after the fabric reset, the lanes are in segment %0d",
+                     reads[$], (samples_sent() - 1) / SEGMENT_STEP));
 
     // release the fabric while the core is still in reset
     stop_lanes();
