@@ -15,7 +15,7 @@ Figures from the sign-off command name its run. Every figure that involves the m
 | Pass gap | at most 62 cycles | 10 cycles | 6eb06cf, bench `test=workload` in the tile's `signoff run --record` |
 | Readout latency | at most 8 cycles, the same for every tile | 6 cycles, spread 0 | 6eb06cf, bench `test=readout` in the tile's `signoff run --record` |
 | Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | tile 6eb06cf, top 42f82b9, `signoff run` of each level |
-| Mutants caught | 85% of 30, 70% of 20 | tile 96.7% / 90.0%, top 96.7% / 90.0% | tile 42f82b9 and 85e10c4, `signoff run`; top bench of 7abe185, `signoff run --only mutants` ([record](runs/bench.rst)) |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7% / 90.0%, top 100% / 90.0% | tile 42f82b9 and 85e10c4, `signoff run`; top bench of d734d08, `signoff run --only mutants` ([record](runs/bench.rst)) |
 | Tile cells | 52,000 in the limits (1.5 times at synthesis) | 44,308 at synthesis, 41,307 routed without buffers and ties | 6eb06cf, tile `signoff run --record` ([record](runs/tile_final.rst)) |
 | Top cells | 30,000 in the limits (1.5 times at synthesis) | 37,584 at synthesis, 55,012 routed | 21bbdad flow, top `signoff run --only layout,project` ([record](runs/array_second_pass.rst)) |
 | Tile outline | about 1.3:1, 56% at floorplan | die 128.736 x 166.860 um, aspect 1.301, 59.3% routed | 7fe0cb0, `make check-targets` |
