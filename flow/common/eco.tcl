@@ -191,6 +191,18 @@ proc eco_setup_slack {inst_name} {
   return $worst
 }
 
+# The worst hold slack over an instance's input pins, in ps
+proc eco_input_hold_slack {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -quiet $inst_name/* -filter "direction==input"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # The worst hold slack at an endpoint, a register pin or an output port, in ps
 proc eco_endpoint_slack {name} {
   set object [get_pins -quiet $name]
@@ -202,7 +214,9 @@ proc eco_endpoint_slack {name} {
 
 # Swap cells on the hold paths of the mode in force for their slower twins
 # Each endpoint below the margin at the fast corner has its path's cells swapped one at a time, from the
-# start, until it meets the margin. A swap that leaves setup at an instance's pins below the guard is undone.
+# start, until it meets the margin. A swap that leaves setup at an instance's pins below the guard is undone,
+# and so is one that takes hold at its inputs below the margin, since a register swapped as a path's start
+# has another hold time at its own data pins.
 # Setup is judged in the functional mode: the constraints of another mode are read again afterwards, and its
 # candidates need the guard plus the allowance, since their swaps add up on functional paths unseen.
 proc eco_swap_for_hold {label margin guard allowance mode_sdc} {
@@ -230,6 +244,7 @@ proc eco_swap_for_hold {label margin guard allowance mode_sdc} {
   }
   set swaps 0
   set refused 0
+  set refused_hold 0
   set done [dict create]
   foreach item $path_insts {
     lassign $item endpoint insts
@@ -248,16 +263,24 @@ proc eco_swap_for_hold {label margin guard allowance mode_sdc} {
         incr refused
         continue
       }
+      set hold_before [eco_input_hold_slack $inst]
       replace_cell $cell $twin
       if {$live && [eco_setup_slack $inst] < $guard} {
         replace_cell $cell $master
         incr refused
         continue
       }
+      set hold_after [eco_input_hold_slack $inst]
+      if {$hold_after < $hold_before && $hold_after < $margin} {
+        replace_cell $cell $master
+        incr refused_hold
+        continue
+      }
       incr swaps
     }
   }
-  puts "$label: $swaps cells swapped for their RVT twins, $refused refused for setup"
+  puts "$label: $swaps cells swapped for their RVT twins, $refused refused for setup and $refused_hold for\
+ hold at their inputs"
   return $swaps
 }
 
