@@ -220,3 +220,40 @@ Threshold swaps, 12 ps margin. The kit's LVT, RVT and SLVT flavors of a cell hav
 
 The before figures equal those of the tile's sign-off at FF (+6.7 ps hold) and read setup 4 ps better (+133.6 against +129.6 ps). The swapped database was not extracted again or signed off, so the after figures rest on the routed layout's parasitics with the swapped cells' pins. The swaps became the stage's repair.
 
+
+A fresh session on the swapped database, with the same SPEF, read hold +12.1 ps at FF, as the ECO session did, and setup +133.6 ps at SS, so the session's own figure after the swaps (+129.4 ps) was 4 ps pessimistic. The swaps now also undo one that takes hold at the cell's inputs below the margin, since a register swapped as the start of a path gets another hold time at its own data pins. On the tile copy that changed nothing (76 swaps, none undone for hold). A trial of the stage at the top on the global-route database, with placement estimates in place of extracted parasitics, swapped 2,119 cells and reported hold 17 ps worse after the swaps, while a fresh session on its output read the worst endpoint 7.6 ps better than before. The swapped cells lose their estimated wires in the session, so such a trial says nothing about the repair, and the stage reads extracted parasitics only.
+
+Detailed route to no violation
+------------------------------
+
+The detailed route of the spacing-only trunk's global route ran again from the start in a session of its own (``make array``, 12 threads), since the earlier session had ended in its third pass. Its first two passes repeated the earlier run's counts exactly, and it ended with no violation after nine passes, in 3 hours 22 minutes (33 hours 46 minutes of CPU time):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19373.
+   [INFO DRT-0199]   Number of violations = 2798.
+   [INFO DRT-0199]   Number of violations = 1625.
+   [INFO DRT-0199]   Number of violations = 60.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 33:46:08, elapsed time = 03:21:37, memory = 10777.50 (MB), peak = 14998.15 (MB)
+   route: 0 violations left by the router, listed in /var/cache/bayonne-corr/build/corr_array/route_drc.rpt
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Trunk at twice the width and spacing
+     - Trunk at twice the spacing
+   * - 1 to 3
+     - 19,797, 2,916, 1,631
+     - 19,373, 2,798, 1,625
+   * - 4 to 6
+     - 131, 82, 79 (the sixth on one thread for 41 minutes)
+     - 60, 10, 3
+   * - Last
+     - stopped in the sixth pass, every marker on the trunk
+     - 0 after the ninth pass
