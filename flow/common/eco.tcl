@@ -353,3 +353,84 @@ proc eco_swap_for_slew {label hold_margin} {
  their SLVT twins, $refused refused for hold"
   return $swaps
 }
+
+# The worst hold slack over an instance's pins, in ps
+proc eco_hold_slack {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -quiet $inst_name/*] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Swap cells on the setup paths of the functional mode for their SLVT twins
+# Each endpoint below the margin at the slow corner has its path's cells swapped one at a time, from the
+# start, until it meets the margin. A swap that takes hold at the cell's pins below the hold margin is undone.
+proc eco_swap_for_setup {label margin hold_margin} {
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 100000 \
+    -endpoint_path_count 1]
+  puts "$label: [llength $paths] endpoints below the $margin ps setup margin at the slow corner"
+  set path_insts {}
+  foreach path $paths {
+    set insts {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[eco_faster_master [get_property [get_cells $name] ref_name]] ne {} && $name ni $insts} {
+        lappend insts $name
+      }
+    }
+    lappend path_insts [list [get_full_name [get_property $path endpoint]] $insts]
+  }
+  set swaps 0
+  set refused 0
+  set done [dict create]
+  foreach item $path_insts {
+    lassign $item endpoint insts
+    foreach inst $insts {
+      if {[eco_endpoint_setup_slack $endpoint] >= $margin} {
+        break
+      }
+      if {[dict exists $done $inst]} {
+        continue
+      }
+      dict set done $inst 1
+      set cell [get_cells $inst]
+      set master [get_property $cell ref_name]
+      set hold_before [eco_hold_slack $inst]
+      replace_cell $cell [eco_faster_master $master]
+      set hold_after [eco_hold_slack $inst]
+      if {$hold_after < $hold_before && $hold_after < $hold_margin} {
+        replace_cell $cell $master
+        incr refused
+        continue
+      }
+      dict set ::eco_faster_cells $inst 1
+      incr swaps
+    }
+  }
+  set left 0
+  foreach item $path_insts {
+    if {[eco_endpoint_setup_slack [lindex $item 0]] < 0} {
+      incr left
+    }
+  }
+  puts "$label: $swaps cells swapped for their SLVT twins, $refused refused for hold, $left endpoints still\
+ failing"
+  return $swaps
+}
+
+# The worst setup slack at an endpoint, in ps
+proc eco_endpoint_setup_slack {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq {}} {
+    set object [get_ports $name]
+  }
+  return [get_property $object slack_max]
+}

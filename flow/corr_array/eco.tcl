@@ -11,8 +11,9 @@ source $flow_dir/common/session.tcl
 source $flow_dir/common/eco.tcl
 source $flow_dir/corr_array/load.tcl
 
-# Margins of the repair: hold and the setup guard of a swap in ps, slew and load in percent of each limit
+# Margins of the repair: hold, setup and the setup guard of a swap in ps, slew and load in percent of each limit
 set eco_hold_margin 10
+set eco_setup_margin 10
 set eco_setup_guard 10
 # A swap made in the shift mode needs this much more functional setup slack, in ps.
 set eco_shift_allowance 30
@@ -42,9 +43,10 @@ proc report_eco {label} {
 }
 report_eco "eco: before repair"
 
-# Swap the drivers of slow edges for their faster twins, then the cells on the hold paths for their slower
-# twins, in the functional mode and then in the shift mode
+# Swap the drivers of slow edges and the cells on failing setup paths for their faster twins, then the cells
+# on the hold paths for their slower twins, in the functional mode and then in the shift mode
 eco_swap_for_slew "eco: functional mode" $eco_hold_margin
+eco_swap_for_setup "eco: functional mode" $eco_setup_margin $eco_hold_margin
 eco_swap_for_hold "eco: functional mode" $eco_hold_margin $eco_setup_guard 0 $func_sdc
 read_sdc $shift_sdc
 eco_swap_for_hold "eco: shift mode" $eco_hold_margin $eco_setup_guard $eco_shift_allowance $shift_sdc
