@@ -257,3 +257,65 @@ The detailed route of the spacing-only trunk's global route ran again from the s
    * - Last
      - stopped in the sixth pass, every marker on the trunk
      - 0 after the ninth pass
+
+ECO and final layout
+--------------------
+
+The ECO stage's first run on the routed top (commit b6f64e2) found setup short on the extracted layout, which the stage did not repair then:
+
+.. code-block:: text
+
+   eco: before repair, functional mode: slow corner setup WNS -24.3 ps, TNS -58.6 ps
+   eco: before repair, functional mode: fast corner hold WNS -8.4 ps, TNS -23.6 ps
+   eco: before repair: 98 slew and 0 load limit misses
+   eco: before repair, shift mode: fast corner hold WNS -0.0 ps, TNS -0.0 ps
+
+The global route had read setup +1.2 ps after its repair, so the extracted wires cost about 25 ps on a few functional paths. The stage now also swaps the cells of each functional path under a 10 ps setup margin at the slow corner for their SLVT twins, from the path's start, and undoes a swap that takes hold at the cell's pins below the hold margin (commit 1ccc607). A trial on a copy of the routed database with the stage's SPEF gave the figures below, and the stage then ran again with the same result (extraction and repair 11 minutes, 12 threads):
+
+.. code-block:: text
+
+   eco: functional mode: 98 pins over their slew limit, 98 drivers, 98 swapped for their SLVT twins, 0 refused for hold
+   eco: functional mode: 15 endpoints below the 10 ps setup margin at the slow corner
+   eco: functional mode: 10 cells swapped for their SLVT twins, 1 refused for hold, 0 endpoints still failing
+   eco: functional mode: 275 endpoints below the 10 ps hold margin at the fast corner
+   eco: functional mode: 267 cells swapped for their RVT twins, 1 refused for setup and 0 for hold at their inputs
+   eco: shift mode: 1 endpoints below the 10 ps hold margin at the fast corner
+   eco: after the swaps, functional mode: slow corner setup WNS 10.0 ps, TNS 0.0 ps
+   eco: after the swaps, functional mode: fast corner hold WNS -1.8 ps, TNS -2.7 ps
+   eco: after the swaps: 11 slew and 0 load limit misses
+   eco: after the swaps, shift mode: fast corner hold WNS 10.3 ps, TNS 0.0 ps
+
+The final stage's extraction of the swapped layout read the same: setup +10.0 ps at SS and hold -1.8 ps at FF (TNS -2.7 ps). Two endpoints miss hold, and the swaps cannot reach either of them:
+
+- ``u_crossbar/g_tile[0].step[27]``, scan input, -1.8 ps: a scan link from ``u_deskew/g_lane[0].u_fifo/count[3]`` through one RVT hold buffer. The launching register's RVT twin was refused, since it left functional setup at its pins under the 10 ps guard.
+- ``u_status/snap_gap_max[7]``, data input, -0.9 ps: from ``gap_max_q[7]`` in the scheduler of tile 0 through one inverter, both already RVT. The capture register's clock comes through the status bundle's clock gate, 98 ps after the launching register's.
+
+Both need a delay cell, which means new routing, and the stage's buffer round stays off (above). They are listed as open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (stage reports)
+     - Global route, after repair
+     - Routed, extracted
+     - After the ECO swaps
+   * - Setup WNS, SS, functional
+     - +1.2 ps
+     - -24.3 ps (TNS -58.6 ps)
+     - +10.0 ps
+   * - Hold WNS, FF, functional
+     - +14.4 ps
+     - -8.4 ps (TNS -23.6 ps)
+     - -1.8 ps (TNS -2.7 ps, 2 endpoints)
+   * - Hold WNS, FF, shift
+     - not reported
+     - -0.0 ps
+     - +10.3 ps
+   * - Pins over their slew limit
+     - 0
+     - 98
+     - 11
+   * - SLVT share of the top's cells
+     - 13.0%
+     - 11.6%
+     - 11.6% (108 more SLVT cells)
