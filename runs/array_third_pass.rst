@@ -288,7 +288,7 @@ The global route had read setup +1.2 ps after its repair, so the extracted wires
 The final stage's extraction of the swapped layout read the same: setup +10.0 ps at SS and hold -1.8 ps at FF (TNS -2.7 ps). Two endpoints miss hold, and the swaps cannot reach either of them:
 
 - ``u_crossbar/g_tile[0].step[27]``, scan input, -1.8 ps: a scan link from ``u_deskew/g_lane[0].u_fifo/count[3]`` through one RVT hold buffer. The launching register's RVT twin was refused, since it left functional setup at its pins under the 10 ps guard.
-- ``u_status/snap_gap_max[7]``, data input, -0.9 ps: from ``gap_max_q[7]`` in the scheduler of tile 0 through one inverter, both already RVT. The capture register's clock comes through the status bundle's clock gate, 98 ps after the launching register's.
+- ``u_status/snap_gap_max[7]``, data input, -0.9 ps: from ``gap_max_q[7]`` in the scheduler of tile 0 through one inverter, both already RVT. The capture register's clock comes through the status bundle's clock gate, 63.9 ps after the launching register's.
 
 Both need a delay cell, which means new routing, and the stage's buffer round stays off (above). They are listed as open.
 
@@ -315,7 +315,7 @@ Both need a delay cell, which means new routing, and the stage's buffer round st
      - 0
      - 98
      - 11
-   * - SLVT share of the top's cells
-     - 13.0%
-     - 11.6%
-     - 11.6% (108 more SLVT cells)
+   * - SLVT cells (fillers counted)
+     - not reported
+     - 96,891
+     - 96,999
