@@ -319,3 +319,47 @@ Both need a delay cell, which means new routing, and the stage's buffer round st
      - not reported
      - 96,891
      - 96,999
+
+Sign-off of the final layout
+----------------------------
+
+The whole sign-off run (``signoff run signoff/corr_array.toml --record -j 12``) started on the final layout at 05:57, beside flat timing, the layout targets and the scan shift. Its checks in the order they ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second pass (21bbdad flow, in parts)
+     - Third pass (1ccc607 flow, whole run)
+   * - lock, size, design, structure, bench, equiv, crossings, coverage, gatesim, mutants
+     - pass (function checks of the first pass)
+     - pass (bench 16 of 16, mutants 30 of 30 and 18 of 20)
+   * - placement, grid, parasitics, macros, corners, power
+     - pass
+     - pass
+   * - slack, setup
+     - pass: +20.7 ps SS func, +618.1 ps SS shift
+     - pass: +10.1 ps SS, +171.3 ps TT, +255.2 ps FF func; +594.7 ps SS shift
+   * - slack, hold
+     - open: -20.6 ps FF (44 endpoints), -1.0 ps TT
+     - open: -1.8 ps FF in both modes (2 endpoints, TNS -2.7 ps), +9.5 ps TT, +7.1 ps SS
+   * - electrical
+     - open: 162 pins over 0.32 ns at SS, 3 at TT
+     - open: 11 pins over 0.32 ns at SS (worst ``place12379/Y`` 0.355 ns)
+   * - ir
+     - pass: 1.02% VDD, 1.00% VSS
+     - pass: 1.02% VDD (7.16 mV), 1.00% VSS (6.98 mV)
+   * - routing
+     - pass
+     - pass (6 of 6 items)
+
+.. code-block:: text
+
+   OPEN  slack        40 of 42 items passed, 1057 s
+           fail hold/func/FF: -0.001771 ns (at least 0), u_deskew/g_lane[0].u_fifo/count[3]$_SDFF_PP0_/QN to u_crossbar/g_tile[0].step[27]$_DFF_P_/SI; 2 of 16863 endpoints miss, by 0.002691 ns in all
+   OPEN  electrical   11 of 13 items passed, 1054 s
+           fail slew/func/SS: 11 pins over; worst place12379/Y 0.355 ns (at most 0.32), place12384/Y 0.348 ns (at most 0.32)
+   PASS  ir           2 of 2 items passed, 2309 s
+   PASS  routing      6 of 6 items passed, 2811 s
+
+The DRC deck runs in 460 windows. The first 62 windows, all over the spine (y 177 to 227 um), report between 1,300 and 2,300 markers each, most of them via-to-metal width rules: 32,484 of V7.M8.AUX.2 (a V7 must be exactly as wide as the M8 above it), 5,004 of V4.M5.AUX.2, 3,584 of V5.M6.AUX.2, 2,664 of V6.M7.AUX.2 and 2,502 of V2.M3.AUX.2, then 1,835 of LIG.S.4-5, 868 of M4.S.5 and 354 of V1.S.4 (counts of the first 54 windows). The V7 markers lie along the M7 to M8 strap connections, which the grid stage makes without a cut pitch, so the cuts do not span the 1.6 um M8 straps. The tile's own layout, with the same cells and M5 and M6 straps, passes the deck, so the signal-via and cell-level markers of the spine are not yet explained. The drc, lvs, clocks, rtl and timing-constraint checks had not ended when this section was written, at about three windows a minute.

@@ -23,6 +23,10 @@ These are the project's own short checks of what the sign-off command does not c
      - Trace and Verilator shift of the netlist written from the third pass's global-route database (``route_global.odb``, flow of 6eb06cf) with the tile's ``final.v`` of 6eb06cf in all eight tiles. Detailed routing and the ECO stage's threshold swaps do not change the netlist's connections
      - PASS, 48 chains: 40 of 1,270 through the tiles, six of 1,171 or 1,172 and two of 706 and 707 on the top's own flops, every length, inversion and all 257 payload bits of each chain right; capture changed 346 of 706 and 327 of 707 bits of the two ``hclk`` chains. Built in 408 s, simulated in 2 s
      - as for the tile
+   * - Scan shift, array, third pass routed (``make scan-shift``)
+     - Trace and Verilator shift of the third pass's routed ``final.v`` (flow of 1ccc607, after the ECO swaps) with the tile's ``final.v`` of 6eb06cf in all eight tiles
+     - PASS, 48 chains, the same lengths and inversions as on the global-route netlist, 0 of 257 payload bits wrong on every chain; capture changed 327 of 707 bits of chain 47. Built in 426 s, simulated in 2 s; the tile's 10 chains pass as well
+     - as for the tile
    * - Scan shift, tile (``make scan-shift``)
      - Trace and Verilator shift of ``build/corr_tile/final.v``, commit 42f82b9, and of the tile rebuilt at 6eb06cf (``--level tile``)
      - 10 chains of 635 flops, every length and all 257 bits of each chain right, inversion 1 on each chain; the same on the rebuilt tile, whose capture changed 342 of 635 bits of chain 9
@@ -35,6 +39,10 @@ These are the project's own short checks of what the sign-off command does not c
      - The same on the second pass's routed top (flow of 21bbdad), after the script was changed to keep the shift mode's test controls held, to set the clock gates' enables free (``set_logic_dc``) and to count the port budgets from the top's own registers (mean 696.5 ps at the slow corner)
      - FAIL, four findings: hold -15.3 ps at the slow corner and -23.7 ps at the fast corner, across the tile boundary (-20.6 ps at the fast corner on the top's own paths, as in its sign-off), setup +20.7 ps at the slow corner; no endpoint unconstrained, and all 476 clock gates open in shift. The summary was read in the session that ran it; the build folder holding it was lost with its machine
      - ``flat_shift_scan_en_free.sdc``: shift mode with ``scan_en`` left free, FAIL
+   * - Flat timing, third pass (``make flat-timing``)
+     - The same on the third pass's routed top after its ECO swaps (commit 1ccc607 flow, ``final.odb`` of 05:47 and its SPEF), with the tile of 6eb06cf in all eight tiles; about 28 minutes beside a sign-off run
+     - FAIL, three findings: func setup -33.5 ps at the slow corner (TNS -39.6 ps, 2 endpoints, both across the tile boundary), hold -1.8 ps at the fast corner in both modes (the top's own 2 endpoints that its sign-off also finds). Across the boundary, hold is +27.8 ps slow and +4.1 ps fast, and inside the tiles setup +181.6 ps and hold +6.7 ps. No driver without parasitics, no endpoint unconstrained, no register without a clock edge. See the note below the table
+     - as above
    * - Layout targets (``make check-targets``)
      - Tile on ``final.odb`` with its SPEF, top on ``cts.odb`` with placement parasitics (a development run, as the top's final layout was not written), commit ee12920
      - Tile: all 6 pass (SLVT 24.9%, utilization 59.3%, aspect 1.301, 271 of 271 ports on the spine edge, clock spread 14.8 ps slow and 12.1 ps fast at 248 port registers). Top on ``cts.odb``: 7 of 8 pass, and the clock balance fails at 35.7 ps. Top on the routed ``final.odb`` with its SPEF: 7 of 8 pass (SLVT 12.8% own and 23.5% with the tiles, spine 23.0%, channels 9.552 um, tiles and orientations). The clock balance fails: the tiles of column 3 see their port registers 61.8 ps after the top's registers that face them, against a bound of 30 ps, because the trunk's columns drifted apart in routing (column 0 at 430 ps and column 3 at 475 ps at the slow corner)
@@ -43,6 +51,12 @@ These are the project's own short checks of what the sign-off command does not c
      - Tile of commit 6eb06cf on ``final.odb`` with its SPEF; top of the third pass (H-tree trunk) on ``cts.odb`` with placement parasitics, a development run, since its detailed route was still running
      - 14 of 14 pass. Tile: SLVT 25.0%, utilization 59.2%, aspect 1.301, 271 of 271 ports on the spine edge, clock spread 12.4 ps slow and 11.5 ps fast at 248 port registers. Top: SLVT 13.0% own and 23.6% with the tiles, spine 24.4%, channels 9.552 um; clock balance within -13.6 ps slow and -4.3 ps fast at every tile (bound 30 ps), the eight clk pins within 0.4 ps of each other. Not yet measured on the routed top
      - as above
+   * - Layout targets, third pass routed (``make check-targets``)
+     - Tile of 6eb06cf on ``final.odb`` with its SPEF; the third pass's routed top after its ECO swaps (flow of 1ccc607) on ``final.odb`` with its SPEF
+     - PASS, 14 of 14. Top: SLVT 13.1% own (7,179 of 54,893 cells) and 23.6% with the tiles, spine rows 24.6%, channels 9.552 um; clock balance within -26.1 ps at every tile (tiles 1 and 5, slow and fast), against -2.3 ps at column 3. The trunk's columns came out 23.6 ps apart at the slow corner in the extracted layout (clk pins 405.3 to 428.9 ps), against 7.7 ps on the global routes after balancing
+     - as above
+
+The two setup misses of the third pass run from the top into a tile: ``u_readout/rd_valid[1]`` to ``u_tile1/rd_valid_q`` (-33.5 ps) and ``scan_in[31]`` to a scan input in ``u_tile3`` (-6.1 ps). In each, a BUFx2 or BUFx3 of the top drives about 48 fF of spine wire to the tile's pin, and the tile's first cell, a hold buffer, then reads 376 to 401 ps from the driver's output to its own, slow edge included. The tile's net behind the pin is short (0.19 fF, 190 ohm in its SPEF). The tile's Liberty views give each input a scalar setup and hold constraint (``rd_valid``: setup -136.6 ps rising at the slow corner), which does not follow the slew at the pin, so the top's own timing on the views reads these paths about 43 ps better than flat timing does, and its sign-off passes setup (+10.1 ps). A slew limit at the tiles' input pins in the top's repair, or views whose constraints follow the input slew, would close that gap. Neither was tried.
 
 Icarus cannot compile three constructs of the RTL (an unpacked array parameter in the rotator, and part-selects across packed two-dimensional arrays), so the four-state run simulates the word-level netlist that Yosys elaborates from the RTL, in which every conditional is a multiplexer. Unknowns therefore spread somewhat further than in a plain RTL simulation. The run checks ``res_data``, ``res_tile`` and ``res_last`` only while ``res_valid`` is high, which it never is in the idle run, so those three outputs are not judged.
 

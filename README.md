@@ -4,11 +4,11 @@
 
 ![Routed array](runs/corr_array_routed.png)
 
-The design is **not signed off**. The RTL and its testbench are complete and the RTL is frozen. The tile is routed, streamed and signed off: SIGNOFF PASS. The top has been through a first full pass to a dirty layout, a second pass to a clean layout signed off in parts, and a third pass with the tile trunk laid as an H-tree was stopped in detailed routing on the trunk's wide wires; it is being routed again with a spacing-only trunk rule (see Status).
+The design is **not signed off**. The RTL and its testbench are complete and the RTL is frozen. The tile is routed, streamed and signed off: SIGNOFF PASS. The top has been through a first full pass to a dirty layout, a second pass to a clean layout signed off in parts, and a third pass with the tile trunk laid as an H-tree, routed with no router violation and repaired by threshold swaps. Its first whole sign-off run is open on two hold endpoints (-1.8 ps), 11 slew pins and the DRC deck's via rules in the spine (see Status).
 
 ## Targets and results
 
-Figures from the sign-off command name its run. Every figure that involves the memories rests on their typical-only views and is an estimate. The top's figures come from its second pass, built with the flow of commit 21bbdad and signed off in parts, so the top has no recorded row yet.
+Figures from the sign-off command name its run. Every figure that involves the memories rests on their typical-only views and is an estimate. The top's figures come from its third pass, built with the flow of commit 1ccc607, and from its whole sign-off run (`signoff run signoff/corr_array.toml --record`), whose checks up to routing and IR drop had ended when this table was written.
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
@@ -17,19 +17,19 @@ Figures from the sign-off command name its run. Every figure that involves the m
 | Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | tile 6eb06cf, top 42f82b9, `signoff run` of each level |
 | Mutants caught | 85% of 30, 70% of 20 | tile 96.7% / 90.0%, top 100% / 90.0% | tile 42f82b9 and 85e10c4, `signoff run`; top bench of d734d08, `signoff run --only mutants` ([record](runs/bench.rst)) |
 | Tile cells | 52,000 in the limits (1.5 times at synthesis) | 44,308 at synthesis, 41,307 routed without buffers and ties | 6eb06cf, tile `signoff run --record` ([record](runs/tile_final.rst)) |
-| Top cells | 30,000 in the limits (1.5 times at synthesis) | 37,584 at synthesis, 55,012 routed | 21bbdad flow, top `signoff run --only layout,project` ([record](runs/array_second_pass.rst)) |
+| Top cells | 30,000 in the limits (1.5 times at synthesis) | 37,584 at synthesis, 54,893 routed | 1ccc607 flow, ECO stage report ([record](runs/array_third_pass.rst)) |
 | Tile outline | about 1.3:1, 56% at floorplan | die 128.736 x 166.860 um, aspect 1.301, 59.3% routed | 7fe0cb0, `make check-targets` |
-| Top outline | channels at most 10 um | die 555.744 x 403.920 um, channels 9.552 um, spine 59.94 um (204 rows) | 21bbdad flow, `make check-targets` |
+| Top outline | channels at most 10 um | die 555.744 x 403.920 um, channels 9.552 um, spine 59.94 um (204 rows) | 1ccc607 flow, `make check-targets` on the routed top |
 | Tile setup, SS, func | WNS at least 0 | +129.6 ps, TNS 0 (TT +231.8 ps, FF +273.1 ps; shift +7,659.6 ps) | 6eb06cf, tile `signoff run --record` |
 | Tile hold, FF and SS | at least 0 | +6.7 ps FF, +11.3 ps TT, +7.9 ps SS | 6eb06cf, tile `signoff run --record` |
-| Top setup, SS, func | WNS at least 0 | +20.7 ps (shift +618.1 ps) | 21bbdad flow, top `signoff run --only timing` |
-| Top hold, FF and TT | at least 0 | -20.6 ps FF (TNS -320.1 ps, 44 endpoints), -1.0 ps TT, +6.3 ps SS | 21bbdad flow, top `signoff run --only timing` |
-| Flat timing, all tiles and top | setup and hold at least 0 | setup +20.7 ps SS, hold -15.3 ps SS and -23.7 ps FF (across the tile boundary) | 21bbdad flow, second pass, `make flat-timing` ([record](runs/own_checks.rst)) |
-| SLVT share | at most 32% of cells | tile 24.9%, top 12.9%, array 23.5% | 21bbdad flow, `make check-targets` |
+| Top setup, SS, func | WNS at least 0 | +10.1 ps (TT +171.3 ps, FF +255.2 ps; shift +594.7 ps) | 1ccc607 flow, top `signoff run --record` (slack check) |
+| Top hold, FF and TT | at least 0 | -1.8 ps FF (TNS -2.7 ps, 2 endpoints, both modes), +9.5 ps TT, +7.1 ps SS | 1ccc607 flow, top `signoff run --record` (slack check) |
+| Flat timing, all tiles and top | setup and hold at least 0 | setup -33.5 ps SS (2 paths into tiles), hold -1.8 ps FF (top only); across the tile boundary hold +27.8 ps SS and +4.1 ps FF | 1ccc607 flow, third pass, `make flat-timing` ([record](runs/own_checks.rst)) |
+| SLVT share | at most 32% of cells | tile 25.0%, top 13.1%, array 23.6% | 1ccc607 flow, `make check-targets` on the routed top |
 | Clock slew | 60 ps at TT | tile 29.6 ps; top 78.9 ps on 4 pins | tile 6eb06cf `signoff run --record`, top 21bbdad flow `signoff run --only timing` |
-| Static IR drop | 1.0% tile, 2.0% top, 3% in all | tile 0.58% VDD, 0.62% VSS; top 1.02% VDD, 1.00% VSS | tile 6eb06cf, top 21bbdad flow `signoff run --only layout,project` |
-| Routing | no violation | tile 0, DRC deck clean (258 rules); top 0 violations, 0 opens, 0 shorts, LVS clean | tile 6eb06cf, top 21bbdad flow `signoff run --only layout,project` and `--only decks` |
-| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top open on slack (hold), clocks and electrical, in parts | tile 6eb06cf `signoff run --record`, top 21bbdad flow in parts |
+| Static IR drop | 1.0% tile, 2.0% top, 3% in all | tile 0.58% VDD, 0.62% VSS; top 1.02% VDD, 1.00% VSS | tile 6eb06cf, top 1ccc607 flow `signoff run --record` (ir check) |
+| Routing | no violation | tile 0, DRC deck clean (258 rules); top 0 router violations, routing check passes; the DRC deck finds via-width and cell-spacing violations in the spine | tile 6eb06cf, top 1ccc607 flow `signoff run --record` (routing check, drc windows read while it ran) |
+| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top open on slack (hold), electrical and drc so far | tile 6eb06cf `signoff run --record`, top 1ccc607 flow `signoff run --record` |
 
 ## Building
 
@@ -56,7 +56,9 @@ Every stage writes its database under `build/` and runs again only when the cont
 - The tile is signed off: `signoff run signoff/corr_tile.toml --record` gives SIGNOFF PASS with 27 checks passing, on the tile of commit 6eb06cf, whose clock-tree stage gives each memory a clock buffer of its own. That cleared the one register clock pin at 65.3 ps (limit 60 ps at the typical corner) that two ECOs on the routed tile had failed to fix ([record](runs/tile_final.rst)).
 - The top's global route clears its overflow with a 60 um spine ([record](runs/array_route_congestion.rst)). Its first detailed route was stopped after two passes of the router, and its sign-off in parts failed on slack, electrical, clocks, routing, LVS and IR drop ([record](runs/array_final.rst)).
 - The top's second pass spreads the spine's units, keeps the spine's rows clear of the tiles' grid halo, doubles the density of the M7 to M9 straps, feeds each bump along its pad, and balances the tile trunk again on the global routes ([record](runs/array_second_pass.rst)). Its detailed route ended with no violation after 3 hours 45 minutes on 8 threads. The extracted timing meets setup (+20.7 ps at SS) and misses hold at FF (-20.6 ps, in the readout). Its sign-off in parts passes routing, LVS, IR drop (1.02%), power, grid, placement, logic and timing constraints, and leaves hold, clock slew and port skew, and signal slew open; DRC is listed in the record.
-- The top's third pass lays the tile trunk as an H-tree, splits slow clock leaves and keeps slew margins on the global routes ([record](runs/array_third_pass.rst)). Its global route has no overflow, with the columns within 8.3 ps and setup +2.1 ps, hold +15.0 ps after repair; on its clock-tree database the project's layout-target check passes all 14 targets, the clock balance within 13.6 ps. Its detailed route did not converge: restarted from the saved global-route database, it repeated 19,797 / 2,916 / 1,631 / 131 / 82 / 79 violations over six passes in nearly four hours on 12 threads, the sixth on one thread, and every one of the last 79 markers lay on the trunk's nets at twice the layer's width. It was stopped, and the trunk now keeps the layer's width at twice the spacing. Built again with that rule, the global route has no overflow (setup +1.2 ps, hold +14.4 ps after repair), and the detailed route's first two passes left 19,373 and 2,798 violations, only 1 of them on a trunk net; the session ended before the route did. The top's figures in the table above are therefore still those of the second pass. The netlist of the third pass passes the array scan shift (48 chains).
-- The top's flow now saves the global route as a stage of its own and repairs the routed layout in an ECO stage by threshold swaps, which keep every wire: slow edges get an SLVT driver and hold paths RVT cells. On a copy of the routed tile the swaps took hold from +6.7 to +12.1 ps in 5 minutes; inserting buffers and routing them again took 40 minutes a router pass on 3 threads and was left off ([record](runs/array_third_pass.rst)).
+- The top's third pass lays the tile trunk as an H-tree, splits slow clock leaves and keeps slew margins on the global routes ([record](runs/array_third_pass.rst)). With the trunk at twice the layer's width the detailed route did not converge (the last 79 markers all on the trunk), so the trunk now keeps the layer's width at twice the spacing. Built again with that rule, the global route has no overflow (setup +1.2 ps, hold +14.4 ps after repair), and the detailed route ended with no violation after nine passes in 3 hours 22 minutes on 12 threads.
+- The routed top is repaired in an ECO stage by threshold swaps, which keep every wire. On the extracted layout setup was -24.3 ps at SS and hold -8.4 ps at FF, with 98 pins over the slew limit. SLVT drivers for the slow edges, SLVT cells on 15 failing setup paths and RVT cells on 275 hold paths gave setup +10.0 ps, hold -1.8 ps on two endpoints that no swap can reach, and 11 slew pins. The layout-target check on the final layout passes 14 of 14 targets (clock balance within -26.1 ps, SLVT 13.1% of the top's cells), and the array scan shift passes on its netlist (48 chains). Flat timing finds two paths into the tiles 33.5 and 6.1 ps short at SS, which the tile's Liberty views hide because their input constraints do not follow the slew at the pin ([record](runs/own_checks.rst)).
+- The top's first whole sign-off run on that layout passes lock, size, design, structure, bench, equiv, crossings, coverage, gatesim, placement, grid, parasitics, macros, corners, power, mutants, IR drop (1.02% VDD, 1.00% VSS) and routing, and is open on slack (hold) and electrical (slew). The DRC deck's windows read so far report via-to-metal width rules at the strap connections and signal vias and some cell-level spacing in the spine, although the tile passes the same deck. The rest of the run (drc, lvs, clocks, rtl and the timing-constraint checks) had not ended when this was written, so the top has no recorded row yet.
+- The ECO stage's swaps were first tried on a copy of the routed tile: hold from +6.7 to +12.1 ps in 5 minutes. Inserting buffers and routing them again took 40 minutes a router pass on 3 threads and stays off ([record](runs/array_third_pass.rst)).
 - `make test` passed 8 of 8 checks in a clean clone of commit 18963f8 with an empty home folder, in about 35 minutes beside a detailed-route run (47 minutes for 85e10c4 beside a routing run, 23 minutes for 42f82b9 on a quieter machine).
 - The project's own checks are recorded in [runs/own_checks.rst](runs/own_checks.rst). Every open sign-off item stands in `signoff/pending` with its figure and cause.
