@@ -362,4 +362,4 @@ The whole sign-off run (``signoff run signoff/corr_array.toml --record -j 12``) 
    PASS  ir           2 of 2 items passed, 2309 s
    PASS  routing      6 of 6 items passed, 2811 s
 
-The DRC deck runs in 460 windows. The first 62 windows, all over the spine (y 177 to 227 um), report between 1,300 and 2,300 markers each, most of them via-to-metal width rules: 32,484 of V7.M8.AUX.2 (a V7 must be exactly as wide as the M8 above it), 5,004 of V4.M5.AUX.2, 3,584 of V5.M6.AUX.2, 2,664 of V6.M7.AUX.2 and 2,502 of V2.M3.AUX.2, then 1,835 of LIG.S.4-5, 868 of M4.S.5 and 354 of V1.S.4 (counts of the first 54 windows). The V7 markers lie along the M7 to M8 strap connections, which the grid stage makes without a cut pitch, so the cuts do not span the 1.6 um M8 straps. The tile's own layout, with the same cells and M5 and M6 straps, passes the deck, so the signal-via and cell-level markers of the spine are not yet explained. The drc, lvs, clocks, rtl and timing-constraint checks had not ended when this section was written, at about three windows a minute.
+The DRC deck runs in 460 windows. The first 54 windows, all over the spine (y 177 to 227 um), hold between 1,300 and 2,300 markers each in the deck's own reports, most of them via-to-metal width rules: 32,484 of V7.M8.AUX.2 (a V7 must be exactly as wide as the M8 above it), 5,004 of V4.M5.AUX.2, 3,584 of V5.M6.AUX.2, 2,664 of V6.M7.AUX.2 and 2,502 of V2.M3.AUX.2, then 1,835 of LIG.S.4-5, 868 of M4.S.5 and 354 of V1.S.4. The tile's own run has markers of most of these kinds too (7,178 of V4.M5.AUX.2 and 3,547 of V2.M3.AUX.2 in its 45 windows), and the check does not judge them there: 15,429 of its markers lie in 14 rules that stock blocks break too. The tile has no M8, so whether V7.M8.AUX.2 is among those rules shows only when the check ends. M8 carries power only, so every V7 belongs to the grid's M7 to M8 connections, which the grid stage makes without a cut pitch. The drc, lvs, clocks, rtl and timing-constraint checks had not ended when this section was written, at about three windows a minute.
