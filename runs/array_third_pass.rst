@@ -363,3 +363,20 @@ The whole sign-off run (``signoff run signoff/corr_array.toml --record -j 12``) 
    PASS  routing      6 of 6 items passed, 2811 s
 
 The DRC deck runs in 460 windows. The first 54 windows, all over the spine (y 177 to 227 um), hold between 1,300 and 2,300 markers each in the deck's own reports, most of them via-to-metal width rules: 32,484 of V7.M8.AUX.2 (a V7 must be exactly as wide as the M8 above it), 5,004 of V4.M5.AUX.2, 3,584 of V5.M6.AUX.2, 2,664 of V6.M7.AUX.2 and 2,502 of V2.M3.AUX.2, then 1,835 of LIG.S.4-5, 868 of M4.S.5 and 354 of V1.S.4. The tile's own run has markers of most of these kinds too (7,178 of V4.M5.AUX.2 and 3,547 of V2.M3.AUX.2 in its 45 windows), and the check does not judge them there: 15,429 of its markers lie in 14 rules that stock blocks break too. The tile has no M8, so whether V7.M8.AUX.2 is among those rules shows only when the check ends. M8 carries power only, so every V7 belongs to the grid's M7 to M8 connections, which the grid stage makes without a cut pitch. The drc, lvs, clocks, rtl and timing-constraint checks had not ended when this section was written, at about three windows a minute.
+
+Hold swaps at the two endpoints left
+------------------------------------
+
+A session on a copy of the ECO stage's database with its SPEF tried the registers at both ends of the two hold misses. The scan link's start register ``u_deskew/g_lane[0].u_fifo/count[3]`` as RVT takes the link from -1.8 to +7.7 ps and leaves 8.8 ps of setup at its pins, on a path to a clock gate's enable in the deskew unit, which the stage's 10 ps guard had refused. The capture register ``u_status/snap_gap_max[7]`` as RVT takes its data input from -0.9 to +1.8 ps, with 705.6 ps of setup left; as SLVT it reads -3.4 ps. The capture register of the scan link gains nothing from either twin (-4.6 ps RVT, -2.5 ps SLVT).
+
+The stage now lets a hold swap take setup down to 5 ps (``eco_setup_guard``), below the setup repair's 10 ps margin, and tries the capture register's RVT twin for a functional endpoint that its path's cells leave below the margin, keeping it only if the worst hold over the register's inputs rises. Run on the same copy (stage alone, 3 threads, 13 minutes), it swapped 268 path cells and 13 capture registers:
+
+.. code-block:: text
+
+   eco: functional mode: 268 cells swapped for their RVT twins and 13 capture registers, 20 refused for setup or gain and 0 for hold at their inputs
+   eco: after the swaps, functional mode: slow corner setup WNS 8.8 ps, TNS 0.0 ps
+   eco: after the swaps, functional mode: fast corner hold WNS 1.8 ps, TNS 0.0 ps
+   eco: after the swaps: 11 slew and 0 load limit misses
+   eco: after the swaps, shift mode: fast corner hold WNS 10.6 ps, TNS 0.0 ps
+
+These figures are from the ECO session. The final layout that the whole sign-off run judged was made before this change, so it still has the two misses.

@@ -212,6 +212,20 @@ proc eco_endpoint_slack {name} {
   return [get_property $object slack_min]
 }
 
+# The register whose data pin an endpoint names, if it has a slower twin
+proc eco_endpoint_register {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq {}} {
+    return {}
+  }
+  set inst [get_cells -of_objects $pin]
+  set master [get_property $inst ref_name]
+  if {![regexp {^(DFF|SDF)} $master] || [eco_slower_master $master] eq {}} {
+    return {}
+  }
+  return [get_full_name $inst]
+}
+
 # Swap cells on the hold paths of the mode in force for their slower twins
 # Each endpoint below the margin at the fast corner has its path's cells swapped one at a time, from the
 # start, until it meets the margin. A swap that leaves setup at an instance's pins below the guard is undone,
@@ -219,6 +233,8 @@ proc eco_endpoint_slack {name} {
 # has another hold time at its own data pins.
 # Setup is judged in the functional mode: the constraints of another mode are read again afterwards, and its
 # candidates need the guard plus the allowance, since their swaps add up on functional paths unseen.
+# In the functional mode, an endpoint that its path's cells leave below the margin has its capture register
+# swapped too, kept only if the worst hold over the register's inputs rises and its setup stays above the guard.
 proc eco_swap_for_hold {label margin guard allowance mode_sdc} {
   global func_sdc
   set paths [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 100000 \
@@ -245,6 +261,7 @@ proc eco_swap_for_hold {label margin guard allowance mode_sdc} {
   set swaps 0
   set refused 0
   set refused_hold 0
+  set captures 0
   set done [dict create]
   foreach item $path_insts {
     lassign $item endpoint insts
@@ -278,9 +295,29 @@ proc eco_swap_for_hold {label margin guard allowance mode_sdc} {
       }
       incr swaps
     }
+
+    # Try the capture register's slower twin
+    if {!$live || [eco_endpoint_slack $endpoint] >= $margin} {
+      continue
+    }
+    set register [eco_endpoint_register $endpoint]
+    if {$register eq {} || [dict exists $done $register] || [dict exists $::eco_faster_cells $register]} {
+      continue
+    }
+    dict set done $register 1
+    set cell [get_cells $register]
+    set master [get_property $cell ref_name]
+    set hold_before [eco_input_hold_slack $register]
+    replace_cell $cell [eco_slower_master $master]
+    if {[eco_input_hold_slack $register] <= $hold_before || [eco_setup_slack $register] < $guard} {
+      replace_cell $cell $master
+      incr refused
+      continue
+    }
+    incr captures
   }
-  puts "$label: $swaps cells swapped for their RVT twins, $refused refused for setup and $refused_hold for\
- hold at their inputs"
+  puts "$label: $swaps cells swapped for their RVT twins and $captures capture registers, $refused refused\
+ for setup or gain and $refused_hold for hold at their inputs"
   return $swaps
 }
 

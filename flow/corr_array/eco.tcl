@@ -14,7 +14,8 @@ source $flow_dir/corr_array/load.tcl
 # Margins of the repair: hold, setup and the setup guard of a swap in ps, slew and load in percent of each limit
 set eco_hold_margin 10
 set eco_setup_margin 10
-set eco_setup_guard 10
+# A hold swap may take a path's setup down to this guard, below the setup repair's margin.
+set eco_setup_guard 5
 # A swap made in the shift mode needs this much more functional setup slack, in ps.
 set eco_shift_allowance 30
 set eco_insert_buffers 0
