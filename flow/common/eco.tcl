@@ -212,6 +212,14 @@ proc eco_endpoint_slack {name} {
   return [get_property $object slack_min]
 }
 
+# Swap an instance for the twin that a procedure names, and return the master it had
+proc eco_swap_cell {inst twin_proc} {
+  set cell [get_cells $inst]
+  set master [get_property $cell ref_name]
+  replace_cell $cell [$twin_proc $master]
+  return $master
+}
+
 # The register whose data pin an endpoint names, if it has a slower twin
 proc eco_endpoint_register {name} {
   set pin [get_pins -quiet $name]
@@ -305,12 +313,10 @@ proc eco_swap_for_hold {label margin guard allowance mode_sdc} {
       continue
     }
     dict set done $register 1
-    set cell [get_cells $register]
-    set master [get_property $cell ref_name]
     set hold_before [eco_input_hold_slack $register]
-    replace_cell $cell [eco_slower_master $master]
+    set master [eco_swap_cell $register eco_slower_master]
     if {[eco_input_hold_slack $register] <= $hold_before || [eco_setup_slack $register] < $guard} {
-      replace_cell $cell $master
+      replace_cell [get_cells $register] $master
       incr refused
       continue
     }
@@ -438,13 +444,11 @@ proc eco_swap_for_setup {label margin hold_margin} {
         continue
       }
       dict set done $inst 1
-      set cell [get_cells $inst]
-      set master [get_property $cell ref_name]
       set hold_before [eco_hold_slack $inst]
-      replace_cell $cell [eco_faster_master $master]
+      set master [eco_swap_cell $inst eco_faster_master]
       set hold_after [eco_hold_slack $inst]
       if {$hold_after < $hold_before && $hold_after < $hold_margin} {
-        replace_cell $cell $master
+        replace_cell [get_cells $inst] $master
         incr refused
         continue
       }
