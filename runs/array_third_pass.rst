@@ -323,35 +323,7 @@ Both need a delay cell, which means new routing, and the stage's buffer round st
 Sign-off of the final layout
 ----------------------------
 
-The whole sign-off run (``signoff run signoff/corr_array.toml --record -j 12``) started on the final layout at 05:57, beside flat timing, the layout targets and the scan shift. Its checks in the order they ended:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Second pass (21bbdad flow, in parts)
-     - Third pass (1ccc607 flow, whole run)
-   * - lock, size, design, structure, bench, equiv, crossings, coverage, gatesim, mutants
-     - pass (function checks of the first pass)
-     - pass (bench 16 of 16, mutants 30 of 30 and 18 of 20)
-   * - placement, grid, parasitics, macros, corners, power
-     - pass
-     - pass
-   * - slack, setup
-     - pass: +20.7 ps SS func, +618.1 ps SS shift
-     - pass: +10.1 ps SS, +171.3 ps TT, +255.2 ps FF func; +594.7 ps SS shift
-   * - slack, hold
-     - open: -20.6 ps FF (44 endpoints), -1.0 ps TT
-     - open: -1.8 ps FF in both modes (2 endpoints, TNS -2.7 ps), +9.5 ps TT, +7.1 ps SS
-   * - electrical
-     - open: 162 pins over 0.32 ns at SS, 3 at TT
-     - open: 11 pins over 0.32 ns at SS (worst ``place12379/Y`` 0.355 ns)
-   * - ir
-     - pass: 1.02% VDD, 1.00% VSS
-     - pass: 1.02% VDD (7.16 mV), 1.00% VSS (6.98 mV)
-   * - routing
-     - pass
-     - pass (6 of 6 items)
+The whole sign-off run (``signoff run signoff/corr_array.toml --record -j 12``) ran on the final layout from 05:57 to 07:38, beside flat timing, the layout targets and the scan shift. The DRC deck took most of it (5,815 s over 460 windows):
 
 .. code-block:: text
 
@@ -359,10 +331,55 @@ The whole sign-off run (``signoff run signoff/corr_array.toml --record -j 12``) 
            fail hold/func/FF: -0.001771 ns (at least 0), u_deskew/g_lane[0].u_fifo/count[3]$_SDFF_PP0_/QN to u_crossbar/g_tile[0].step[27]$_DFF_P_/SI; 2 of 16863 endpoints miss, by 0.002691 ns in all
    OPEN  electrical   11 of 13 items passed, 1054 s
            fail slew/func/SS: 11 pins over; worst place12379/Y 0.355 ns (at most 0.32), place12384/Y 0.348 ns (at most 0.32)
-   PASS  ir           2 of 2 items passed, 2309 s
-   PASS  routing      6 of 6 items passed, 2811 s
+   OPEN  clocks       13 of 16 items passed, 1623 s
+           fail port_skew/func/SS/clk: 0.074206 ns (at most 0.05), u_readout/rd_release[3]$_SDFF_PN0_/CLK at 0.7595, mean 0.6853; 4 of 285 port registers over
+   PASS  lvs          7 of 7 items passed, 2049 s
+   PASS  drc          3 of 3 items passed, 5815 s
+           note: the deck ran on 460 of the die's 2296 windows; --seed draws others
+           note: 545088 markers lie in 19 rules that stock blocks break too, and are not judged
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row corr_array:record: remove the row
+   SIGNOFF FAIL corr_array (not signed off): 26 passed; failed: record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
-The DRC deck runs in 460 windows. The first 54 windows, all over the spine (y 177 to 227 um), hold between 1,300 and 2,300 markers each in the deck's own reports, most of them via-to-metal width rules: 32,484 of V7.M8.AUX.2 (a V7 must be exactly as wide as the M8 above it), 5,004 of V4.M5.AUX.2, 3,584 of V5.M6.AUX.2, 2,664 of V6.M7.AUX.2 and 2,502 of V2.M3.AUX.2, then 1,835 of LIG.S.4-5, 868 of M4.S.5 and 354 of V1.S.4. The tile's own run has markers of most of these kinds too (7,178 of V4.M5.AUX.2 and 3,547 of V2.M3.AUX.2 in its 45 windows), and the check does not judge them there: 15,429 of its markers lie in 14 rules that stock blocks break too. The tile has no M8, so whether V7.M8.AUX.2 is among those rules shows only when the check ends. M8 carries power only, so every V7 belongs to the grid's M7 to M8 connections, which the grid stage makes without a cut pitch. The drc, lvs, clocks, rtl and timing-constraint checks had not ended when this section was written, at about three windows a minute.
+The verdict is FAIL only because ``signoff/pending`` still held a row for the record check, written while the run was going, under which nothing failed. The row has been removed. The design's open checks are slack (hold), clocks (port skew) and electrical (slew). The run wrote its 17 figures to ``runs/signoff.csv`` (setup +10.1 ps, hold -1.8 ps, power 309.12 mW, 37,584 cells at synthesis, 802,351 um of wire).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second pass (21bbdad flow, in parts)
+     - Third pass (1ccc607 flow, whole run)
+   * - lock, size, design, structure, bench, equiv, crossings, coverage, gatesim, mutants, rtl
+     - pass (function checks of the first pass)
+     - pass (bench 16 of 16, mutants 30 of 30 and 18 of 20)
+   * - placement, grid, parasitics, macros, corners, power, sdc, constrained, exceptions, levels, goals
+     - pass
+     - pass (power 309.12 mW)
+   * - slack, setup
+     - pass: +20.7 ps SS func, +618.1 ps SS shift
+     - pass: +10.1 ps SS, +171.3 ps TT, +255.2 ps FF func; +594.7 ps SS shift
+   * - slack, hold
+     - open: -20.6 ps FF (44 endpoints), -1.0 ps TT
+     - open: -1.8 ps FF in both modes (2 endpoints, TNS -2.7 ps), +9.5 ps TT, +7.1 ps SS
+   * - clocks
+     - open: slew 78.9 ps TT on 4 pins, port skew 64.9 ps SS at 7 port registers
+     - open: port skew 74.2 ps SS, 66.8 ps TT, 62.4 ps FF at 4 of 285 port registers; clock slew passes
+   * - electrical
+     - open: 162 pins over 0.32 ns at SS, 3 at TT
+     - open: 11 pins over 0.32 ns at SS (worst ``place12379/Y`` 0.355 ns)
+   * - ir
+     - pass: 1.02% VDD, 1.00% VSS
+     - pass: 1.02% VDD (7.16 mV), 1.00% VSS (6.98 mV)
+   * - routing, lvs
+     - pass
+     - pass
+   * - drc
+     - not recorded
+     - pass (460 of 2,296 windows)
+
+The split clock leaves cleared the clock slew misses. The port skew misses stay at the readout's ``rd_release`` registers at the spine's east end, as in the second pass, 74 ps after the mean of the port registers at SS.
+
+The deck's own reports of the spine windows hold up to 2,300 markers each (32,484 of V7.M8.AUX.2 at the M7 to M8 strap connections in the first 54 windows, then via-to-metal width rules of the lower vias and LIG.S.4-5). The check counts 545,088 markers in 19 rules that stock blocks break too and does not judge them, as it leaves 15,429 markers in 14 rules unjudged in the tile.
 
 Hold swaps at the two endpoints left
 ------------------------------------
@@ -379,4 +396,4 @@ The stage now lets a hold swap take setup down to 5 ps (``eco_setup_guard``), be
    eco: after the swaps: 11 slew and 0 load limit misses
    eco: after the swaps, shift mode: fast corner hold WNS 10.6 ps, TNS 0.0 ps
 
-These figures are from the ECO session. The final layout that the whole sign-off run judged was made before this change, so it still has the two misses.
+These figures are from the ECO session. The final layout that the whole sign-off run judged was made before this change, so it still has the two misses, and the 11 slew pins and the port skew at ``rd_release`` remain either way.

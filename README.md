@@ -4,11 +4,11 @@
 
 ![Routed array](runs/corr_array_routed.png)
 
-The design is **not signed off**. The RTL and its testbench are complete and the RTL is frozen. The tile is routed, streamed and signed off: SIGNOFF PASS. The top has been through a first full pass to a dirty layout, a second pass to a clean layout signed off in parts, and a third pass with the tile trunk laid as an H-tree, routed with no router violation and repaired by threshold swaps. Its first whole sign-off run is open on two hold endpoints (-1.8 ps) and 11 slew pins so far (see Status).
+The design is **not signed off**. The RTL and its testbench are complete and the RTL is frozen. The tile is routed, streamed and signed off: SIGNOFF PASS. The top has been through a first full pass to a dirty layout, a second pass to a clean layout signed off in parts, and a third pass with the tile trunk laid as an H-tree, routed with no router violation and repaired by threshold swaps. Its first whole sign-off run is open on two hold endpoints (-1.8 ps), port skew at four readout registers and 11 slew pins (see Status).
 
 ## Targets and results
 
-Figures from the sign-off command name its run. Every figure that involves the memories rests on their typical-only views and is an estimate. The top's figures come from its third pass, built with the flow of commit 1ccc607, and from its whole sign-off run (`signoff run signoff/corr_array.toml --record`), whose checks up to routing and IR drop had ended when this table was written.
+Figures from the sign-off command name its run. Every figure that involves the memories rests on their typical-only views and is an estimate. The top's figures come from its third pass, built with the flow of commit 1ccc607, and from its whole sign-off run (`signoff run signoff/corr_array.toml --record`, recorded in `runs/signoff.csv`).
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
@@ -26,10 +26,11 @@ Figures from the sign-off command name its run. Every figure that involves the m
 | Top hold, FF and TT | at least 0 | -1.8 ps FF (TNS -2.7 ps, 2 endpoints, both modes), +9.5 ps TT, +7.1 ps SS | 1ccc607 flow, top `signoff run --record` (slack check) |
 | Flat timing, all tiles and top | setup and hold at least 0 | setup -33.5 ps SS (2 paths into tiles), hold -1.8 ps FF (top only); across the tile boundary hold +27.8 ps SS and +4.1 ps FF | 1ccc607 flow, third pass, `make flat-timing` ([record](runs/own_checks.rst)) |
 | SLVT share | at most 32% of cells | tile 25.0%, top 13.1%, array 23.6% | 1ccc607 flow, `make check-targets` on the routed top |
-| Clock slew | 60 ps at TT | tile 29.6 ps; top 78.9 ps on 4 pins | tile 6eb06cf `signoff run --record`, top 21bbdad flow `signoff run --only timing` |
+| Clock slew | 60 ps at TT | tile 29.6 ps; top passes | tile 6eb06cf `signoff run --record`, top 1ccc607 flow `signoff run --record` (clocks check) |
+| Port skew | 50 ps | tile passes; top 74.2 ps SS at 4 of 285 port registers (`rd_release`) | tile 6eb06cf, top 1ccc607 flow, `signoff run --record` (clocks check) |
 | Static IR drop | 1.0% tile, 2.0% top, 3% in all | tile 0.58% VDD, 0.62% VSS; top 1.02% VDD, 1.00% VSS | tile 6eb06cf, top 1ccc607 flow `signoff run --record` (ir check) |
-| Routing | no violation | tile 0, DRC deck clean (258 rules); top 0 router violations, routing check passes, DRC not yet judged | tile 6eb06cf, top 1ccc607 flow `signoff run --record` (routing check) |
-| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top open on slack (hold) and electrical so far | tile 6eb06cf `signoff run --record`, top 1ccc607 flow `signoff run --record` |
+| Routing | no violation | tile 0, DRC deck clean (258 rules); top 0 router violations, routing, LVS and DRC (460 of 2,296 windows) pass | tile 6eb06cf, top 1ccc607 flow `signoff run --record` |
+| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top open on slack (hold), clocks (port skew) and electrical (slew), and FAIL on its record check for a stale pending row | tile 6eb06cf `signoff run --record`, top 1ccc607 flow `signoff run --record` |
 
 ## Building
 
@@ -58,7 +59,7 @@ Every stage writes its database under `build/` and runs again only when the cont
 - The top's second pass spreads the spine's units, keeps the spine's rows clear of the tiles' grid halo, doubles the density of the M7 to M9 straps, feeds each bump along its pad, and balances the tile trunk again on the global routes ([record](runs/array_second_pass.rst)). Its detailed route ended with no violation after 3 hours 45 minutes on 8 threads. The extracted timing meets setup (+20.7 ps at SS) and misses hold at FF (-20.6 ps, in the readout). Its sign-off in parts passes routing, LVS, IR drop (1.02%), power, grid, placement, logic and timing constraints, and leaves hold, clock slew and port skew, and signal slew open; DRC is listed in the record.
 - The top's third pass lays the tile trunk as an H-tree, splits slow clock leaves and keeps slew margins on the global routes ([record](runs/array_third_pass.rst)). With the trunk at twice the layer's width the detailed route did not converge (the last 79 markers all on the trunk), so the trunk now keeps the layer's width at twice the spacing. Built again with that rule, the global route has no overflow (setup +1.2 ps, hold +14.4 ps after repair), and the detailed route ended with no violation after nine passes in 3 hours 22 minutes on 12 threads.
 - The routed top is repaired in an ECO stage by threshold swaps, which keep every wire. On the extracted layout setup was -24.3 ps at SS and hold -8.4 ps at FF, with 98 pins over the slew limit. SLVT drivers for the slow edges, SLVT cells on 15 failing setup paths and RVT cells on 275 hold paths gave setup +10.0 ps, hold -1.8 ps on two endpoints that no swap can reach, and 11 slew pins. The layout-target check on the final layout passes 14 of 14 targets (clock balance within -26.1 ps, SLVT 13.1% of the top's cells), and the array scan shift passes on its netlist (48 chains). Flat timing finds two paths into the tiles 33.5 and 6.1 ps short at SS, which the tile's Liberty views hide because their input constraints do not follow the slew at the pin ([record](runs/own_checks.rst)).
-- The top's first whole sign-off run on that layout passes lock, size, design, structure, bench, equiv, crossings, coverage, gatesim, placement, grid, parasitics, macros, corners, power, mutants, IR drop (1.02% VDD, 1.00% VSS) and routing, and is open on slack (hold) and electrical (slew). The DRC deck's reports of the windows done so far hold the same kinds of markers that the tile's run leaves unjudged, and 32,484 of V7.M8.AUX.2 at the M7 to M8 strap connections, a rule that the tile has no layer for. The rest of the run (drc, lvs, clocks, rtl and the timing-constraint checks) had not ended when this was written, so the top has no recorded row yet.
+- The top's first whole sign-off run on that layout (1 hour 41 minutes on 12 cores, most of it the DRC deck) passes 26 checks, among them routing, LVS, DRC, IR drop (1.02% VDD, 1.00% VSS), power (309.12 mW), the bench (16 of 16) and mutants (30 of 30, 18 of 20), and is open on slack (hold -1.8 ps at 2 endpoints), clocks (port skew 74.2 ps at SS at 4 readout `rd_release` registers) and electrical (11 slew pins). Its verdict was SIGNOFF FAIL only on the record check, because a pending row for it stayed in `signoff/pending` while the run went; the row is removed. The ECO stage now also swaps the hold misses' start and capture registers, which closed both misses (+1.8 ps) on a copy of the routed top; the judged layout predates that change ([record](runs/array_third_pass.rst)).
 - The ECO stage's swaps were first tried on a copy of the routed tile: hold from +6.7 to +12.1 ps in 5 minutes. Inserting buffers and routing them again took 40 minutes a router pass on 3 threads and stays off ([record](runs/array_third_pass.rst)).
 - `make test` passed 8 of 8 checks in a clean clone of commit 18963f8 with an empty home folder, in about 35 minutes beside a detailed-route run (47 minutes for 85e10c4 beside a routing run, 23 minutes for 42f82b9 on a quieter machine).
 - The project's own checks are recorded in [runs/own_checks.rst](runs/own_checks.rst). Every open sign-off item stands in `signoff/pending` with its figure and cause.
