@@ -317,3 +317,187 @@ proc split_slow_leaves {label target how} {
   }
   return $split
 }
+
+# Report how far each port register is clocked from their mean, late arrival at the slow corner
+# The sign-off's port skew holds each register on a port path to the specification's limit from the mean of
+# them all.
+# Returns the pins clocked later than the mean by more than the tolerance, with their offsets, latest first.
+set port_skew_limit 50.0
+# Port registers clocked later than their mean by more than this at the slow corner, in ps, are counted and
+# listed apart in the report.
+set port_skew_tolerance 20.0
+# Port registers later than this get a new leaf, in ps.
+set rehang_tolerance 30.0
+proc report_port_skew {label tolerance} {
+  global port_skew_limit
+  sta::worst_slack -max
+  set arrivals {}
+  foreach pin [port_register_clocks] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [list $pin [sta::time_sta_ui [$path arrival]]]
+  }
+  set count [llength $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / $count}]
+  set offsets [lsort -real -decreasing -index 1 \
+    [lmap entry $arrivals {list [lindex $entry 0] [expr {[lindex $entry 1] - $mean}]}]]
+  set late {}
+  set over_limit 0
+  foreach entry $offsets {
+    if {abs([lindex $entry 1]) > $port_skew_limit} {
+      incr over_limit
+    }
+    if {[lindex $entry 1] > $tolerance} {
+      lappend late $entry
+    }
+  }
+  puts [format "%s: %d port registers, mean late arrival %.1f ps, offsets %+.1f to %+.1f ps; %d over %.1f ps late, %d beyond %.1f ps" \
+    $label $count $mean [lindex $offsets end 1] [lindex $offsets 0 1] [llength $late] $tolerance \
+    $over_limit $port_skew_limit]
+  foreach entry [concat [lrange $offsets 0 5] [lrange $offsets end-2 end]] {
+    puts [format "%s:   %+.1f ps at %s" $label [lindex $entry 1] [get_full_name [lindex $entry 0]]]
+  }
+  return $late
+}
+
+# Tell whether a clock net lies behind anything but buffers on its way up to a port
+proc clock_net_gated {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 1
+    }
+  }
+  return 1
+}
+
+# Give the instance that drives a net, or an empty string
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Hang the late port registers on a branch that reaches their neighbours on time
+# For each leaf net that clocks port registers more than the tolerance after the mean, the late registers move
+# to a new buffer of their leaf buffer's master, placed at their centre and fed from the net that feeds the leaf
+# buffer of a nearby register clocked close to the mean. The new buffer then repeats that register's last
+# stage. Only registers and donors whose whole path up to the clk port is buffers are moved or used, so that
+# no register changes its clock gate. The caller legalizes.
+set rehang_radius 80.0
+proc rehang_late_registers {label tolerance} {
+  global block rehang_radius
+  set late_pins [report_port_skew $label $tolerance]
+  if {![llength $late_pins]} {
+    return 0
+  }
+  # The mean of the port registers, from the report's offsets
+  set mean ""
+  foreach pin [port_register_clocks] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    lappend arrivals [sta::time_sta_ui [$path arrival]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  # Every register clock pin on an ungated branch, with its place and late arrival
+  set donors {}
+  set gated [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set leaf [net_driver $net]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set feed [[$leaf findITerm A] getNet]
+    if {![dict exists $gated [$feed getName]]} {
+      dict set gated [$feed getName] [clock_net_gated $feed]
+    }
+    if {[dict get $gated [$feed getName]] || [llength [$feed getBTerms]]} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend donors [list $feed [$leaf getMaster] $x $y [sta::time_sta_ui [$path arrival]] [$net getName]]
+  }
+  # Group the late registers by their leaf net
+  set leaves [dict create]
+  foreach entry $late_pins {
+    set iterm [sta::sta_to_db_pin [lindex $entry 0]]
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
+  set moved 0
+  dict for {net_name iterms} $leaves {
+    set net [$block findNet $net_name]
+    if {[clock_net_gated $net]} {
+      puts "$label: $net_name lies behind a clock gate, its registers stay"
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    # The donor is the nearby register whose arrival is nearest the mean, a picosecond counted as 5 um.
+    set best ""
+    set best_score 1e9
+    foreach donor $donors {
+      lassign $donor feed master donor_x donor_y arrival donor_net
+      if {$donor_net eq $net_name} {
+        continue
+      }
+      set distance [expr {hypot($donor_x - $x, $donor_y - $y) / 1000.0}]
+      if {$distance > $rehang_radius} {
+        continue
+      }
+      set score [expr {5.0 * abs($arrival - $mean) + $distance}]
+      if {$score < $best_score} {
+        set best_score $score
+        set best $donor
+      }
+    }
+    if {$best eq ""} {
+      puts "$label: no register within $rehang_radius um of $net_name's late registers is on time, they stay"
+      continue
+    }
+    lassign $best feed master donor_x donor_y arrival donor_net
+    set name [string map {\\ {} / _ \[ _ \] _ . _} $net_name]_rehang_$label
+    set buffer [odb::dbInst_create $block $master clkbuf_$name]
+    set new_net [odb::dbNet_create $block clknet_$name]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $new_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %d registers of %s moved to clkbuf_%s, fed from %s as %s is (%.1f ps, %.1f um away)" \
+      $label [llength $iterms] $net_name $name [$feed getName] $donor_net $arrival \
+      [expr {hypot($donor_x - $x, $donor_y - $y) / 1000.0}]]
+    incr moved [llength $iterms]
+  }
+  return $moved
+}

@@ -149,6 +149,18 @@ if {[split_slow_leaves cts $clock_slew_target beside]} {
   detailed_placement
 }
 
+# Hang the late port registers on a branch that reaches their neighbours on time
+# In the third pass, the readout's rd_release registers at the spine's east end, which capture from the
+# res_ready port, were clocked 74.2 ps after the mean of the port registers at SS once extracted, over the
+# specification's 50 ps, and 77.5 ps after it on the estimates here: their leaf buffer stands 50 um from them,
+# behind a repeater and ten levels of the tree.
+estimate_parasitics -placement
+if {[rehang_late_registers cts $rehang_tolerance]} {
+  detailed_placement
+  estimate_parasitics -placement
+  report_port_skew "cts: after the new leaves" $port_skew_tolerance
+}
+
 # Repair both modes
 estimate_parasitics -placement
 report_slack "cts: after balance"
@@ -177,6 +189,7 @@ global_connect
 estimate_parasitics -placement
 report_slack "cts"
 report_balance "cts"
+report_port_skew "cts" $port_skew_tolerance
 report_clock_skew -setup -scenes slow -digits 1
 report_clock_skew -hold -scenes fast -digits 1
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \

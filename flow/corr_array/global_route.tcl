@@ -44,6 +44,7 @@ proc refresh_global_routes {} {
 global_route -start_incremental
 balance_columns route refresh_global_routes
 balance_sides route refresh_global_routes
+report_port_skew "route: after balance" $port_skew_tolerance
 split_slow_leaves route $clock_slew_target series
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -75,6 +76,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 report_slack "route: after repair at global route"
+report_port_skew "route: after repair at global route" $port_skew_tolerance
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 1 > $build_dir/route_repaired_paths.rpt
 

@@ -117,8 +117,10 @@ set setup_margin 0
 set hold_margin 15
 # The hold margin of the repair on the global routes, in ps.
 set route_hold_margin 15
-# Repair of slew and load on the global routes keeps this share of each limit in hand, in percent.
-set route_slew_margin 20
+# Repair of slew and load on the global routes keeps this share of each limit in hand, in percent. With 20%
+# of the slew limit in hand, the third pass's extracted layout still had 98 pins over it at SS, and 11 stayed
+# over, by up to 11%, after their drivers were swapped for SLVT.
+set route_slew_margin 30
 set route_cap_margin 10
 
 # Global route

@@ -1,0 +1,59 @@
+Top fourth pass: new leaves for the late port registers and a wider slew margin
+===============================================================================
+
+The build folder of the third pass was lost with its machine, so both levels were built again from synthesis: the tile with its flow unchanged since commit 6eb06cf (``make tile``, 10 threads), and the top on the new tile's views (``make array``, 12 threads). The tile came out as recorded in :doc:`tile_final`: its views give the same insertion to the port registers (298.9 ps at SS, 184.9 ps at FF, 225.5 ps at TT over 248 port registers). Two changes were made to the top's flow, each from a finding of the third pass's sign-off (:doc:`array_third_pass`).
+
+Port registers clocked late
+---------------------------
+
+The third pass's sign-off failed port skew at four of the readout's ``rd_release`` registers, 74.2 ps after the mean of the port registers at SS (limit 50 ps). These registers capture from the ``res_ready`` port. The clock-tree and global-route stages now report the spread of the top's 303 port registers about their mean late arrival at the slow corner (``report_port_skew``). On the clock-tree stage's placement estimates the same four registers stood 69.0 to 77.5 ps after the mean, so the estimates show the miss before routing:
+
+.. code-block:: text
+
+   cts: 303 port registers, mean late arrival 771.2 ps, offsets -28.5 to +77.5 ps; 87 over 20.0 ps late, 4 beyond 50.0 ps
+   cts:   +77.5 ps at u_readout/rd_release[3]$_SDFF_PN0_/CLK
+   cts:   +77.5 ps at u_readout/rd_release[0]$_SDFF_PN0_/CLK
+   cts:   +69.0 ps at u_readout/rd_release[2]$_SDFF_PN0_/CLK
+   cts:   +69.0 ps at u_readout/rd_release[1]$_SDFF_PN0_/CLK
+
+A probe of the clock-tree database traced their clock path: ten levels of the register tree from ``clkbuf_0_clk_regs`` at x = 276 um, zigzagging between x = 317 and 402 um, then a repeater that the tree's repair inserted (``max_length14417``, x = 405 um) and the leaf buffer ``clkbuf_leaf_98_clk_regs`` at x = 489 um, 50 um west of the registers at x = 539 um. The readout's ``res_data`` registers beside them are clocked behind the output clock gate on the other tree and stand 28.5 ps before the mean.
+
+Two fixes were tried in the clock-tree stage:
+
+1. *One level up* (not kept): every port register more than 20 ps late moved to a new buffer fed from its leaf buffer's parent net, or its leaf buffer was fed from there if all its registers were late. It moved 87 registers and made the spread worse, from 4 to 14 registers beyond 50 ps on the estimates, with ``rd_release`` at +81.1 ps: the parent nets reach the east end late as well, and the extra loads slowed them. Its variant on the global routes, which moved the registers to the parent net and let the resizer insert the buffer, stopped the stage with ``EST-0104 inconsistent parasitics state``. Both were removed.
+2. *A leaf from an on-time neighbour* (kept): every port register more than 30 ps late moves to a new buffer of its leaf buffer's master at its centre, fed from the net that feeds the leaf buffer of a register within 80 um whose arrival is nearest the mean (a picosecond counted as 5 um). Registers and donors behind a clock gate are left out, so no register changes its gate. Run first on a copy of the clock-tree stage, then in the build:
+
+.. code-block:: text
+
+   cts: 2 registers of clknet_leaf_98_clk_regs moved to clkbuf_clknet_leaf_98_clk_regs_rehang_cts, fed from clknet_4_10__leaf_clk_regs as clknet_leaf_105_clk_regs is (789.0 ps, 26.9 um away)
+   cts: 2 registers of clknet_leaf_99_clk_regs moved to clkbuf_clknet_leaf_99_clk_regs_rehang_cts, fed from clknet_4_10__leaf_clk_regs as clknet_leaf_105_clk_regs is (789.0 ps, 26.6 um away)
+   cts: 1 registers of clknet_clknet_leaf_98_clk_regs_split_cts moved to clkbuf_clknet_clknet_leaf_98_clk_regs_split_cts_rehang_cts, fed from clknet_4_13__leaf_clk_regs as clknet_leaf_101_clk_regs is (769.6 ps, 19.2 um away)
+   cts: 1 registers of clknet_leaf_111_clk_regs moved to clkbuf_clknet_leaf_111_clk_regs_rehang_cts, fed from clknet_4_13__leaf_clk_regs as clknet_leaf_101_clk_regs is (769.6 ps, 27.1 um away)
+   cts: after the new leaves: 303 port registers, mean late arrival 773.3 ps, offsets -30.6 to +35.0 ps; 111 over 20.0 ps late, 0 beyond 50.0 ps
+   cts: 303 port registers, mean late arrival 770.7 ps, offsets -31.0 to +36.6 ps; 100 over 20.0 ps late, 0 beyond 50.0 ps
+   route: after repair at global route: 303 port registers, mean late arrival 804.4 ps, offsets -31.5 to +36.8 ps; 108 over 20.0 ps late, 0 beyond 50.0 ps
+
+The spread held on the global routes, -31.5 to +36.8 ps about the mean, with the latest registers now the readout's ``res_valid``, ``res_pending`` and ``accept_address``. Setup and hold after the clock-tree stage's repair are the same as without the new leaves (setup -0.0 ps at SS, hold +12.0 ps at FF). The sign-off counts 285 port registers where these reports count 303, so its mean may differ by a few picoseconds.
+
+Slew margin on the global routes
+--------------------------------
+
+The repair on the global routes kept 20% of the slew limit in hand in the third pass, and its extracted layout still had 98 pins over the limit at SS, 11 of them still over, by up to 11%, after the ECO stage swapped their drivers for SLVT. The margin is now 30%. The repair on the global routes found 361 slew violations under it and inserted 47 buffers on 152 nets; setup repair then added 74 buffers and hold repair 6.
+
+Clock tree and global route
+---------------------------
+
+.. code-block:: text
+
+   cts: column step 0, late arrival 468.6 468.5 468.0 467.7 ps
+   cts: top minus tile port registers -29.8 ps early, 7.3 ps late
+   cts: slow corner setup WNS -0.0 ps, TNS -0.0 ps
+   cts: fast corner hold WNS 12.0 ps, TNS 0.0 ps
+   cts: 53417 cells (7262.4 um2), 8465 flops, 0 latches, 8 macros (171847.1 um2), 2571 taps
+   cts: LVT 16686, RVT 29676, SLVT 7055 (13.2% of cells)
+   route: global route finished without overflow
+   route: balance step 1: top minus tile port registers -24.1 ps early, 5.5 ps late
+   route: after repair at global route: slow corner setup WNS -0.8 ps, TNS -0.8 ps
+   route: after repair at global route: fast corner hold WNS 14.8 ps, TNS 0.0 ps
+
+The global route used 26.19% of M2, 10.00% of M3, 27.29% of M4, 3.11% of M5, 17.03% of M6 and 0.04% of M7, with no overflow. The clock-tree stage took 322 s and the global-route stage 473 s. The detailed route started from this database at 14:49 on 12 threads.
