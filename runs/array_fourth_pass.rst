@@ -56,4 +56,17 @@ Clock tree and global route
    route: after repair at global route: slow corner setup WNS -0.8 ps, TNS -0.8 ps
    route: after repair at global route: fast corner hold WNS 14.8 ps, TNS 0.0 ps
 
-The global route used 26.19% of M2, 10.00% of M3, 27.29% of M4, 3.11% of M5, 17.03% of M6 and 0.04% of M7, with no overflow. The clock-tree stage took 322 s and the global-route stage 473 s. The detailed route started from this database at 14:49 on 12 threads.
+The global route used 26.19% of M2, 10.00% of M3, 27.29% of M4, 3.11% of M5, 17.03% of M6 and 0.04% of M7, with no overflow. The clock-tree stage took 322 s and the global-route stage 473 s (flow of commit 7e3f234). The detailed route started from this database at 14:49 on 12 threads.
+
+Tile sign-off after the bench's core-reset check
+------------------------------------------------
+
+The tile's sign-off run on the rebuilt tile (``signoff run signoff/corr_tile.toml -j 3``, flow of commit 7e3f234, not recorded) passed 27 checks and failed ``gatesim`` on all 24 of its items:
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 24 items passed, 1234 s
+           fail synth/test=rotator: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR @3: res_valid is high during core reset
+   SIGNOFF FAIL corr_tile (not signed off): 27 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The tile's recorded pass (commit 6eb06cf) predates the bench's check that ``res_valid`` and ``res_req_ready`` are low from the third clock edge of a core reset (commit 7abe185). In the tile's gate-level runs the top is simulated from its RTL, with every register started from a seed or from ones. The bench held ``rst_n`` low from time 0, so it never fell, and the reset synchronizer's asynchronous clear, which acts on the falling edge in simulation, left the synchronizer at its initial value until the first clock edge. The readout's registers then took the reset one edge late. In silicon the clear acts on the level. The bench now starts both resets high and asserts them 50 ps after time 0; the RTL is unchanged. With that, ``--only gatesim`` on the tile passes 24 of 24 items (340 s).

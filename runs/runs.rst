@@ -307,3 +307,23 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      -
      -
      - :doc:`array_third_pass`
+   * - top
+     - 7e3f234
+     - clock tree, new leaves for late port registers
+     - -0.0
+     - -0.0
+     - +12.0
+     -
+     -
+     - 7,262
+     - :doc:`array_fourth_pass`
+   * - top
+     - 7e3f234
+     - global route after repair, 30% slew margin
+     - -0.8
+     - -0.8
+     - +14.8
+     - 0
+     -
+     -
+     - :doc:`array_fourth_pass`

@@ -41,8 +41,11 @@ module corr_array_tb;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  // Both resets start released, and the power-on reset asserts them just after time 0: an asynchronous clear acts
+  // on the level in silicon but only on the falling edge in simulation, so a reset held low from time 0 would
+  // leave the reset synchronizers at their initial values until the first clock edge.
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
 
   initial begin
     real period;
@@ -479,6 +482,7 @@ module corr_array_tb;
 
   // Power-on reset of both domains
   task automatic power_on_reset();
+    #0.05;
     rst_n = 1'b0;
     hresetn = 1'b0;
     clocks(20);
