@@ -220,4 +220,4 @@ Sizes and margins
 RTL freeze
 ----------
 
-The RTL was frozen at commit 3b276a6, the last commit that changed ``rtl/`` or ``models/``. The first full pass through routing and sign-off at both levels called for no further RTL change. The bench was changed three times since. It judges the readout outputs only after the core reset has had its four cycles, and it requires them low from the third clock edge of a core reset, which the reset synchronizer's asynchronous clear and the spine's reset flop give. Its fabric-reset test also holds the fabric in reset across a segment boundary and requires every ``SEGMENT`` read after the release to give the reset value or the new segment. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
+The RTL was frozen at commit 3b276a6, the last commit that changed ``rtl/`` or ``models/``. The first full pass through routing and sign-off at both levels called for no further RTL change. The bench was changed four times since. It judges the readout outputs only after the core reset has had its four cycles, and it requires them low from the third clock edge of a core reset, which the reset synchronizer's asynchronous clear and the spine's reset flop give. It starts both resets high and asserts them 50 ps after time 0, so that the reset synchronizers' asynchronous clear sees a falling edge in simulation, as it sees the low level in silicon. Its fabric-reset test also holds the fabric in reset across a segment boundary and requires every ``SEGMENT`` read after the release to give the reset value or the new segment. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
