@@ -70,3 +70,20 @@ The tile's sign-off run on the rebuilt tile (``signoff run signoff/corr_tile.tom
    SIGNOFF FAIL corr_tile (not signed off): 27 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 The tile's recorded pass (commit 6eb06cf) predates the bench's check that ``res_valid`` and ``res_req_ready`` are low from the third clock edge of a core reset (commit 7abe185). In the tile's gate-level runs the top is simulated from its RTL, with every register started from a seed or from ones. The bench held ``rst_n`` low from time 0, so it never fell, and the reset synchronizer's asynchronous clear, which acts on the falling edge in simulation, left the synchronizer at its initial value until the first clock edge. The readout's registers then took the reset one edge late. In silicon the clear acts on the level. The bench now starts both resets high and asserts them 50 ps after time 0; the RTL is unchanged. With that, ``--only gatesim`` on the tile passes 24 of 24 items (340 s).
+
+Slew at the tiles' input pins
+-----------------------------
+
+The third pass's flat timing missed setup by 33.5 ps at SS on two paths into the tiles, where the top's own timing with the tiles' views read them about 43 ps better. A probe of this pass's global-route database (OpenSTA with placement estimates, a session of its own whose script is not kept) read the slew at the tiles' 872 data input pins at the slow corner: 498 over 100 ps, 394 over 250 ps and 160 over 320 ps, the worst 597.5 ps at ``u_tile7/rot_rate[3]`` and ``u_tile7/smp_delayed[0]``. The tiles' Liberty views set no slew limit on their input pins, so the repair leaves these nets alone as long as the driver's own pin meets its limit, while the views' input constraints assume a sharp edge at the pin. The views need a slew limit on their inputs, which the top's repair would then meet; since the views are inputs of every top stage, that waits for the next pass.
+
+The tile's sign-off was then run whole at commit 4b1ecee (``signoff run signoff/corr_tile.toml --record -j 3``, 15:01 to about 15:45 beside the top's detailed route):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 455 s
+   PASS  gatesim      24 of 24 items passed, 1428 s
+   PASS  drc          3 of 3 items passed, 1530 s
+   PASS  mutants      2 of 2 items passed, 1648 s
+   SIGNOFF PASS corr_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures went to ``runs/signoff.csv``: setup +127.1 ps at SS, +232.0 ps at TT and +278.7 ps at FF in the functional mode, +7,657.1 ps in the shift mode; hold +7.2 ps at SS, +12.6 ps at TT and +6.5 ps at FF; port skew 18.8 ps at SS over 267 port registers; clock slew 29.6 ps at TT; IR drop 0.58% on VDD and 0.62% on VSS; power 37.50 mW on the workload (an estimate, the memories having typical views only); mutants 29 of 30 over all modules and 18 of 20 in control logic; coverage 98.8% of lines and 98.7% of branches. The rebuilt tile is not bit for bit the tile of commit 6eb06cf: its routed wire is 207,816 um against 207,740 um, setup 2.5 ps lower and hold 0.2 ps lower.

@@ -25,10 +25,10 @@ corr_tile,core_area_um2,20847.1
 corr_tile,die_area_um2,21480.9
 corr_tile,excepted_endpoints,0
 corr_tile,exceptions,4
-corr_tile,hold_slack_ns,0.006732
+corr_tile,hold_slack_ns,0.006541
 corr_tile,period_ns,1
-corr_tile,power_mw,37.5009
-corr_tile,setup_slack_ns,0.129561
+corr_tile,power_mw,37.5021
+corr_tile,setup_slack_ns,0.127076
 corr_tile,synth_cells,44308
 corr_tile,timed_endpoints,26870
-corr_tile,wire_length_um,207740
+corr_tile,wire_length_um,207816

@@ -12,25 +12,25 @@ Figures from the sign-off command name its run. Every figure that involves the m
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Pass gap | at most 62 cycles | 10 cycles | 6eb06cf, bench `test=workload` in the tile's `signoff run --record` |
-| Readout latency | at most 8 cycles, the same for every tile | 6 cycles, spread 0 | 6eb06cf, bench `test=readout` in the tile's `signoff run --record` |
-| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | tile 6eb06cf, top 42f82b9, `signoff run` of each level |
-| Mutants caught | 85% of 30, 70% of 20 | tile 96.7% / 90.0%, top 100% / 90.0% | tile 42f82b9 and 85e10c4, `signoff run`; top bench of d734d08, `signoff run --only mutants` ([record](runs/bench.rst)) |
+| Pass gap | at most 62 cycles | 10 cycles | 4b1ecee, bench `test=workload` in the tile's `signoff run --record` |
+| Readout latency | at most 8 cycles, the same for every tile | 6 cycles, spread 0 | 4b1ecee, bench `test=readout` in the tile's `signoff run --record` |
+| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | tile 4b1ecee, top 42f82b9, `signoff run` of each level |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7% / 90.0%, top 100% / 90.0% | tile 4b1ecee, `signoff run --record`; top bench of d734d08, `signoff run --only mutants` ([record](runs/bench.rst)) |
 | Tile cells | 52,000 in the limits (1.5 times at synthesis) | 44,308 at synthesis, 41,307 routed without buffers and ties | 6eb06cf, tile `signoff run --record` ([record](runs/tile_final.rst)) |
 | Top cells | 30,000 in the limits (1.5 times at synthesis) | 37,584 at synthesis, 54,893 routed | 1ccc607 flow, ECO stage report ([record](runs/array_third_pass.rst)) |
 | Tile outline | about 1.3:1, 56% at floorplan | die 128.736 x 166.860 um, aspect 1.301, 59.3% routed | 7fe0cb0, `make check-targets` |
 | Top outline | channels at most 10 um | die 555.744 x 403.920 um, channels 9.552 um, spine 59.94 um (204 rows) | 1ccc607 flow, `make check-targets` on the routed top |
-| Tile setup, SS, func | WNS at least 0 | +129.6 ps, TNS 0 (TT +231.8 ps, FF +273.1 ps; shift +7,659.6 ps) | 6eb06cf, tile `signoff run --record` |
-| Tile hold, FF and SS | at least 0 | +6.7 ps FF, +11.3 ps TT, +7.9 ps SS | 6eb06cf, tile `signoff run --record` |
+| Tile setup, SS, func | WNS at least 0 | +127.1 ps, TNS 0 (TT +232.0 ps, FF +278.7 ps; shift +7,657.1 ps) | 4b1ecee, tile `signoff run --record` ([record](runs/array_fourth_pass.rst)) |
+| Tile hold, FF and SS | at least 0 | +6.5 ps FF, +12.6 ps TT, +7.2 ps SS | 4b1ecee, tile `signoff run --record` |
 | Top setup, SS, func | WNS at least 0 | +10.1 ps (TT +171.3 ps, FF +255.2 ps; shift +594.7 ps) | 1ccc607 flow, top `signoff run --record` (slack check) |
 | Top hold, FF and TT | at least 0 | -1.8 ps FF (TNS -2.7 ps, 2 endpoints, both modes), +9.5 ps TT, +7.1 ps SS | 1ccc607 flow, top `signoff run --record` (slack check) |
 | Flat timing, all tiles and top | setup and hold at least 0 | setup -33.5 ps SS (2 paths into tiles), hold -1.8 ps FF (top only); across the tile boundary hold +27.8 ps SS and +4.1 ps FF | 1ccc607 flow, third pass, `make flat-timing` ([record](runs/own_checks.rst)) |
 | SLVT share | at most 32% of cells | tile 25.0%, top 13.1%, array 23.6% | 1ccc607 flow, `make check-targets` on the routed top |
-| Clock slew | 60 ps at TT | tile 29.6 ps; top passes | tile 6eb06cf `signoff run --record`, top 1ccc607 flow `signoff run --record` (clocks check) |
-| Port skew | 50 ps | tile passes; top 74.2 ps SS at 4 of 285 port registers (`rd_release`) | tile 6eb06cf, top 1ccc607 flow, `signoff run --record` (clocks check) |
-| Static IR drop | 1.0% tile, 2.0% top, 3% in all | tile 0.58% VDD, 0.62% VSS; top 1.02% VDD, 1.00% VSS | tile 6eb06cf, top 1ccc607 flow `signoff run --record` (ir check) |
-| Routing | no violation | tile 0, DRC deck clean (258 rules); top 0 router violations, routing, LVS and DRC (460 of 2,296 windows) pass | tile 6eb06cf, top 1ccc607 flow `signoff run --record` |
-| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top open on slack (hold), clocks (port skew) and electrical (slew), and FAIL on its record check for a stale pending row | tile 6eb06cf `signoff run --record`, top 1ccc607 flow `signoff run --record` |
+| Clock slew | 60 ps at TT | tile 29.6 ps; top passes | tile 4b1ecee `signoff run --record`, top 1ccc607 flow `signoff run --record` (clocks check) |
+| Port skew | 50 ps | tile passes; top 74.2 ps SS at 4 of 285 port registers (`rd_release`) | tile 4b1ecee, top 1ccc607 flow, `signoff run --record` (clocks check) |
+| Static IR drop | 1.0% tile, 2.0% top, 3% in all | tile 0.58% VDD, 0.62% VSS; top 1.02% VDD, 1.00% VSS | tile 4b1ecee, top 1ccc607 flow `signoff run --record` (ir check) |
+| Routing | no violation | tile 0, DRC deck clean (258 rules); top 0 router violations, routing, LVS and DRC (460 of 2,296 windows) pass | tile 4b1ecee, top 1ccc607 flow `signoff run --record` |
+| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top open on slack (hold), clocks (port skew) and electrical (slew), and FAIL on its record check for a stale pending row | tile 4b1ecee `signoff run --record`, top 1ccc607 flow `signoff run --record` |
 
 ## Building
 
@@ -54,7 +54,7 @@ Every stage writes its database under `build/` and runs again only when the cont
 ## Status
 
 - RTL freeze: the RTL of commit 3b276a6 is frozen (see the plan). The first full pass called for no RTL change.
-- The tile is signed off: `signoff run signoff/corr_tile.toml --record` gives SIGNOFF PASS with 27 checks passing, on the tile of commit 6eb06cf, whose clock-tree stage gives each memory a clock buffer of its own. That cleared the one register clock pin at 65.3 ps (limit 60 ps at the typical corner) that two ECOs on the routed tile had failed to fix ([record](runs/tile_final.rst)).
+- The tile is signed off: `signoff run signoff/corr_tile.toml --record` gives SIGNOFF PASS with 27 checks passing, on the tile rebuilt at commit 4b1ecee with the flow of commit 6eb06cf ([record](runs/array_fourth_pass.rst)). Before that commit its gate-level runs failed on the bench's core-reset check, which held `rst_n` low from time 0 without an edge for the synchronizers' asynchronous clear; the bench now asserts the resets just after time 0. The tile's clock-tree stage gives each memory a clock buffer of its own. That cleared the one register clock pin at 65.3 ps (limit 60 ps at the typical corner) that two ECOs on the routed tile had failed to fix ([record](runs/tile_final.rst)).
 - The top's global route clears its overflow with a 60 um spine ([record](runs/array_route_congestion.rst)). Its first detailed route was stopped after two passes of the router, and its sign-off in parts failed on slack, electrical, clocks, routing, LVS and IR drop ([record](runs/array_final.rst)).
 - The top's second pass spreads the spine's units, keeps the spine's rows clear of the tiles' grid halo, doubles the density of the M7 to M9 straps, feeds each bump along its pad, and balances the tile trunk again on the global routes ([record](runs/array_second_pass.rst)). Its detailed route ended with no violation after 3 hours 45 minutes on 8 threads. The extracted timing meets setup (+20.7 ps at SS) and misses hold at FF (-20.6 ps, in the readout). Its sign-off in parts passes routing, LVS, IR drop (1.02%), power, grid, placement, logic and timing constraints, and leaves hold, clock slew and port skew, and signal slew open; DRC is listed in the record.
 - The top's third pass lays the tile trunk as an H-tree, splits slow clock leaves and keeps slew margins on the global routes ([record](runs/array_third_pass.rst)). With the trunk at twice the layer's width the detailed route did not converge (the last 79 markers all on the trunk), so the trunk now keeps the layer's width at twice the spacing. Built again with that rule, the global route has no overflow (setup +1.2 ps, hold +14.4 ps after repair), and the detailed route ended with no violation after nine passes in 3 hours 22 minutes on 12 threads.
