@@ -87,3 +87,72 @@ The tile's sign-off was then run whole at commit 4b1ecee (``signoff run signoff/
    SIGNOFF PASS corr_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Its figures went to ``runs/signoff.csv``: setup +127.1 ps at SS, +232.0 ps at TT and +278.7 ps at FF in the functional mode, +7,657.1 ps in the shift mode; hold +7.2 ps at SS, +12.6 ps at TT and +6.5 ps at FF; port skew 18.8 ps at SS over 267 port registers; clock slew 29.6 ps at TT; IR drop 0.58% on VDD and 0.62% on VSS; power 37.50 mW on the workload (an estimate, the memories having typical views only); mutants 29 of 30 over all modules and 18 of 20 in control logic; coverage 98.8% of lines and 98.7% of branches. The rebuilt tile is not bit for bit the tile of commit 6eb06cf: its routed wire is 207,816 um against 207,740 um, setup 2.5 ps lower and hold 0.2 ps lower.
+
+Detailed route, ECO and final layout
+------------------------------------
+
+The detailed route (``make array``, flow of commit 7e3f234, 12 threads) ended with no violation after eight passes in 1 hour 9 minutes (10 hours 42 minutes of CPU time), against nine passes in 3 hours 22 minutes in the third pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Violations after the pass
+     - 19,805
+     - 2,928
+     - 1,798
+     - 105
+     - 47
+     - 7
+     - 7
+     - 0
+   * - Minutes
+     - 16.3
+     - 24.8
+     - 14.4
+     - 8.3
+     - 2.0
+     - 2.3
+     - 0.0
+     - 0.8
+
+The first two passes left about as many violations as in the third pass (19,373 and 2,798) in less than a third of the time. The third pass's later passes were slow on a few stubborn regions (the sixth on one thread for 41 minutes); here the fourth pass already left 105. The cause of the shorter time was not studied.
+
+The ECO stage extracted the routed layout and swapped thresholds (4 minutes):
+
+.. code-block:: text
+
+   eco: before repair, functional mode: slow corner setup WNS 29.2 ps, TNS 0.0 ps
+   eco: before repair, functional mode: fast corner hold WNS -16.3 ps, TNS -937.1 ps
+   eco: before repair: 45 slew and 0 load limit misses
+   eco: functional mode: 45 pins over their slew limit, 45 drivers, 45 swapped for their SLVT twins, 0 refused for hold
+   eco: functional mode: 2 endpoints below the 10 ps setup margin at the slow corner
+   eco: functional mode: 7 cells swapped for their SLVT twins, 0 refused for hold, 0 endpoints still failing
+   eco: functional mode: 23 endpoints below the 10 ps hold margin at the fast corner
+   eco: functional mode: 26 cells swapped for their RVT twins and 0 capture registers, 0 refused for setup or gain and 0 for hold at their inputs
+   eco: after the swaps, functional mode: slow corner setup WNS 15.6 ps, TNS 0.0 ps
+   eco: after the swaps, functional mode: fast corner hold WNS 10.1 ps, TNS 0.0 ps
+   eco: after the swaps: 0 slew and 0 load limit misses
+   eco: after the swaps, shift mode: fast corner hold WNS 10.1 ps, TNS 0.0 ps
+
+With 30% of the slew limit kept on the global routes, the extracted layout had 45 pins over the limit before the swaps (98 in the third pass), and all 45 cleared with their drivers' SLVT twins (11 stayed over in the third pass). The final stage read setup +15.6 ps at SS and hold +10.1 ps at FF on its own extraction, with 837,236 cells counting fillers and taps, 12.0% of them SLVT. The routed picture in ``runs/corr_array_routed.png`` is this layout.
+
+Timing group of the sign-off
+----------------------------
+
+``signoff run signoff/corr_array.toml --only timing -j 8`` on the final layout (7 minutes) passed slack in both modes at every corner (setup +16.2 ps at SS, +181.9 ps at TT and +264.5 ps at FF in the functional mode, +634.0 ps at SS in the shift mode; hold +21.4 ps at SS, +15.8 ps at TT and +10.1 ps at FF in both modes), electrical (worst slew 0.3197 ns against 0.32 ns), parasitics, corners, constrained, exceptions and sdc. Its only failures on the design were in clocks:
+
+.. code-block:: text
+
+   clocks port_skew/func/SS/clk pass 0.038902 ns (at most 0.05), u_deskew/g_lane[1].u_fifo/g_entry[15].entry[1]$_DFF_P_/CLK at 0.6453, mean 0.6842; 0 of 284 port registers over
+   clocks slew/func/TT fail 132.57 ps (at most 60), u_readout/stage_last[2]$_DFF_P_/CLK; 2 of 8465 pins over
+
+The new leaves cleared the port skew (74.2 to 38.9 ps at SS). The two slow clock pins are new. The tree builder's leaf ``clknet_leaf_100_clk_regs`` held four of the scheduler's registers at x = 333 to 338 um and the readout's ``stage_last[1]`` and ``stage_last[2]`` at x = 544 um. The clock-tree stage moved its six slow registers to one buffer at their centre, at x = 405 um, and the global-route stage moved them again to one buffer beside it, so the two readout registers still hang at the end of 140 um of clock wire. The split does not yet part registers that lie far apart. The run also failed its pending check on the rows for slack and electrical, under which nothing failed any more; those rows were removed and the clocks row was rewritten for the clock slew.
