@@ -43,6 +43,10 @@ These are the project's own short checks of what the sign-off command does not c
      - The same on the third pass's routed top after its ECO swaps (commit 1ccc607 flow, ``final.odb`` of 05:47 and its SPEF), with the tile of 6eb06cf in all eight tiles; about 28 minutes beside a sign-off run
      - FAIL, three findings: func setup -33.5 ps at the slow corner (TNS -39.6 ps, 2 endpoints, both across the tile boundary), hold -1.8 ps at the fast corner in both modes (the top's own 2 endpoints that its sign-off also finds). Across the boundary, hold is +27.8 ps slow and +4.1 ps fast, and inside the tiles setup +181.6 ps and hold +6.7 ps. No driver without parasitics, no endpoint unconstrained, no register without a clock edge. See the note below the table
      - as above
+   * - Flat timing, fourth pass (``make flat-timing``)
+     - The fourth pass's routed top after its ECO swaps (flow of 7e3f234, ``final.odb`` of 16:02 and its SPEF) with the tile rebuilt at 7e3f234 (``final.v`` of 13:24) in all eight tiles; run beside the sign-off's timing group
+     - FAIL, one finding: hold -0.9 ps at the fast corner in both modes (TNS -0.9 ps, 1 endpoint) across the tile boundary, ``u_crossbar/g_tile[0].delayed[0]`` to ``u_tile0/smp_delayed_q[0]``; the top's own timing on the tiles' views reads the top at +10.1 ps. Setup passes at +2.2 ps at the slow corner (``u_readout/rd_valid[0]`` to ``u_tile0/rd_valid_q``), the worst path again from the top into a tile, where the top's own timing reads +16.2 ps. Inside the tiles setup +191.3 ps and hold +6.5 ps, as in the tile's own sign-off. No driver without parasitics, no endpoint unconstrained, no register without a clock edge
+     - as above
    * - Layout targets (``make check-targets``)
      - Tile on ``final.odb`` with its SPEF, top on ``cts.odb`` with placement parasitics (a development run, as the top's final layout was not written), commit ee12920
      - Tile: all 6 pass (SLVT 24.9%, utilization 59.3%, aspect 1.301, 271 of 271 ports on the spine edge, clock spread 14.8 ps slow and 12.1 ps fast at 248 port registers). Top on ``cts.odb``: 7 of 8 pass, and the clock balance fails at 35.7 ps. Top on the routed ``final.odb`` with its SPEF: 7 of 8 pass (SLVT 12.8% own and 23.5% with the tiles, spine 23.0%, channels 9.552 um, tiles and orientations). The clock balance fails: the tiles of column 3 see their port registers 61.8 ps after the top's registers that face them, against a bound of 30 ps, because the trunk's columns drifted apart in routing (column 0 at 430 ps and column 3 at 475 ps at the slow corner)
@@ -54,6 +58,10 @@ These are the project's own short checks of what the sign-off command does not c
    * - Layout targets, third pass routed (``make check-targets``)
      - Tile of 6eb06cf on ``final.odb`` with its SPEF; the third pass's routed top after its ECO swaps (flow of 1ccc607) on ``final.odb`` with its SPEF
      - PASS, 14 of 14. Top: SLVT 13.1% own (7,179 of 54,893 cells) and 23.6% with the tiles, spine rows 24.6%, channels 9.552 um; clock balance within -26.1 ps at every tile (tiles 1 and 5, slow and fast), against -2.3 ps at column 3. The trunk's columns came out 23.6 ps apart at the slow corner in the extracted layout (clk pins 405.3 to 428.9 ps), against 7.7 ps on the global routes after balancing
+     - as above
+   * - Layout targets, fourth pass routed (``make check-targets``)
+     - Tile rebuilt at 7e3f234 on ``final.odb`` with its SPEF; the fourth pass's routed top after its ECO swaps (flow of 7e3f234) on ``final.odb`` with its SPEF
+     - PASS, 14 of 14. Tile: SLVT 25.0%, utilization 59.2%, aspect 1.301, clock spread 13.5 ps slow and 11.6 ps fast at 248 port registers. Top: SLVT 13.1% own (7,116 of 54,414 cells) and 23.6% with the tiles (110,396 of 467,142), spine rows 24.5%, channels 9.552 um; clock balance within -20.6 ps at every tile (bound 30 ps)
      - as above
 
 The two setup misses of the third pass run from the top into a tile: ``u_readout/rd_valid[1]`` to ``u_tile1/rd_valid_q`` (-33.5 ps) and ``scan_in[31]`` to a scan input in ``u_tile3`` (-6.1 ps). In each, a BUFx2 or BUFx3 of the top drives about 48 fF of spine wire to the tile's pin, and the tile's first cell, a hold buffer, then reads 376 to 401 ps from the driver's output to its own, slow edge included. The tile's net behind the pin is short (0.19 fF, 190 ohm in its SPEF). The tile's Liberty views give each input a scalar setup and hold constraint (``rd_valid``: setup -136.6 ps rising at the slow corner), which does not follow the slew at the pin, so the top's own timing on the views reads these paths about 43 ps better than flat timing does, and its sign-off passes setup (+10.1 ps). A slew limit at the tiles' input pins in the top's repair, or views whose constraints follow the input slew, would close that gap. Neither was tried.
