@@ -156,3 +156,27 @@ Timing group of the sign-off
    clocks slew/func/TT fail 132.57 ps (at most 60), u_readout/stage_last[2]$_DFF_P_/CLK; 2 of 8465 pins over
 
 The new leaves cleared the port skew (74.2 to 38.9 ps at SS). The two slow clock pins are new. The tree builder's leaf ``clknet_leaf_100_clk_regs`` held four of the scheduler's registers at x = 333 to 338 um and the readout's ``stage_last[1]`` and ``stage_last[2]`` at x = 544 um. The clock-tree stage moved its six slow registers to one buffer at their centre, at x = 405 um, and the global-route stage moved them again to one buffer beside it, so the two readout registers still hang at the end of 140 um of clock wire. The split does not yet part registers that lie far apart. The run also failed its pending check on the rows for slack and electrical, under which nothing failed any more; those rows were removed and the clocks row was rewritten for the clock slew.
+
+Whole sign-off of the fourth pass
+---------------------------------
+
+With the pending rows set from the timing group, the whole run (``signoff run signoff/corr_array.toml --record -j 10``, commit 57249d9, 16:19 to 17:36, beside flat timing, the layout targets, the scan shift and a second build) gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 64 s
+   PASS  gatesim      24 of 24 items passed, 247 s
+   PASS  power        4 of 4 items passed, 440 s
+   PASS  slack        42 of 42 items passed, 529 s
+   PASS  mutants      2 of 2 items passed, 674 s
+   PASS  lvs          7 of 7 items passed, 841 s
+   OPEN  clocks       14 of 16 items passed, 868 s
+   PASS  ir           2 of 2 items passed, 967 s
+   PASS  routing      6 of 6 items passed, 1616 s
+   PASS  drc          3 of 3 items passed, 3712 s
+           note: the deck ran on 460 of the die's 2296 windows; --seed draws others
+           note: 545269 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN corr_array (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but ``clocks`` passes, and ``clocks`` is open only on the two readout clock pins at 132.57 ps of slew at TT listed in ``signoff/pending``. ``levels`` found the tile's run of commit 4b1ecee at PASS. The figures written to ``runs/signoff.csv``: setup +16.2 ps and hold +10.1 ps (worst over modes and corners), power 309.18 mW on the workload at TT (an estimate, the memories having typical views only), 798,819 um of wire, IR drop 1.02% on VDD (7.16 mV) and 1.00% on VSS (6.98 mV), mutants 30 of 30 over all modules and 18 of 20 in control logic, coverage 99.6% of lines and 98.0% of branches.

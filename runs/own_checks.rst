@@ -27,6 +27,10 @@ These are the project's own short checks of what the sign-off command does not c
      - Trace and Verilator shift of the third pass's routed ``final.v`` (flow of 1ccc607, after the ECO swaps) with the tile's ``final.v`` of 6eb06cf in all eight tiles
      - PASS, 48 chains, the same lengths and inversions as on the global-route netlist, 0 of 257 payload bits wrong on every chain; capture changed 327 of 707 bits of chain 47. Built in 426 s, simulated in 2 s; the tile's 10 chains pass as well
      - as for the tile
+   * - Scan shift, array, fourth pass routed (``make scan-shift``)
+     - Trace and Verilator shift of the fourth pass's routed ``final.v`` (flow of 7e3f234, after the ECO swaps) with the tile's ``final.v`` rebuilt at 7e3f234 in all eight tiles
+     - PASS: the tile's 10 chains and the array's 48 chains (59,243 scan flops on the traced chains) match their lists and shift
+     - as above
    * - Scan shift, tile (``make scan-shift``)
      - Trace and Verilator shift of ``build/corr_tile/final.v``, commit 42f82b9, and of the tile rebuilt at 6eb06cf (``--level tile``)
      - 10 chains of 635 flops, every length and all 257 bits of each chain right, inversion 1 on each chain; the same on the rebuilt tile, whose capture changed 342 of 635 bits of chain 9

@@ -4,33 +4,33 @@
 
 ![Routed array](runs/corr_array_routed.png)
 
-The design is **not signed off**. The RTL and its testbench are complete and the RTL is frozen. The tile is routed, streamed and signed off: SIGNOFF PASS. The top has been through a first full pass to a dirty layout, a second pass to a clean layout signed off in parts, and a third pass with the tile trunk laid as an H-tree, routed with no router violation and repaired by threshold swaps. Its first whole sign-off run is open on two hold endpoints (-1.8 ps), port skew at four readout registers and 11 slew pins (see Status).
+The design is **not signed off**. The RTL and its testbench are complete and the RTL is frozen. The tile is routed, streamed and signed off: SIGNOFF PASS. The top has been through four passes; its fourth, routed with no router violation and repaired by threshold swaps, gives SIGNOFF OPEN with 28 checks passing, open only on the clock slew at two readout registers (132.6 ps at TT against 60 ps). Flat timing across the tiles misses hold by 0.9 ps on one path into a tile (see Status).
 
 ## Targets and results
 
-Figures from the sign-off command name its run. Every figure that involves the memories rests on their typical-only views and is an estimate. The top's figures come from its third pass, built with the flow of commit 1ccc607, and from its whole sign-off run (`signoff run signoff/corr_array.toml --record`, recorded in `runs/signoff.csv`).
+Figures from the sign-off command name its run. Every figure that involves the memories rests on their typical-only views and is an estimate. The top's figures come from its fourth pass, built with the flow of commit 7e3f234, and from its whole sign-off run at commit 57249d9 (`signoff run signoff/corr_array.toml --record`, recorded in `runs/signoff.csv` and [runs/array_fourth_pass.rst](runs/array_fourth_pass.rst)).
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
 | Pass gap | at most 62 cycles | 10 cycles | 4b1ecee, bench `test=workload` in the tile's `signoff run --record` |
 | Readout latency | at most 8 cycles, the same for every tile | 6 cycles, spread 0 | 4b1ecee, bench `test=readout` in the tile's `signoff run --record` |
-| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | tile 4b1ecee, top 42f82b9, `signoff run` of each level |
-| Mutants caught | 85% of 30, 70% of 20 | tile 96.7% / 90.0%, top 100% / 90.0% | tile 4b1ecee, `signoff run --record`; top bench of d734d08, `signoff run --only mutants` ([record](runs/bench.rst)) |
+| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | tile 4b1ecee, top 57249d9, `signoff run --record` of each level |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7% / 90.0%, top 100% / 90.0% | tile 4b1ecee, top 57249d9, `signoff run --record` of each level ([record](runs/bench.rst)) |
 | Tile cells | 52,000 in the limits (1.5 times at synthesis) | 44,308 at synthesis, 41,307 routed without buffers and ties | 6eb06cf, tile `signoff run --record` ([record](runs/tile_final.rst)) |
-| Top cells | 30,000 in the limits (1.5 times at synthesis) | 37,584 at synthesis, 54,893 routed | 1ccc607 flow, ECO stage report ([record](runs/array_third_pass.rst)) |
+| Top cells | 30,000 in the limits (1.5 times at synthesis) | 37,584 at synthesis, 54,414 routed as the layout-target check counts them | 7e3f234 flow, `make check-targets` on the routed top ([record](runs/array_fourth_pass.rst)) |
 | Tile outline | about 1.3:1, 56% at floorplan | die 128.736 x 166.860 um, aspect 1.301, 59.3% routed | 7fe0cb0, `make check-targets` |
-| Top outline | channels at most 10 um | die 555.744 x 403.920 um, channels 9.552 um, spine 59.94 um (204 rows) | 1ccc607 flow, `make check-targets` on the routed top |
+| Top outline | channels at most 10 um | die 555.744 x 403.920 um, channels 9.552 um, spine 59.94 um (204 rows) | 7e3f234 flow, `make check-targets` on the routed top |
 | Tile setup, SS, func | WNS at least 0 | +127.1 ps, TNS 0 (TT +232.0 ps, FF +278.7 ps; shift +7,657.1 ps) | 4b1ecee, tile `signoff run --record` ([record](runs/array_fourth_pass.rst)) |
 | Tile hold, FF and SS | at least 0 | +6.5 ps FF, +12.6 ps TT, +7.2 ps SS | 4b1ecee, tile `signoff run --record` |
-| Top setup, SS, func | WNS at least 0 | +10.1 ps (TT +171.3 ps, FF +255.2 ps; shift +594.7 ps) | 1ccc607 flow, top `signoff run --record` (slack check) |
-| Top hold, FF and TT | at least 0 | -1.8 ps FF (TNS -2.7 ps, 2 endpoints, both modes), +9.5 ps TT, +7.1 ps SS | 1ccc607 flow, top `signoff run --record` (slack check) |
-| Flat timing, all tiles and top | setup and hold at least 0 | setup -33.5 ps SS (2 paths into tiles), hold -1.8 ps FF (top only); across the tile boundary hold +27.8 ps SS and +4.1 ps FF | 1ccc607 flow, third pass, `make flat-timing` ([record](runs/own_checks.rst)) |
-| SLVT share | at most 32% of cells | tile 25.0%, top 13.1%, array 23.6% | 1ccc607 flow, `make check-targets` on the routed top |
-| Clock slew | 60 ps at TT | tile 29.6 ps; top passes | tile 4b1ecee `signoff run --record`, top 1ccc607 flow `signoff run --record` (clocks check) |
-| Port skew | 50 ps | tile passes; top 74.2 ps SS at 4 of 285 port registers (`rd_release`) | tile 4b1ecee, top 1ccc607 flow, `signoff run --record` (clocks check) |
-| Static IR drop | 1.0% tile, 2.0% top, 3% in all | tile 0.58% VDD, 0.62% VSS; top 1.02% VDD, 1.00% VSS | tile 4b1ecee, top 1ccc607 flow `signoff run --record` (ir check) |
-| Routing | no violation | tile 0, DRC deck clean (258 rules); top 0 router violations, routing, LVS and DRC (460 of 2,296 windows) pass | tile 4b1ecee, top 1ccc607 flow `signoff run --record` |
-| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top open on slack (hold), clocks (port skew) and electrical (slew), and FAIL on its record check for a stale pending row | tile 4b1ecee `signoff run --record`, top 1ccc607 flow `signoff run --record` |
+| Top setup, SS, func | WNS at least 0 | +16.2 ps, TNS 0 (TT +181.9 ps, FF +264.5 ps; shift +634.0 ps at SS) | 7e3f234 flow, top `signoff run --record` at 57249d9 (slack check) |
+| Top hold, FF and TT | at least 0 | +10.1 ps FF, +15.8 ps TT, +21.4 ps SS, both modes | 7e3f234 flow, top `signoff run --record` at 57249d9 (slack check) |
+| Flat timing, all tiles and top | setup and hold at least 0 | setup +2.2 ps SS (into a tile); hold -0.9 ps FF on 1 path across the tile boundary, +6.5 ps inside the tiles, +10.1 ps in the top | 7e3f234 flow, `make flat-timing` ([record](runs/own_checks.rst)) |
+| SLVT share | at most 32% of cells | tile 25.0%, top 13.1%, array 23.6% | 7e3f234 flow, `make check-targets` on the routed top |
+| Clock slew | 60 ps at TT | tile 29.6 ps; top 132.6 ps at 2 of 8,465 register clock pins (`u_readout/stage_last[1:2]`) | tile 4b1ecee, top 57249d9, `signoff run --record` (clocks check) |
+| Port skew | 50 ps | tile 18.8 ps; top 38.9 ps at SS over 284 port registers | tile 4b1ecee, top 57249d9, `signoff run --record` (clocks check) |
+| Static IR drop | 1.0% tile, 2.0% top, 3% in all | tile 0.58% VDD, 0.62% VSS; top 1.02% VDD, 1.00% VSS | tile 4b1ecee, top 57249d9, `signoff run --record` (ir check) |
+| Routing | no violation | tile 0, DRC deck clean (258 rules); top 0 router violations, routing, LVS and DRC (460 of 2,296 windows) pass | tile 4b1ecee, top 57249d9, `signoff run --record` |
+| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF OPEN, 28 checks pass, open on clocks (clock slew) | tile 4b1ecee, top 57249d9, `signoff run --record` |
 
 ## Building
 
@@ -60,6 +60,7 @@ Every stage writes its database under `build/` and runs again only when the cont
 - The top's third pass lays the tile trunk as an H-tree, splits slow clock leaves and keeps slew margins on the global routes ([record](runs/array_third_pass.rst)). With the trunk at twice the layer's width the detailed route did not converge (the last 79 markers all on the trunk), so the trunk now keeps the layer's width at twice the spacing. Built again with that rule, the global route has no overflow (setup +1.2 ps, hold +14.4 ps after repair), and the detailed route ended with no violation after nine passes in 3 hours 22 minutes on 12 threads.
 - The routed top is repaired in an ECO stage by threshold swaps, which keep every wire. On the extracted layout setup was -24.3 ps at SS and hold -8.4 ps at FF, with 98 pins over the slew limit. SLVT drivers for the slow edges, SLVT cells on 15 failing setup paths and RVT cells on 275 hold paths gave setup +10.0 ps, hold -1.8 ps on two endpoints that no swap can reach, and 11 slew pins. The layout-target check on the final layout passes 14 of 14 targets (clock balance within -26.1 ps, SLVT 13.1% of the top's cells), and the array scan shift passes on its netlist (48 chains). Flat timing finds two paths into the tiles 33.5 and 6.1 ps short at SS, which the tile's Liberty views hide because their input constraints do not follow the slew at the pin ([record](runs/own_checks.rst)).
 - The top's first whole sign-off run on that layout (1 hour 41 minutes on 12 cores, most of it the DRC deck) passes 26 checks, among them routing, LVS, DRC, IR drop (1.02% VDD, 1.00% VSS), power (309.12 mW), the bench (16 of 16) and mutants (30 of 30, 18 of 20), and is open on slack (hold -1.8 ps at 2 endpoints), clocks (port skew 74.2 ps at SS at 4 readout `rd_release` registers) and electrical (11 slew pins). Its verdict was SIGNOFF FAIL only on the record check, because a pending row for it stayed in `signoff/pending` while the run went; the row is removed. The ECO stage now also swaps the hold misses' start and capture registers, which closed both misses (+1.8 ps) on a copy of the routed top; the judged layout predates that change ([record](runs/array_third_pass.rst)).
+- The top's fourth pass was built from synthesis again after its build folder was lost ([record](runs/array_fourth_pass.rst)). The clock-tree stage now hangs port registers that come more than 30 ps after the port registers' mean on a new leaf fed from the branch of an on-time neighbour, which took the readout's `rd_release` registers from +77.5 ps to within +36.8 ps of the mean before routing; the repair on the global routes keeps 30% of the slew limit in hand. The detailed route ended with no violation after eight passes in 1 hour 9 minutes, and the ECO stage's threshold swaps gave setup +15.6 ps, hold +10.1 ps and no slew miss. Its whole sign-off run gives SIGNOFF OPEN: 28 checks pass, among them slack, electrical, routing, LVS, DRC (460 of 2,296 windows), IR drop (1.02% VDD, 1.00% VSS), power (309.18 mW), levels, the bench (16 of 16) and mutants (30 of 30, 18 of 20), and port skew is 38.9 ps. Clocks stays open on two readout registers at 132.6 ps of clock slew at TT, which hang 140 um from the buffer that the slow-leaf split placed at the centre of their leaf. Flat timing misses hold by 0.9 ps at FF on one path into a tile; the tiles' input pins carry slews of up to about 600 ps at SS, which their views neither limit nor time.
 - The ECO stage's swaps were first tried on a copy of the routed tile: hold from +6.7 to +12.1 ps in 5 minutes. Inserting buffers and routing them again took 40 minutes a router pass on 3 threads and stays off ([record](runs/array_third_pass.rst)).
 - `make test` passed 8 of 8 checks in a clean clone of commit 18963f8 with an empty home folder, in about 35 minutes beside a detailed-route run (47 minutes for 85e10c4 beside a routing run, 23 minutes for 42f82b9 on a quieter machine).
 - The project's own checks are recorded in [runs/own_checks.rst](runs/own_checks.rst). Every open sign-off item stands in `signoff/pending` with its figure and cause.
