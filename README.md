@@ -62,5 +62,5 @@ Every stage writes its database under `build/` and runs again only when the cont
 - The top's first whole sign-off run on that layout (1 hour 41 minutes on 12 cores, most of it the DRC deck) passes 26 checks, among them routing, LVS, DRC, IR drop (1.02% VDD, 1.00% VSS), power (309.12 mW), the bench (16 of 16) and mutants (30 of 30, 18 of 20), and is open on slack (hold -1.8 ps at 2 endpoints), clocks (port skew 74.2 ps at SS at 4 readout `rd_release` registers) and electrical (11 slew pins). Its verdict was SIGNOFF FAIL only on the record check, because a pending row for it stayed in `signoff/pending` while the run went; the row is removed. The ECO stage now also swaps the hold misses' start and capture registers, which closed both misses (+1.8 ps) on a copy of the routed top; the judged layout predates that change ([record](runs/array_third_pass.rst)).
 - The top's fourth pass was built from synthesis again after its build folder was lost ([record](runs/array_fourth_pass.rst)). The clock-tree stage now hangs port registers that come more than 30 ps after the port registers' mean on a new leaf fed from the branch of an on-time neighbour, which took the readout's `rd_release` registers from +77.5 ps to within +36.8 ps of the mean before routing; the repair on the global routes keeps 30% of the slew limit in hand. The detailed route ended with no violation after eight passes in 1 hour 9 minutes, and the ECO stage's threshold swaps gave setup +15.6 ps, hold +10.1 ps and no slew miss. Its whole sign-off run gives SIGNOFF OPEN: 28 checks pass, among them slack, electrical, routing, LVS, DRC (460 of 2,296 windows), IR drop (1.02% VDD, 1.00% VSS), power (309.18 mW), levels, the bench (16 of 16) and mutants (30 of 30, 18 of 20), and port skew is 38.9 ps. Clocks stays open on two readout registers at 132.6 ps of clock slew at TT, which hang 140 um from the buffer that the slow-leaf split placed at the centre of their leaf. Flat timing misses hold by 0.9 ps at FF on one path into a tile; the tiles' input pins carry slews of up to about 600 ps at SS, which their views neither limit nor time.
 - The ECO stage's swaps were first tried on a copy of the routed tile: hold from +6.7 to +12.1 ps in 5 minutes. Inserting buffers and routing them again took 40 minutes a router pass on 3 threads and stays off ([record](runs/array_third_pass.rst)).
-- `make test` passed 8 of 8 checks in a clean clone of commit 18963f8 with an empty home folder, in about 35 minutes beside a detailed-route run (47 minutes for 85e10c4 beside a routing run, 23 minutes for 42f82b9 on a quieter machine).
+- `make test` passed 8 of 8 checks in a clean clone of commit 57249d9 with an empty home folder, in about 51 minutes at low priority beside a whole sign-off run and a detailed route (35 minutes for 18963f8 beside a detailed route, 23 minutes for 42f82b9 on a quieter machine).
 - The project's own checks are recorded in [runs/own_checks.rst](runs/own_checks.rst). Every open sign-off item stands in `signoff/pending` with its figure and cause.
