@@ -180,3 +180,33 @@ With the pending rows set from the timing group, the whole run (``signoff run si
    SIGNOFF OPEN corr_array (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
 Every check but ``clocks`` passes, and ``clocks`` is open only on the two readout clock pins at 132.57 ps of slew at TT listed in ``signoff/pending``. ``levels`` found the tile's run of commit 4b1ecee at PASS. The figures written to ``runs/signoff.csv``: setup +16.2 ps and hold +10.1 ps (worst over modes and corners), power 309.18 mW on the workload at TT (an estimate, the memories having typical views only), 798,819 um of wire, IR drop 1.02% on VDD (7.16 mV) and 1.00% on VSS (6.98 mV), mutants 30 of 30 over all modules and 18 of 20 in control logic, coverage 99.6% of lines and 98.0% of branches.
+
+Slow leaves parted by place
+---------------------------
+
+The split of slow clock leaves now groups a leaf's slow registers by place (within 40 um of a group's first register, taken from west to east) and gives each group a buffer of its own at its centre (``split_group_span``). The top was built again from its clock-tree stage with that change (``make -f flow/corr_array/Makefile final`` in a folder of its own, 12 threads, 16:22 to 18:17 beside the whole sign-off run above and ``make test``):
+
+.. code-block:: text
+
+   cts: 4 registers of clknet_leaf_100_clk_regs moved to clkbuf_clknet_leaf_100_clk_regs_split_cts_1 beside the leaf buffer
+   cts: 2 registers of clknet_leaf_100_clk_regs moved to clkbuf_clknet_leaf_100_clk_regs_split_cts_2 beside the leaf buffer
+   cts: 303 port registers, mean late arrival 770.7 ps, offsets -31.0 to +36.6 ps; 100 over 20.0 ps late, 0 beyond 50.0 ps
+   route: after repair at global route: slow corner setup WNS 1.0 ps, TNS 0.0 ps
+   route: after repair at global route: fast corner hold WNS 13.4 ps, TNS 0.0 ps
+   route: after repair at global route: 303 port registers, mean late arrival 802.5 ps, offsets -30.1 to +37.8 ps; 71 over 20.0 ps late, 0 beyond 50.0 ps
+   eco: before repair, functional mode: slow corner setup WNS 29.7 ps, TNS 0.0 ps
+   eco: before repair, functional mode: fast corner hold WNS -16.4 ps, TNS -1065.5 ps
+   eco: before repair: 52 slew and 0 load limit misses
+   eco: after the swaps, functional mode: slow corner setup WNS 14.2 ps, TNS 0.0 ps
+   eco: after the swaps, functional mode: fast corner hold WNS 5.0 ps, TNS 0.0 ps
+   eco: after the swaps: 0 slew and 0 load limit misses
+   eco: after the swaps, shift mode: fast corner hold WNS 5.0 ps, TNS 0.0 ps
+
+The detailed route ended with no violation after seven passes (19,422, 2,857, 1,683, 50, 12, 6 and 0 violations) in 1 hour 33 minutes, on a machine shared with the sign-off run. The ECO stage swapped 52 slew drivers for SLVT, 7 cells for SLVT on two setup paths and 39 cells and one capture register for RVT on hold paths. ``signoff run signoff/corr_array.toml --only timing -j 12`` on this layout passed every item of slack, clocks, electrical, parasitics, corners, constrained, exceptions and sdc; its one failure was the pending row for clocks, under which nothing failed, and the row was removed:
+
+.. code-block:: text
+
+   clocks slew/func/TT pass 53.666 ps (at most 60), u_crossbar/route[52]$_SDFFE_PN0P_/CLK; 0 of 8465 pins over
+   clocks port_skew/func/SS/clk pass 0.037172 ns (at most 0.05), u_deskew/g_lane[1].u_fifo/g_entry[15].entry[1]$_DFF_P_/CLK at 0.645, mean 0.6821; 0 of 284 port registers over
+   slack setup/func/SS pass 0.009626 ns (at least 0), res_req_tile[1] to u_readout/res_pending[4]$_SDFF_PN0_/D
+   slack hold/func/FF pass 0.005046 ns (at least 0), u_readout/stage_last[0]$_DFF_P_/QN to u_readout/stage_last[1]$_DFF_P_/D

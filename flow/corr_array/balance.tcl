@@ -239,6 +239,42 @@ proc balance_sides {label refresh} {
   error "the trees are still $late ps apart after $step delay buffers"
 }
 
+# Group register pins by place: each pin joins the first group whose first pin lies within the span in both
+# directions, in um, and starts a group of its own otherwise. Pins are taken from west to east.
+proc group_by_place {sinks span} {
+  set limit [ord::microns_to_dbu $span]
+  set placed {}
+  foreach sink $sinks {
+    lassign [[[lindex $sink 0] getInst] getLocation] x y
+    lappend placed [list $x $y $sink]
+  }
+  set groups {}
+  set seeds {}
+  foreach entry [lsort -integer -index 0 $placed] {
+    lassign $entry x y sink
+    set found -1
+    for {set index 0} {$index < [llength $seeds]} {incr index} {
+      lassign [lindex $seeds $index] seed_x seed_y
+      if {abs($x - $seed_x) <= $limit && abs($y - $seed_y) <= $limit} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      lappend seeds [list $x $y]
+      lappend groups [list $sink]
+    } else {
+      lset groups $found [concat [lindex $groups $found] [list $sink]]
+    }
+  }
+  return $groups
+}
+
+# The slow registers of one leaf that lie within this span of each other, in um, share a new leaf buffer. In
+# the fourth pass one buffer at the centre of six registers, four at x = 335 um and two at x = 544 um, left the
+# two far ones at 132.6 ps of clock slew at TT once extracted.
+set split_group_span 40.0
+
 # Split the leaf nets whose far registers see a slow clock edge
 # The second pass left four register clock pins in the scheduler at 78.9 ps at the typical corner, over the
 # 60 ps limit. For each leaf net with register clock pins over the target at the slow corner, those registers
@@ -248,7 +284,7 @@ proc balance_sides {label refresh} {
 # global routes follow (a buffer made beside them in the database left the parasitics inconsistent, EST-0104,
 # at the next repair). The caller legalizes and refreshes the routes.
 proc split_slow_leaves {label target how} {
-  global block
+  global block split_group_span
   sta::worst_slack -max
   set slow [dict create]
   set worst 0.0
@@ -283,36 +319,42 @@ proc split_slow_leaves {label target how} {
       puts "$label: $net_name is not driven by a buffer, left as it is"
       continue
     }
-    set sum_x 0
-    set sum_y 0
-    foreach sink $iterms {
-      lassign [[[lindex $sink 0] getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set x [expr {$sum_x / [llength $iterms]}]
-    set y [expr {$sum_y / [llength $iterms]}]
-    set name [string map {\\ {} / _ \[ _ \] _ . _} $net_name]_split_$label
-    if {$how eq "beside"} {
-      set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
-      set new_net [odb::dbNet_create $block clknet_$name]
-      $new_net setSigType CLOCK
-      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-      [$buffer findITerm Y] connect $new_net
-      foreach sink $iterms {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $new_net
+    # Registers far apart get a buffer for each group, so that none stays at the end of a long wire.
+    set groups [group_by_place $iterms $split_group_span]
+    set group_index 0
+    foreach group $groups {
+      set suffix [expr {[llength $groups] > 1 ? "_[incr group_index]" : ""}]
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign [[[lindex $sink 0] getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
       }
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-    } else {
-      insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [lmap sink $iterms {lindex $sink 1}] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_$name \
-        -net_name clknet_$name
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set name [string map {\\ {} / _ \[ _ \] _ . _} $net_name]_split_$label$suffix
+      if {$how eq "beside"} {
+        set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
+        set new_net [odb::dbNet_create $block clknet_$name]
+        $new_net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $new_net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $new_net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      } else {
+        insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [lmap sink $group {lindex $sink 1}] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_$name \
+          -net_name clknet_$name
+      }
+      puts [format "%s: %d registers of %s moved to clkbuf_%s %s the leaf buffer" $label [llength $group] \
+        $net_name $name [expr {$how eq "beside" ? "beside" : "after"}]]
     }
-    puts [format "%s: %d registers of %s moved to clkbuf_%s %s the leaf buffer" $label [llength $iterms] \
-      $net_name $name [expr {$how eq "beside" ? "beside" : "after"}]]
     incr split
   }
   return $split
