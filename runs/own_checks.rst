@@ -51,6 +51,10 @@ These are the project's own short checks of what the sign-off command does not c
      - The fourth pass's routed top after its ECO swaps (flow of 7e3f234, ``final.odb`` of 16:02 and its SPEF) with the tile rebuilt at 7e3f234 (``final.v`` of 13:24) in all eight tiles; run beside the sign-off's timing group
      - FAIL, one finding: hold -0.9 ps at the fast corner in both modes (TNS -0.9 ps, 1 endpoint) across the tile boundary, ``u_crossbar/g_tile[0].delayed[0]`` to ``u_tile0/smp_delayed_q[0]``; the top's own timing on the tiles' views reads the top at +10.1 ps. Setup passes at +2.2 ps at the slow corner (``u_readout/rd_valid[0]`` to ``u_tile0/rd_valid_q``), the worst path again from the top into a tile, where the top's own timing reads +16.2 ps. Inside the tiles setup +191.3 ps and hold +6.5 ps, as in the tile's own sign-off. No driver without parasitics, no endpoint unconstrained, no register without a clock edge
      - as above
+   * - Flat timing, fourth pass rebuilt (``make flat-timing``)
+     - The top rebuilt from its clock-tree stage with slow leaves split by place (flow of 7435142, ``final.odb`` of 18:14 and its SPEF), with the tile rebuilt at 7e3f234 in all eight tiles; run beside the whole sign-off run
+     - FAIL, one finding: setup -0.3 ps at the slow corner in the functional mode (TNS -0.3 ps, 1 endpoint) from ``scan_in[31]`` to a scan input of ``u_tile3``, across the tile boundary; the top's own paths read +9.6 ps, as in its sign-off. Hold passes at +5.0 ps at the fast corner in both modes, across the boundary and in the top; inside the tiles setup +191.3 ps and hold +6.5 ps
+     - as above
    * - Layout targets (``make check-targets``)
      - Tile on ``final.odb`` with its SPEF, top on ``cts.odb`` with placement parasitics (a development run, as the top's final layout was not written), commit ee12920
      - Tile: all 6 pass (SLVT 24.9%, utilization 59.3%, aspect 1.301, 271 of 271 ports on the spine edge, clock spread 14.8 ps slow and 12.1 ps fast at 248 port registers). Top on ``cts.odb``: 7 of 8 pass, and the clock balance fails at 35.7 ps. Top on the routed ``final.odb`` with its SPEF: 7 of 8 pass (SLVT 12.8% own and 23.5% with the tiles, spine 23.0%, channels 9.552 um, tiles and orientations). The clock balance fails: the tiles of column 3 see their port registers 61.8 ps after the top's registers that face them, against a bound of 30 ps, because the trunk's columns drifted apart in routing (column 0 at 430 ps and column 3 at 475 ps at the slow corner)
