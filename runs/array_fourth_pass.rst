@@ -143,7 +143,7 @@ The ECO stage extracted the routed layout and swapped thresholds (4 minutes):
    eco: after the swaps: 0 slew and 0 load limit misses
    eco: after the swaps, shift mode: fast corner hold WNS 10.1 ps, TNS 0.0 ps
 
-With 30% of the slew limit kept on the global routes, the extracted layout had 45 pins over the limit before the swaps (98 in the third pass), and all 45 cleared with their drivers' SLVT twins (11 stayed over in the third pass). The final stage read setup +15.6 ps at SS and hold +10.1 ps at FF on its own extraction, with 837,236 cells counting fillers and taps, 12.0% of them SLVT. The routed picture in ``runs/corr_array_routed.png`` is this layout.
+With 30% of the slew limit kept on the global routes, the extracted layout had 45 pins over the limit before the swaps (98 in the third pass), and all 45 cleared with their drivers' SLVT twins (11 stayed over in the third pass). The final stage read setup +15.6 ps at SS and hold +10.1 ps at FF on its own extraction, with 837,236 cells counting fillers and taps, 12.0% of them SLVT. The rebuilt layout below replaced it as the routed picture in ``runs/corr_array_routed.png``.
 
 Timing group of the sign-off
 ----------------------------

@@ -327,3 +327,23 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      -
      -
      - :doc:`array_fourth_pass`
+   * - top
+     - 7e3f234
+     - routed, after the ECO swaps, extracted
+     - +15.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+     - :doc:`array_fourth_pass`
+   * - top
+     - 7435142
+     - routed again from the clock tree, slow leaves split by place, after the ECO swaps
+     - +14.2
+     - 0
+     - +5.0
+     - 0
+     - 0
+     -
+     - :doc:`array_fourth_pass`
