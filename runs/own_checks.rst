@@ -28,8 +28,8 @@ These are the project's own short checks of what the sign-off command does not c
      - PASS, 48 chains, the same lengths and inversions as on the global-route netlist, 0 of 257 payload bits wrong on every chain; capture changed 327 of 707 bits of chain 47. Built in 426 s, simulated in 2 s; the tile's 10 chains pass as well
      - as for the tile
    * - Scan shift, array, fourth pass routed (``make scan-shift``)
-     - Trace and Verilator shift of the fourth pass's routed ``final.v`` (flow of 7e3f234, after the ECO swaps) with the tile's ``final.v`` rebuilt at 7e3f234 in all eight tiles
-     - PASS: the tile's 10 chains and the array's 48 chains (59,243 scan flops on the traced chains) match their lists and shift
+     - Trace and Verilator shift of the fourth pass's routed ``final.v`` (flow of 7e3f234, after the ECO swaps) with the tile's ``final.v`` rebuilt at 7e3f234 in all eight tiles, and again on the top rebuilt from its clock-tree stage (flow of 7435142)
+     - PASS on both: the tile's 10 chains and the array's 48 chains (59,243 scan flops on the traced chains) match their lists and shift
      - as above
    * - Scan shift, tile (``make scan-shift``)
      - Trace and Verilator shift of ``build/corr_tile/final.v``, commit 42f82b9, and of the tile rebuilt at 6eb06cf (``--level tile``)
@@ -70,6 +70,10 @@ These are the project's own short checks of what the sign-off command does not c
    * - Layout targets, fourth pass routed (``make check-targets``)
      - Tile rebuilt at 7e3f234 on ``final.odb`` with its SPEF; the fourth pass's routed top after its ECO swaps (flow of 7e3f234) on ``final.odb`` with its SPEF
      - PASS, 14 of 14. Tile: SLVT 25.0%, utilization 59.2%, aspect 1.301, clock spread 13.5 ps slow and 11.6 ps fast at 248 port registers. Top: SLVT 13.1% own (7,116 of 54,414 cells) and 23.6% with the tiles (110,396 of 467,142), spine rows 24.5%, channels 9.552 um; clock balance within -20.6 ps at every tile (bound 30 ps)
+     - as above
+   * - Layout targets, fourth pass rebuilt (``make check-targets``)
+     - Tile rebuilt at 7e3f234; the top rebuilt from its clock-tree stage with slow leaves split by place (flow of 7435142) on ``final.odb`` with its SPEF
+     - PASS, 14 of 14. Top: SLVT 13.1% own (7,122 of 54,382 cells) and 23.6% with the tiles (110,402 of 467,110), spine rows 24.5%, channels 9.552 um; clock balance within -16.0 ps at every tile (bound 30 ps)
      - as above
 
 The two setup misses of the third pass run from the top into a tile: ``u_readout/rd_valid[1]`` to ``u_tile1/rd_valid_q`` (-33.5 ps) and ``scan_in[31]`` to a scan input in ``u_tile3`` (-6.1 ps). In each, a BUFx2 or BUFx3 of the top drives about 48 fF of spine wire to the tile's pin, and the tile's first cell, a hold buffer, then reads 376 to 401 ps from the driver's output to its own, slow edge included. The tile's net behind the pin is short (0.19 fF, 190 ohm in its SPEF). The tile's Liberty views give each input a scalar setup and hold constraint (``rd_valid``: setup -136.6 ps rising at the slow corner), which does not follow the slew at the pin, so the top's own timing on the views reads these paths about 43 ps better than flat timing does, and its sign-off passes setup (+10.1 ps). A slew limit at the tiles' input pins in the top's repair, or views whose constraints follow the input slew, would close that gap. Neither was tried.
