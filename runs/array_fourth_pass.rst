@@ -210,3 +210,26 @@ The detailed route ended with no violation after seven passes (19,422, 2,857, 1,
    clocks port_skew/func/SS/clk pass 0.037172 ns (at most 0.05), u_deskew/g_lane[1].u_fifo/g_entry[15].entry[1]$_DFF_P_/CLK at 0.645, mean 0.6821; 0 of 284 port registers over
    slack setup/func/SS pass 0.009626 ns (at least 0), res_req_tile[1] to u_readout/res_pending[4]$_SDFF_PN0_/D
    slack hold/func/FF pass 0.005046 ns (at least 0), u_readout/stage_last[0]$_DFF_P_/QN to u_readout/stage_last[1]$_DFF_P_/D
+
+Whole sign-off of the rebuilt top
+---------------------------------
+
+The whole run on the rebuilt top (``signoff run signoff/corr_array.toml --record -j 12``, commit 7435142, 18:32 to 19:23, beside flat timing, the layout targets and the scan shift):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 60 s
+   PASS  power        4 of 4 items passed, 500 s
+   PASS  electrical   13 of 13 items passed, 620 s
+   PASS  slack        42 of 42 items passed, 625 s
+   PASS  mutants      2 of 2 items passed, 699 s
+   PASS  clocks       16 of 16 items passed, 1072 s
+   PASS  lvs          7 of 7 items passed, 1128 s
+   PASS  ir           2 of 2 items passed, 1280 s
+   PASS  drc          3 of 3 items passed, 2812 s
+           note: the deck ran on 460 of the die's 2296 windows; --seed draws others
+           note: 545599 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS corr_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures written to ``runs/signoff.csv``: setup +9.6 ps at SS (+178.6 ps at TT, +265.2 ps at FF; shift +636.2 ps at SS), hold +5.0 ps at FF (+10.3 ps at TT, +12.0 ps at SS) in both modes, power 309.19 mW on the workload at TT (an estimate, the memories having typical views only), 798,890 um of wire, IR drop 1.02% on VDD (7.16 mV) and 1.00% on VSS (6.98 mV), clock slew 53.7 ps at TT, port skew 37.2 ps at SS, mutants 30 of 30 and 18 of 20, coverage 99.6% of lines and 98.0% of branches. The DRC deck ran on the 460 windows that the command draws of the die's 2,296.
