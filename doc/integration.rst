@@ -49,4 +49,4 @@ Array
 
 Streams, AHB-Lite, clocks, resets and test ports enter on the west edge at the spine, and the readout port leaves on the east edge at the spine. The array uses M1 to M7 for signals, and M8 and M9 carry power only. Its supply pins are its M9 straps (1.6 um wide, every 6.25 um for each rail), and the static drop was budgeted for a 16 um bump every 50 um on each rail, with the ground lattice half a pitch off the supply lattice. The bump positions are given in the sign-off configuration (``signoff/corr_array.bumps.toml``, written by the grid stage).
 
-The port budgets of the array count from the mean clock arrival at its port registers, so the chip must allow for the array's clock insertion delay between its ``clk`` pin and those registers. On the routed layout of the third pass with its extracted parasitics (``make flat-timing``, flow of commit 1ccc607), the mean ``clk`` arrival is 685.3 ps at the slow corner and 410.2 ps at the fast corner over the top's own registers, and 710.2 and 433.0 ps over all registers of the array, tiles included. The mean ``hclk`` arrival is 337.2 and 191.2 ps.
+The port budgets of the array count from the mean clock arrival at its port registers, so the chip must allow for the array's clock insertion delay between its ``clk`` pin and those registers. On the signed-off layout with its extracted parasitics (``make flat-timing``, flow of commit 7435142), the mean ``clk`` arrival is 682.1 ps at the slow corner and 409.0 ps at the fast corner over the top's own registers, and 696.5 and 422.9 ps over all registers of the array, tiles included. The mean ``hclk`` arrival is 340.0 and 192.5 ps.
