@@ -40,9 +40,10 @@ signoff-array: array signoff-tile
 	signoff run signoff/corr_array.toml --out build/signoff/corr_array
 
 # Own checks of what the sign-off command leaves out
-include scripts/four_state.mk scripts/scan_shift.mk scripts/flat_timing.mk scripts/check_targets.mk
+include scripts/four_state.mk scripts/scan_shift.mk scripts/flat_timing.mk scripts/check_targets.mk \
+  scripts/exceptions.mk
 
 scripts: array
-	$(MAKE) --no-print-directory -k four-state scan-shift flat-timing check-targets
+	$(MAKE) --no-print-directory -k four-state scan-shift flat-timing check-targets exceptions
 
 signoff: signoff-array scripts

@@ -13,6 +13,7 @@ tile_spef=${TILE_SPEF:-build/corr_tile/final.spef}
 top_spef=${TOP_SPEF:-build/corr_array/final.spef}
 func_sdc=${FUNC_SDC:-constraints/corr_array.func.sdc}
 shift_sdc=${SHIFT_SDC:-constraints/corr_array.shift.sdc}
+tile_views=${TILE_VIEWS:-build/corr_tile/views}
 corners="slow fast"
 summary=$out/summary.txt
 problems=()
@@ -53,7 +54,8 @@ mkdir -p "$out/sessions"
 {
   echo "Flat timing of corr_array with the corr_tile netlist in all eight tiles"
   echo
-  for file in "$tile_netlist" "$top_netlist" "$tile_spef" "$top_spef" "$func_sdc" "$shift_sdc"; do
+  for file in "$tile_netlist" "$top_netlist" "$tile_spef" "$top_spef" "$func_sdc" "$shift_sdc" \
+    $tile_views/corr_tile_{slow,fast}.lib; do
     if [ -f "$file" ]; then
       printf '  %-52s %s\n' "$file" "$(date -r "$file" '+%Y-%m-%d %H:%M')"
     else
@@ -66,6 +68,27 @@ mkdir -p "$out/sessions"
 command -v sta >/dev/null || problem "OpenSTA (sta) is not installed"
 for file in scripts/flat_timing.tcl "$tile_netlist" "$top_netlist" "$func_sdc" "$shift_sdc"; do
   [ -f "$file" ] || problem "missing input $file"
+done
+[ ${#problems[@]} -eq 0 ] || finish
+
+# Read the input slew limit of the tile views
+# Every input pin but the clock carries the same max_transition, and that is the limit at each corner.
+declare -A slew_limit
+for corner in $corners; do
+  view=$tile_views/corr_tile_$corner.lib
+  if [ ! -f "$view" ]; then
+    problem "missing tile view $view"
+    continue
+  fi
+  limits=$(sed -n 's/^ *max_transition : \([0-9.]*\);$/\1/p' "$view" | sort -u)
+  count=$(grep -c '^ *max_transition : ' "$view")
+  inputs=$(grep -c '^ *direction : input;' "$view")
+  if [ -z "$limits" ] || [ "$(echo "$limits" | wc -l)" -ne 1 ]; then
+    problem "$view gives no single max_transition on its inputs: '${limits//$'\n'/ }'"
+  else
+    slew_limit[$corner]=$limits
+    echo "flat: $corner tile view limits $count inputs to $limits ps ($inputs input pins and buses in the view)"
+  fi
 done
 [ ${#problems[@]} -eq 0 ] || finish
 for file in "$top_spef" "$tile_spef"; do
@@ -123,7 +146,8 @@ keys="unmodelled_cells unannotated_top unannotated_tile unannotated_unloaded par
   hclk_reference hclk_reference_side hclk_reference_ps hclk_mean_ps hclk_top_mean_ps hclk_tile_mean_ps hclk_unclocked
   setup_wns_ps setup_tns_ps setup_start setup_end hold_wns_ps hold_tns_ps hold_start hold_end
   setup_inside_ps setup_boundary_ps setup_top_ps hold_inside_ps hold_boundary_ps hold_top_ps
-  endpoints setup_endpoints hold_endpoints unconstrained held_gate_enables"
+  endpoints setup_endpoints hold_endpoints unconstrained held_gate_enables
+  tile_pin_slew_ps tile_pin_slew_pin tile_pins_judged tile_pins_held"
 sessions=""
 for mode in func shift; do
   for corner in $corners; do
@@ -141,7 +165,7 @@ for mode in func shift; do
     for key in $keys; do
       value=${figures[$mode.$corner.$key]:-}
       case $key in
-        *_start|*_end|*_reference) pattern='.' ;;
+        *_start|*_end|*_reference|*_pin) pattern='.' ;;
         *_side) pattern='^(top|tile)$' ;;
         *_wns_ps|*_tns_ps|*_reference_ps|clk_mean_ps|hclk_mean_ps) pattern='^-?[0-9]+\.[0-9]$' ;;
         *_ps) pattern='^(-?[0-9]+\.[0-9]|none)$' ;;
@@ -193,6 +217,10 @@ for session in $sessions; do
     count=$((figures[$session.gates] - figures[$session.gates_open]))
     [ "$count" -eq 0 ] || problem "$label: the constraints hold $count of ${figures[$session.gates]} clock gates not open"
   fi
+  corner=${session#*.}
+  slew=${figures[$session.tile_pin_slew_ps]}
+  awk -v slew="$slew" -v limit="${slew_limit[$corner]}" 'BEGIN { exit !(slew > limit) }' \
+    && problem "$label: slew $slew ps at tile pin ${figures[$session.tile_pin_slew_pin]}, over the views' limit of ${slew_limit[$corner]} ps"
   [ "${figures[$session.unconstrained]}" -eq 0 ] \
     || problem "$label has ${figures[$session.unconstrained]} unconstrained endpoints"
   count=$(grep -c '^Warning.*\.spef' "$out/sessions/$session/session.log")
@@ -244,6 +272,17 @@ row() {
       row ${session/./ } $clock "${figures[$session.${clock}_reference_ps]}" "${figures[$session.${clock}_mean_ps]}" \
         "${figures[$session.${clock}_top_mean_ps]}" "${figures[$session.${clock}_tile_mean_ps]}"
     done
+  done
+  echo
+  echo "Worst slew (ps) at the tiles' input pins against the tile views' max_transition, with the pins that"
+  echo "have a slew and those that the mode holds constant"
+  row Mode Corner "Worst slew" Limit Pins Held
+  for session in $sessions; do
+    row ${session/./ } "${figures[$session.tile_pin_slew_ps]}" "${slew_limit[${session#*.}]}" \
+      "${figures[$session.tile_pins_judged]}" "${figures[$session.tile_pins_held]}"
+  done
+  for session in $sessions; do
+    echo "  ${session/./ }: worst at ${figures[$session.tile_pin_slew_pin]}"
   done
   echo
   echo "Port reference pins"

@@ -416,6 +416,62 @@ foreach side {max min} {
  [llength $endpoints] endpoints with a $check check"
 }
 
+# Measure the slew at the tiles' input pins
+# A tile pin is a hierarchical pin, so its slew is read at the leaf pins that it feeds inside the tile, the
+# worst rising or falling slew of the late corner side. Inputs that the mode holds constant have no slew and
+# are counted apart. The limit is the tile views' max_transition, which the summary compares.
+set slew_worst none
+set slew_pin none
+set slew_judged 0
+set slew_held 0
+set slews {}
+foreach tile $tiles {
+  foreach pin [get_pins -of_objects [get_cells $tile] -filter "direction == input"] {
+    set name [get_full_name $pin]
+    if {[sta::is_clock $pin] || [regexp {/(clk|hclk)$} $name]} {
+      continue
+    }
+    set loads {}
+    foreach load [net_pins $pin load] {
+      if {[string first $tile/ [get_full_name $load]] == 0} {
+        lappend loads $load
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value [lindex $loads 0]] ne "X"} {
+      incr slew_held
+      continue
+    }
+    set worst 0.0
+    foreach load $loads {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    incr slew_judged
+    lappend slews [list $worst $name]
+    if {$slew_worst eq "none" || $worst > $slew_worst} {
+      set slew_worst $worst
+      set slew_pin $name
+    }
+  }
+}
+if {!$slew_judged} {
+  error "no tile input pin with a slew was found"
+}
+set stream [open $out_dir/tile_pin_slew.rpt w]
+puts $stream "Slew (ps) at the tiles' input pins, worst first, read at the leaf pins they feed inside the tile"
+foreach entry [lsort -real -decreasing -index 0 $slews] {
+  puts $stream [format "%8.1f  %s" {*}$entry]
+}
+close $stream
+dict set figures tile_pin_slew_ps [format %.1f $slew_worst]
+dict set figures tile_pin_slew_pin $slew_pin
+dict set figures tile_pins_judged $slew_judged
+dict set figures tile_pins_held $slew_held
+step [format "tile input pins: worst slew %.1f ps at %s, %d pins with a slew, %d held constant by the mode" \
+  $slew_worst $slew_pin $slew_judged $slew_held]
+
 # Count the unconstrained endpoints
 # The enables of a gate held by the mode are constants set to don't care above, so they are counted apart.
 set problems [sta::check_timing_cmd 0 0 0 0 1 0 0]

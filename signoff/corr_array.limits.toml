@@ -87,3 +87,8 @@ max = 8
 [[goal]]
 figure = "bench_max_readout_latency_spread_cycles"
 max = 0
+
+# outline frozen at RTL freeze: eight tiles, channels of at most 10 um and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 225000

@@ -35,3 +35,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram_256x128 = 3.0
+
+# outline frozen at RTL freeze: 56% starting utilization at an aspect of about 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 21500

@@ -13,3 +13,94 @@ proc write_view_sdc {source_sdc view_sdc} {
   close $source
   close $target
 }
+
+# Read the scalar setup and hold constraints of a timing model
+# The result maps pin, check and edge to the value, for example {cmd_first hold_rising rise_constraint} to 162.1.
+proc read_constraints {lib_file} {
+  set stream [open $lib_file]
+  set constraints [dict create]
+  set pin ""
+  set check ""
+  set edge ""
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+      set check $type
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> rise_fall]} {
+      set edge ${rise_fall}_constraint
+    } elseif {$edge ne "" && [regexp {^\s*values\("([^"]+)"\);} $line -> value]} {
+      dict set constraints [list $pin $check $edge] $value
+      set edge ""
+    }
+  }
+  close $stream
+  return $constraints
+}
+
+# Merge timing models written at several input slews into one
+# The base model is the one written at the last point, the budget. Every scalar setup and hold constraint
+# becomes a table over the constrained pin's transition at the points, and every input other than the clock
+# gets the budget as its max_transition, so that the top's repair keeps the slews on its nets to the tile within it.
+proc merge_slew_views {point_files points budget view_file} {
+  set tables [lmap file $point_files {read_constraints $file}]
+  set index [join [lmap point $points {format %.5f $point}] ", "]
+  set base [open [lindex $point_files end]]
+  set lines [split [string trimright [read $base]] \n]
+  close $base
+  set target [open $view_file w]
+  set pin ""
+  set check ""
+  set edge ""
+  set input 0
+  set limited 0
+  set converted 0
+  foreach line $lines {
+    if {[regexp {^\s*cell \(} $line]} {
+      puts $target "  lu_table_template(input_slew_constraint) \{"
+      puts $target "    variable_1 : constrained_pin_transition;"
+      puts $target "    index_1(\"$index\");"
+      puts $target "  \}"
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+      set input 0
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+      set input 0
+    } elseif {[regexp {^\s*direction : input;} $line] && $pin ne ""} {
+      set input 1
+    } elseif {[regexp {^\s*clock : true;} $line]} {
+      set input 0
+    } elseif {[regexp {^(\s*)capacitance : } $line -> indent] && $input} {
+      puts $target $line
+      puts $target "${indent}max_transition : $budget;"
+      incr limited
+      set input 0
+      continue
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+      set check $type
+    } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent rise_fall]} {
+      set edge ${rise_fall}_constraint
+      puts $target "$indent${edge}(input_slew_constraint) \{"
+      continue
+    } elseif {$edge ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
+      set key [list $pin $check $edge]
+      set values {}
+      foreach table $tables file $point_files {
+        if {![dict exists $table $key]} {
+          error "merge_slew_views: $file has no $key"
+        }
+        lappend values [dict get $table $key]
+      }
+      puts $target "${indent}index_1(\"$index\");"
+      puts $target "${indent}values(\"[join $values {, }]\");"
+      set edge ""
+      incr converted
+      continue
+    }
+    puts $target $line
+  }
+  close $target
+  return [list $limited $converted]
+}

@@ -179,9 +179,11 @@ puts [format "cts: shift mode fast corner hold WNS %.1f ps" [sta::worst_slack -m
 read_sdc $func_sdc
 
 # Legalize
+# The legalizer's mirroring pass is left out: seven runs of the tile's clock-tree stage from one database gave
+# two different sets of orientations, four and three, on one thread as on ten, so that a rebuild did not
+# repeat the layout.
 puts "cts: detailed placement"
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common/session.tcl
 source $flow_dir/common/eco.tcl
 source $flow_dir/corr_array/load.tcl
+source $flow_dir/corr_array/balance.tcl
 
 # Margins of the repair: hold, setup and the setup guard of a swap in ps, slew and load in percent of each limit
 set eco_hold_margin 10
@@ -21,6 +22,10 @@ set eco_shift_allowance 30
 set eco_insert_buffers 0
 set eco_slew_margin 10
 set eco_cap_margin 10
+# Port registers clocked later than their mean by more than this on the extracted layout get a new leaf, in ps.
+# It stands 5 ps inside the specification's 50 ps, so that only the outliers move: the move comes after the hold
+# swaps, and a register clocked earlier loses hold slack on the paths into it.
+set eco_rehang_tolerance 45
 
 stage_start eco
 set ::clock_tree_built 1
@@ -44,6 +49,12 @@ proc report_eco {label} {
 }
 report_eco "eco: before repair"
 
+# Find the port registers clocked late on the extracted layout
+# The global-route stage splits leaves with slow clock pins by a buffer in series, which can put a port register
+# 45 ps behind its neighbours. Such registers get a new leaf fed from an on-time neighbour's branch, as at the
+# clock tree stage, after the swaps, and their nets are routed with the buffer round's steps.
+set late_ports [report_port_skew "eco: clock" $eco_rehang_tolerance]
+
 # Swap the drivers of slow edges and the cells on failing setup paths for their faster twins, then the cells
 # on the hold paths for their slower twins, in the functional mode and then in the shift mode
 eco_swap_for_slew "eco: functional mode" $eco_hold_margin
@@ -54,19 +65,25 @@ eco_swap_for_hold "eco: shift mode" $eco_hold_margin $eco_setup_guard $eco_shift
 read_sdc $func_sdc
 report_eco "eco: after the swaps"
 
-if {$eco_insert_buffers} {
+if {$eco_insert_buffers || [llength $late_ports]} {
   # Repair with the fillers out of the rows, then legalize the added and resized cells around the others
   remove_fillers
   set snapshot [eco_snapshot]
   global_route -start_incremental
-  puts "eco: repair design"
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  puts "eco: repair hold, functional mode"
-  repair_timing -hold -hold_margin $eco_hold_margin
-  puts "eco: repair hold, shift mode"
-  read_sdc $shift_sdc
-  repair_timing -hold -hold_margin $eco_hold_margin
-  read_sdc $func_sdc
+  if {[llength $late_ports]} {
+    puts "eco: new leaves for [llength $late_ports] late port registers"
+    rehang_late_registers eco $eco_rehang_tolerance
+  }
+  if {$eco_insert_buffers} {
+    puts "eco: repair design"
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    puts "eco: repair hold, functional mode"
+    repair_timing -hold -hold_margin $eco_hold_margin
+    puts "eco: repair hold, shift mode"
+    read_sdc $shift_sdc
+    repair_timing -hold -hold_margin $eco_hold_margin
+    read_sdc $func_sdc
+  }
   set locked [eco_lock_unchanged $snapshot]
   detailed_placement
   eco_unlock $locked

@@ -170,9 +170,11 @@ repair_design
 read_sdc $func_sdc
 
 # Legalize
+# The legalizer's mirroring pass is left out: seven runs of the tile's clock-tree stage from one database gave
+# two different sets of orientations, four and three, on one thread as on ten, so that a rebuild did not
+# repeat the layout.
 puts "place: detailed placement"
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 foreach net {VDD VSS} {

@@ -37,9 +37,11 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize
+# The legalizer's mirroring pass is left out: seven runs of the tile's clock-tree stage from one database gave
+# two different sets of orientations, four and three, on one thread as on ten, so that a rebuild did not
+# repeat the layout.
 puts "place: detailed placement"
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

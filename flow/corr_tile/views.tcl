@@ -4,6 +4,14 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common/session.tcl
 source $flow_dir/common/views.tcl
 
+# Input transition budget of the ports, in ps
+# Every data and test input of the tile may see up to this slew, in all eight copies. The views carry it as
+# each input's max_transition, and their setup and hold at the inputs are tables over the input slew at these
+# points, the last of which is the budget. Only this stage reads it, so it stands here and not in the settings,
+# which every stage reads.
+set input_slew_budget 120
+set input_slew_points {5 30 60 90 120}
+
 # Load one corner only
 # With several corners loaded, every timing view would take the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
@@ -72,10 +80,25 @@ if {$source_stage eq "final"} {
   puts "views: $corner corner written from $source_stage.odb"
 }
 
-# Write the timing model
-# The model is written after the arrivals are read, because writing it clears the timing graph.
-write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
-puts "views: wrote $views_dir/${design}_$corner.lib"
+# Write the timing model at each input slew
+# The model is written after the arrivals are read, because writing it clears the timing graph. Each point is
+# timed with every input but the clock at that slew, and the slack printed is the tile's own at that slew.
+set slew_dir $views_dir/slew_points
+file mkdir $slew_dir
+set data_inputs [all_inputs -no_clocks]
+set point_files {}
+foreach slew $input_slew_points {
+  set_input_transition $slew $data_inputs
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "views: %s corner at %s ps input slew: setup WNS %.1f ps, hold WNS %.1f ps" $corner $slew $setup $hold]
+  set point_file $slew_dir/${design}_${corner}_$slew.lib
+  write_timing_model -library_name ${design}_$corner -cell_name $design $point_file
+  lappend point_files $point_file
+}
+set view_file $views_dir/${design}_$corner.lib
+lassign [merge_slew_views $point_files $input_slew_points $input_slew_budget $view_file] limited converted
+puts "views: wrote $view_file, $limited inputs limited to $input_slew_budget ps, $converted constraints over input slew"
 
 # Write the abstract once
 if {$corner eq [lindex $view_corners 0]} {

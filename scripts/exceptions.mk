@@ -1,0 +1,6 @@
+# Timing exceptions and the endpoints they cover
+
+.PHONY: exceptions
+
+exceptions:
+	scripts/exceptions.sh
