@@ -35,7 +35,7 @@ pdn_inputs := $(BUILD)/floorplan.odb $(DESIGN_DIR)/pdn.tcl $(COMMON)
 place_inputs := $(BUILD)/pdn.odb $(DESIGN_DIR)/place.tcl $(COMMON)
 scan_stitch_inputs := $(BUILD)/place.odb $(DESIGN_DIR)/scan_stitch.tcl $(COMMON)
 cts_inputs := $(BUILD)/scan_stitch.odb $(DESIGN_DIR)/cts.tcl $(COMMON) $(ROOT)/constraints/$(DESIGN).shift.sdc
-route_inputs := $(BUILD)/cts.odb $(DESIGN_DIR)/route.tcl $(COMMON) $(ROOT)/constraints/$(DESIGN).shift.sdc
+route_inputs := $(BUILD)/cts.odb $(DESIGN_DIR)/route.tcl $(FLOW_DIR)/common/route.tcl $(COMMON) $(ROOT)/constraints/$(DESIGN).shift.sdc
 final_inputs := $(BUILD)/route.odb $(DESIGN_DIR)/final.tcl $(COMMON)
 views_inputs := $(BUILD)/final.odb $(BUILD)/final.spef $(DESIGN_DIR)/views.tcl $(FLOW_DIR)/common/views.tcl $(COMMON)
 

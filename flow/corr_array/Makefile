@@ -35,7 +35,7 @@ SYNTH_ODB := $(BUILD)/results/asap7/$(DESIGN)/base/1_synth.odb
 # The stages after synthesis run a script of their own, so this file counts only for synthesis, whose options
 # it passes.
 COMMON := $(DESIGN_DIR)/settings.tcl $(DESIGN_DIR)/load.tcl \
-  $(ROOT)/flow/common/session.tcl $(ROOT)/constraints/$(DESIGN).func.sdc $(TILE_FILES)
+  $(ROOT)/flow/common/session.tcl $(ROOT)/flow/common/route.tcl $(ROOT)/constraints/$(DESIGN).func.sdc $(TILE_FILES)
 synth_inputs := $(RTL) $(DESIGN_DIR)/config.mk $(DESIGN_DIR)/Makefile \
   $(ROOT)/constraints/$(DESIGN).func.sdc $(TILE_FILES)
 scan_inputs := $(SYNTH_ODB) $(DESIGN_DIR)/scan.tcl $(COMMON)

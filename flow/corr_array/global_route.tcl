@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common/session.tcl
+source $flow_dir/common/route.tcl
 source $flow_dir/corr_array/load.tcl
 source $flow_dir/corr_array/balance.tcl
 
@@ -22,14 +23,8 @@ foreach layer {M4 M6} {
 }
 
 # Route globally
-# The router stops with an error while any edge overflows, so a return means no overflow.
-puts "route: global route"
 set congestion_report $build_dir/route_congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
-  write_db $build_dir/route_congested.odb
-  error "global route overflows ($message), congestion in $congestion_report"
-}
-puts "route: global route finished without overflow"
+global_route_clean route $congestion_report
 
 # Balance the clock trunk again on the global routes
 # The trunk's long nets take other layers than the placement estimate assumes, which moved the columns apart
@@ -57,24 +52,13 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format full_clo
   -fields {fanout capacitance slew} -digits 1 > $build_dir/route_global_paths.rpt
 
 # Repair on the global routes
-# The router follows each repair incrementally, and the moved cells are legalized in between.
 # The second pass left 162 pins over the slew limit at the slow corner once extracted, so the slew and load
 # limits are kept with a margin.
-puts "route: repair design"
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-estimate_parasitics -global_routing
 # Hold at the fast corner fell by 35 ps from these estimates to the extracted layout in the second pass. A
 # margin of 30 ps here found 9,381 endpoints to repair and had not ended its first round after 12 minutes, so
 # the margin is a setting of its own, kept at the clock-tree stage's value for now.
 set hold_margin $route_hold_margin
-repair_both_modes route -global_routing
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-estimate_parasitics -global_routing
+repair_on_global_routes route $congestion_report -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 report_slack "route: after repair at global route"
 report_port_skew "route: after repair at global route" $port_skew_tolerance
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \

@@ -83,17 +83,3 @@ proc fill_rows {} {
   global_connect
 }
 
-# Count the detailed router's violations in its report, which it writes only when some remain
-proc count_router_violations {drc_file} {
-  set violations 0
-  if {[file exists $drc_file]} {
-    set stream [open $drc_file]
-    foreach line [split [read $stream] \n] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
-      }
-    }
-    close $stream
-  }
-  return $violations
-}

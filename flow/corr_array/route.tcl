@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common/session.tcl
+source $flow_dir/common/route.tcl
 source $flow_dir/corr_array/load.tcl
 
 stage_start route

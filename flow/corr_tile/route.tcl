@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common/session.tcl
+source $flow_dir/common/route.tcl
 
 stage_start route
 set ::clock_tree_built 1
@@ -14,14 +15,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 
 # Route globally
-# The router stops with an error while any edge overflows, so a return means no overflow.
-puts "route: global route"
 set congestion_report $build_dir/route_congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
-  write_db $build_dir/route_congested.odb
-  error "global route overflows ($message), congestion in $congestion_report"
-}
-puts "route: global route finished without overflow"
+global_route_clean route $congestion_report
 
 # Time on the global routes
 estimate_parasitics -global_routing
@@ -38,34 +33,14 @@ if {$worst < -50} {
 }
 
 # Repair on the global routes
-# The router follows each repair incrementally, and the moved cells are legalized in between.
-puts "route: repair design"
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-estimate_parasitics -global_routing
-repair_both_modes route -global_routing
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-estimate_parasitics -global_routing
+repair_on_global_routes route $congestion_report
 report_slack "route: after repair at global route"
 
 # Route in detail
 puts "route: detailed route"
 detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
   -droute_end_iter 64 -verbose 1
-set violations 0
-if {[file exists $build_dir/route_drc.rpt]} {
-  set stream [open $build_dir/route_drc.rpt]
-  foreach line [split [read $stream] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $stream
-}
+set violations [count_router_violations $build_dir/route_drc.rpt]
 puts "route: $violations violations left by the router, listed in $build_dir/route_drc.rpt"
 
 # Check antennas
