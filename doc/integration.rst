@@ -40,6 +40,20 @@ Every tile port sits on the tile's bottom edge, which faces the spine. The pins 
 
 Every input and output has a register right behind the pin. The budget outside the tile is 0.55 ns on every input and every output, counted from the mean clock arrival at the tile's port registers. The same budget holds for all eight copies, and the top closes its paths to it.
 
+Every input but ``clk`` must also arrive with a transition of at most 120 ps (10% to 90%) at every corner. The tile's timing views carry this limit as ``max_transition`` on each input, so your repair buffers the nets to the tile as it does any other load. Their setup and hold constraints at the inputs are tables over the input transition at 5, 30, 60, 90 and 120 ps, each point written from the tile's own timing at that slew, so the top times each pin at the slew it sees.
+
+.. list-table:: Tile timing against the slew at its inputs (views stage, flow of commit TILE_COMMIT)
+   :header-rows: 1
+
+   * - Input slew
+     - Setup WNS, SS
+     - Hold WNS, SS
+     - Setup WNS, FF
+     - Hold WNS, FF
+SLEW_ROWS
+
+The figure of 120 ps was chosen from both sides of the pin. Inside the tile, the input paths lose about 0.3 ps of setup slack for every picosecond of input slew at SS, and at 120 ps the tile keeps SLACK_SS ps of setup at SS. Hold at the inputs improves with slew, so a sharp edge is the tile's worst case for hold, which the tables cover. Outside the tile, the spine's drivers reach the tiles over up to about 450 um, from the spine's west end to the far tile column. Without a limit, 515 of the 952 tile input pins in the array saw more than 120 ps at SS after routing, and 283 more than the 320 ps that the kit's cells allow at their own pins (layout of commit 7435142). Repeaters on the top's M4 and M5 tracks hold 120 ps with about one buffer every 100 um, which the spine's rows have room for. A tighter figure would add repeaters on most of the 952 nets, and a looser one would cost the tile its margin for the input paths.
+
 The tile's supply pins are its M6 straps (``VDD`` and ``VSS``). The top reaches them with M7 straps. The tile uses M1 to M6 for signals, and nothing of the top may be drawn over it below M7.
 
 The tile's ten scan chains enter on ``scan_in[9:0]`` and leave on ``scan_out[9:0]``. Each holds at most 800 flops, and the flops' inverting outputs make every chain invert. In the array, chain ``k`` of the upper tile of column ``c`` feeds chain ``k`` of the lower tile of that column, and the pair forms top chain ``10c + k``.

@@ -1,0 +1,28 @@
+Project history
+===============
+
+The passes of both levels, in the order they were built. Each names the record with its reports. The current figures are in the README and in ``runs/signoff.csv``.
+
+- RTL freeze: the RTL of commit 3b276a6 is frozen (see the plan). The first full pass called for no RTL change.
+
+- The tile is signed off: ``signoff run signoff/corr_tile.toml --record`` gives SIGNOFF PASS with 27 checks passing, on the tile rebuilt at commit 4b1ecee with the flow of commit 6eb06cf (:doc:`record <array_fourth_pass>`). Before that commit its gate-level runs failed on the bench's core-reset check, which held ``rst_n`` low from time 0 without an edge for the synchronizers' asynchronous clear; the bench now asserts the resets just after time 0. The tile's clock-tree stage gives each memory a clock buffer of its own. That cleared the one register clock pin at 65.3 ps (limit 60 ps at the typical corner) that two ECOs on the routed tile had failed to fix (:doc:`record <tile_final>`).
+
+- The top's global route clears its overflow with a 60 um spine (:doc:`record <array_route_congestion>`). Its first detailed route was stopped after two passes of the router, and its sign-off in parts failed on slack, electrical, clocks, routing, LVS and IR drop (:doc:`record <array_final>`).
+
+- The top's second pass spreads the spine's units, keeps the spine's rows clear of the tiles' grid halo, doubles the density of the M7 to M9 straps, feeds each bump along its pad, and balances the tile trunk again on the global routes (:doc:`record <array_second_pass>`). Its detailed route ended with no violation after 3 hours 45 minutes on 8 threads. The extracted timing meets setup (+20.7 ps at SS) and misses hold at FF (-20.6 ps, in the readout). Its sign-off in parts passes routing, LVS, IR drop (1.02%), power, grid, placement, logic and timing constraints, and leaves hold, clock slew and port skew, and signal slew open; DRC is listed in the record.
+
+- The top's third pass lays the tile trunk as an H-tree, splits slow clock leaves and keeps slew margins on the global routes (:doc:`record <array_third_pass>`). With the trunk at twice the layer's width the detailed route did not converge (the last 79 markers all on the trunk), so the trunk now keeps the layer's width at twice the spacing. Built again with that rule, the global route has no overflow (setup +1.2 ps, hold +14.4 ps after repair), and the detailed route ended with no violation after nine passes in 3 hours 22 minutes on 12 threads.
+
+- The routed top is repaired in an ECO stage by threshold swaps, which keep every wire. On the extracted layout setup was -24.3 ps at SS and hold -8.4 ps at FF, with 98 pins over the slew limit. SLVT drivers for the slow edges, SLVT cells on 15 failing setup paths and RVT cells on 275 hold paths gave setup +10.0 ps, hold -1.8 ps on two endpoints that no swap can reach, and 11 slew pins. The layout-target check on the final layout passes 14 of 14 targets (clock balance within -26.1 ps, SLVT 13.1% of the top's cells), and the array scan shift passes on its netlist (48 chains). Flat timing finds two paths into the tiles 33.5 and 6.1 ps short at SS, which the tile's Liberty views hide because their input constraints do not follow the slew at the pin (:doc:`record <own_checks>`).
+
+- The top's first whole sign-off run on that layout (1 hour 41 minutes on 12 cores, most of it the DRC deck) passes 26 checks, among them routing, LVS, DRC, IR drop (1.02% VDD, 1.00% VSS), power (309.12 mW), the bench (16 of 16) and mutants (30 of 30, 18 of 20), and is open on slack (hold -1.8 ps at 2 endpoints), clocks (port skew 74.2 ps at SS at 4 readout ``rd_release`` registers) and electrical (11 slew pins). Its verdict was SIGNOFF FAIL only on the record check, because a pending row for it stayed in ``signoff/pending`` while the run went; the row is removed. The ECO stage now also swaps the hold misses' start and capture registers, which closed both misses (+1.8 ps) on a copy of the routed top; the judged layout predates that change (:doc:`record <array_third_pass>`).
+
+- The top's fourth pass was built from synthesis again after its build folder was lost (:doc:`record <array_fourth_pass>`). The clock-tree stage now hangs port registers that come more than 30 ps after the port registers' mean on a new leaf fed from the branch of an on-time neighbour, which took the readout's ``rd_release`` registers from +77.5 ps to within +36.8 ps of the mean before routing; the repair on the global routes keeps 30% of the slew limit in hand. The detailed route ended with no violation after eight passes in 1 hour 9 minutes, and the ECO stage's threshold swaps gave setup +15.6 ps, hold +10.1 ps and no slew miss. Its whole sign-off run gives SIGNOFF OPEN: 28 checks pass, among them slack, electrical, routing, LVS, DRC (460 of 2,296 windows), IR drop (1.02% VDD, 1.00% VSS), power (309.18 mW), levels, the bench (16 of 16) and mutants (30 of 30, 18 of 20), and port skew is 38.9 ps. Clocks stays open on two readout registers at 132.6 ps of clock slew at TT, which hang 140 um from the buffer that the slow-leaf split placed at the centre of their leaf. Flat timing misses hold by 0.9 ps at FF on one path into a tile; the tiles' input pins carry slews of up to about 600 ps at SS, which their views neither limit nor time.
+
+- The slow-leaf split now parts a leaf's slow registers into groups within 40 um, one buffer each, and the top was built again from its clock-tree stage (commit 7435142). The two readout clock pins came under the limit (worst clock slew 53.7 ps at TT), setup is +9.6 ps and hold +5.0 ps after the ECO swaps, and the whole sign-off run gives **SIGNOFF PASS** with 29 checks. Flat timing on this layout passes hold (+5.0 ps) and misses setup by 0.3 ps from ``scan_in[31]`` into a scan input of ``u_tile3``, listed in ``signoff/pending`` with its cause (:doc:`record <array_fourth_pass>`).
+
+- The ECO stage's swaps were first tried on a copy of the routed tile: hold from +6.7 to +12.1 ps in 5 minutes. Inserting buffers and routing them again took 40 minutes a router pass on 3 threads and stays off (:doc:`record <array_third_pass>`).
+
+- ``make test`` passed 8 of 8 checks in a clean clone of commit 57249d9 with an empty home folder, in about 51 minutes at low priority beside a whole sign-off run and a detailed route (35 minutes for 18963f8 beside a detailed route, 23 minutes for 42f82b9 on a quieter machine).
+
+- The project's own checks are recorded in :doc:`own_checks`. Every open sign-off item stands in ``signoff/pending`` with its figure and cause.
