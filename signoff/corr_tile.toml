@@ -45,3 +45,11 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# The tile's own ports, which the array drives only in part
+[[extra_bench]]
+top = "corr_tile_tb"
+files = ["model/corr_model_pkg.sv", "tb/corr_tile_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ports"]
