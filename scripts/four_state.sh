@@ -35,7 +35,8 @@ if [ -n "$case_file" ]; then
   while read -r line; do
     case "$line" in
       '' | '#'*) ;;
-      +core_reset_cycles=* | +fabric_reset_cycles=* | +run_cycles=* | +unknown_input=*) plusargs+=("$line") ;;
+      +core_reset_cycles=* | +fabric_reset_cycles=* | +run_cycles=* | +unknown_input=* | +readout_context=*)
+        plusargs+=("$line") ;;
       *) fail "unparsed line in $case_file: $line" ;;
     esac
   done <"$case_file"
@@ -158,7 +159,7 @@ extra=$(comm -13 "$build/netlist_outputs.txt" "$build/checked_outputs.txt")
 [ -z "$missing" ] || fail "outputs without a row in the testbench:" $missing
 [ -z "$extra" ] || fail "rows for outputs that the netlist does not have:" $extra
 [ -z "$unchecked_controls" ] || fail "control outputs never checked:$unchecked_controls"
-[ -z "$unchecked_data" ] || echo "four_state: note: qualifier never high, so not checked:$unchecked_data"
+[ -z "$unchecked_data" ] || fail "data outputs whose qualifier was never high:$unchecked_data"
 
 [ "$late_memory_warnings" -eq 0 ] || fail "a memory was accessed with unknown controls after reset"
 [ "$unknown_rows" -eq 0 ] || fail "$unknown_rows outputs unknown after reset"
