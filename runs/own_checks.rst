@@ -15,6 +15,10 @@ These are the project's own short checks of what the sign-off command does not c
      - Icarus on the array's RTL as elaborated by ``read_slang``, commit 8cf62ab, and again at d482bc3
      - 58 outputs checked, none unknown after reset, about 20 s; the same at d482bc3
      - ``xstate_floating_request.args``: 2 outputs unknown, FAIL
+   * - Four-state reset with one dump read out (``make four-state``)
+     - As above, with a dump of tile 0 (``R`` = 1, one segment of lane 0) requested and read after the idle run, at commit d258179
+     - PASS, 58 outputs checked, none unknown; ``res_data``, ``res_tile`` and ``res_last`` known in all 26 words of the dump; about 30 s
+     - ``xstate_unknown_samples.args``: ``res_data`` unknown in 25 of 26 words, FAIL
    * - Scan shift, array (``make scan-shift``)
      - Trace and Verilator shift of the routed ``build/corr_array/final.v`` with the tile's ``final.v`` in all eight tiles
      - 48 chains: 40 of 1,270 through the tiles, six of 1,171 or 1,172 and two of 706 and 707 on the top's own flops, every length and all 257 bits of each chain right
@@ -78,6 +82,10 @@ These are the project's own short checks of what the sign-off command does not c
 
 The two setup misses of the third pass run from the top into a tile: ``u_readout/rd_valid[1]`` to ``u_tile1/rd_valid_q`` (-33.5 ps) and ``scan_in[31]`` to a scan input in ``u_tile3`` (-6.1 ps). In each, a BUFx2 or BUFx3 of the top drives about 48 fF of spine wire to the tile's pin, and the tile's first cell, a hold buffer, then reads 376 to 401 ps from the driver's output to its own, slow edge included. The tile's net behind the pin is short (0.19 fF, 190 ohm in its SPEF). The tile's Liberty views give each input a scalar setup and hold constraint (``rd_valid``: setup -136.6 ps rising at the slow corner), which does not follow the slew at the pin, so the top's own timing on the views reads these paths about 43 ps better than flat timing does, and its sign-off passes setup (+10.1 ps). A slew limit at the tiles' input pins in the top's repair, or views whose constraints follow the input slew, would close that gap. Neither was tried.
 
-Icarus cannot compile three constructs of the RTL (an unpacked array parameter in the rotator, and part-selects across packed two-dimensional arrays), so the four-state run simulates the word-level netlist that Yosys elaborates from the RTL, in which every conditional is a multiplexer. Unknowns therefore spread somewhat further than in a plain RTL simulation. The run checks ``res_data``, ``res_tile`` and ``res_last`` only while ``res_valid`` is high, which it never is in the idle run, so those three outputs are not judged.
+Icarus cannot compile three constructs of the RTL (an unpacked array parameter in the rotator, and part-selects across packed two-dimensional arrays), so the four-state run simulates the word-level netlist that Yosys elaborates from the RTL, in which every conditional is a multiplexer. Unknowns therefore spread somewhat further than in a plain RTL simulation.
+
+After the idle run the bench enables lane 0 and tile 0, aligns, feeds 4,160 samples, waits for ``res_pending[0]`` and requests the dump. ``res_data``, ``res_tile`` and ``res_last`` are judged in every cycle in which ``res_valid`` is high, and the script fails if that never happens. The bench also requires 26 words with ``res_last`` on the last and ``res_tile`` at 0.
+
+The readout's two context ``passes`` registers are not reset, and the first word issued after a request (``from_request``) takes its successor from ``context_passes`` of the slot that is being written in the same cycle. ``issue_tile`` has a bypass for that cycle, ``issue_passes`` has none. Word 0 is followed by word 1 for every ``R``, so in silicon and in two-state simulation the old value is never used, but the netlist carries the unknown into ``issue_kind`` and ``issue_address`` and from there to ``rd_valid``, ``res_valid`` and ``res_req_ready``, which then stay unknown. The bench therefore sets both registers to 0 once the core reset has ended. ``xstate_readout_context_unknown.args`` leaves them unknown and reproduces the failure (4 outputs unknown, 2 words returned). A bypass of ``request_info[12:11]`` in that cycle, or a reset of the two registers, would remove the need for the bench to set them. The RTL is frozen, so neither has been made.
 
 The scan shift is a zero-delay, two-state simulation, so open links are found by the netlist trace rather than by the shift. It checks capture only by requiring each chain to change at least one bit after one capture edge.

@@ -44,7 +44,7 @@ You need the tools of the `chip` machine: OpenROAD-flow-scripts in `/opt/orfs` w
 | `make tile`, `make array` | Both levels from synthesis to the routed layout, the GDS and the tile's views, in `build/corr_tile` and `build/corr_array`. |
 | `make handoff` | The hand-off views of both levels (GDS, netlist, SPEF, DEF, LEF, Liberty, SDC, the tile pin order), collected in `build/handoff`. |
 | `make signoff` | Both levels built, the sign-off command run on the tile and then on the top, and the project's own checks below. |
-| `make four-state` | Icarus simulation of the array's RTL from an unknown state: no control output may be unknown after reset. |
+| `make four-state` | Icarus simulation of the array's RTL from an unknown state: no control output may be unknown after reset, and the result port must be known in every word of one dump read out afterwards. |
 | `make scan-shift` | Trace and Verilator shift of every scan chain of the routed tile and array. |
 | `make flat-timing` | OpenSTA on the routed top with all eight tile netlists and their parasitics, each mode at the slow and fast corners. |
 | `make check-targets` | The targets that the sign-off command does not measure: SLVT share, utilization, tile aspect, channel widths and the clock arrival at the port registers. |
