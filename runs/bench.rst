@@ -49,10 +49,10 @@ Surviving mutants
 These survive at the ports and are listed as open weaknesses of the bench:
 
 - ``corr_settings_receiver.sv:73``, ``fabric_up`` stuck at 1 in the logic of ``copy_ack``, is proved equivalent by the mutants run at the end of this list (mutant 14). The synchronized ``copy_req`` falls on the same clock edge as ``fabric_up``, and ``copy_ack`` follows it down.
-- ``corr_tile_scheduler.sv:302``, the reset value of ``open_distance``: the value is overwritten before it is first used.
-- ``corr_lane_fifo.sv:59``, a pop on a lane that is not in lock: the lane's pointers are flushed at the next alignment before anything reads them.
-- ``corr_fold.sv:130``, the clearing of the counts of passes at or above ``R``: the top masks those counts in the count words, so only a bench of the tile alone can see it.
-- ``corr_replay.sv:153`` and ``corr_fold.sv:88``: the extra step or write is overwritten before it shows.
+- ``corr_tile_scheduler.sv:302``, the reset value of ``open_distance``: the value is overwritten before it is first used. Proved equivalent at the scheduler's ports (:doc:`mutant_survivors`).
+- ``corr_lane_fifo.sv:59``, a pop on a lane that is not in lock: the lane's pointers are flushed at the next alignment before anything reads them. Proved equivalent at the deskew's ports (:doc:`mutant_survivors`).
+- ``corr_fold.sv:130``, the clearing of the counts of passes at or above ``R``: the top masks those counts in the count words. The tile's own bench ``corr_tile_tb`` now catches it (:doc:`mutant_survivors`).
+- ``corr_replay.sv:153`` and ``corr_fold.sv:88``: the extra step or write is overwritten before it shows (:doc:`mutant_survivors`).
 - ``corr_reset_sync.sv:14``, the core reset synchronizer's second stage without its reset, survived the top's run with ``--only bench,coverage,mutants,rtl`` at commit 3834adf (survivor 15). Without the asynchronous clear the stage follows its first stage one clock later, so the core reset reaches the outputs one cycle later on assertion, and the bench gave the reset four cycles, the interface's minimum reset length. The readout consumer now requires ``res_valid`` and ``res_req_ready`` low from the third clock edge of a core reset: the synchronizer clears at once, and the spine's reset flop and the readout's registers take the reset on the next two edges. With that check the bench passes 16 of 16 tests (``--only bench``), and ``--only mutants`` catches the mutant (``test=empty_request``): 29 of 30 over all modules and 18 of 20 in control logic.
 - The tile's gate-level runs (``gatesim`` in the tile's sign-off, flow of commit 7e3f234) failed all 24 items on that check (``ERROR @3: res_valid is high during core reset``). There the top is simulated from its RTL with its registers started from seeds or ones, and the bench held ``rst_n`` low from time 0, so the synchronizer's asynchronous clear, which acts on a falling edge in simulation, left it at its start value until the first clock edge. The bench now starts both resets high and asserts them 50 ps after time 0 (commit 4b1ecee), and ``--only gatesim`` on the tile passes 24 of 24 (:doc:`array_fourth_pass`).
 - ``corr_array.sv:178``, ``fabric_alive`` stuck at 1 (survivor 28 of the same run, and again after the check above). The core then keeps its ends of the settings and status handshakes through a fabric reset. On the settings side this changes nothing at the ports. ``copy_req``, ``reload_req`` and ``fabric_alive`` are cleared on the same ``hclk`` edge and reach the core through identical two-stage synchronizers, so ``copy_ack`` and ``reload_ack`` fall with the synchronized requests in any case, and after the release neither request is seen before ``fabric_up`` rises. This follows from the RTL and was not proved for the whole mutant. The status side does show. ``snap_req`` stays high through the reset with a snapshot taken within a few cycles of the assertion, and the register file takes that snapshot a few ``hclk`` cycles after the release, ahead of a fresh one.

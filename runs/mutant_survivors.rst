@@ -1,0 +1,156 @@
+Mutant survivors
+================
+
+The sign-off mutants check draws 50 mutants at each level and runs the benches against each one until a run fails. The tile is tested through the array bench, with the mutant placed in ``u_tile0``, so a tile mutant counts as caught only when it shows at the array's ports or in a tile bench of its own. The previous sign-off runs left five mutants uncaught. One of them is now caught by a new tile bench. The other four change no output in any reachable state, for the reasons given below, and stay as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 32 28
+
+   * - Mutant
+     - Place and change
+     - Effect
+     - Outcome
+   * - tile 30
+     - ``corr_fold.sv:130``, the clear of ``counts[0][6]`` in a first-segment fold is lost
+     - The count of pass 6 stays from an earlier dump in bank 0
+     - Caught by ``corr_tile_tb``, run ``test=ports``
+   * - tile 92
+     - ``corr_replay.sv:153``, ``advance`` also in the last step of a pass
+     - One extra prompt read and a prompt register update after the last product
+     - Equivalent at every output, survivor
+   * - tile 99
+     - ``corr_fold.sv:88``, ``access_write`` stuck at 1
+     - The fold's two bank reads of a word pair become writes, which the pair's own writes replace two cycles later
+     - Equivalent at every output with the memory model, survivor
+   * - top 94
+     - ``corr_tile_scheduler.sv:302``, reset value of ``open_distance`` 2 instead of 0, tile 5
+     - None, the reset value is never read
+     - Equivalent, proved at the module's ports, survivor
+   * - top 102
+     - ``corr_lane_fifo.sv:59``, ``pop = strobe`` in lane 0
+     - Lane 0 counts strobes down while it is out of lock
+     - Equivalent, proved at the deskew's ports, survivor
+
+Tile mutant 30
+--------------
+
+A fold of a first-segment pass ``p`` clears the counts of passes above ``p`` in the write bank. The mutant drops that clear for pass 6 in bank 0, so a dump with ``R`` of 4 or less in bank 0 keeps the count of pass 6 from an earlier ``R`` = 8 dump. The dump format in the interface page gives zero for every pass at or above ``R``, and the tile port table names words 256 and 257 as the two count words.
+
+The array cannot show it. Its readout reads word 257 only for ``R`` = 8, where pass 6 is written afresh by the first segment, and it masks the counts of passes at or above ``R`` in word 256. So the new bench ``tb/corr_tile_tb.sv`` drives the tile's own ports. It fills segments 0 and 1, with a few blanks on both streams, then runs four dumps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 50
+
+   * - Dump
+     - Passes, offset
+     - Segments
+     - Check
+   * - A
+     - R = 8, 37
+     - 0
+     - ``dump_ready``, bank 0 read back, ``gap_max`` between 1 and 62
+   * - B
+     - R = 1, 0
+     - 1
+     - ``dump_ready``, bank 1, word 257 zero
+   * - C
+     - R = 2, 1024
+     - 0 and 1
+     - ``dump_ready``, bank 0 again, passes 2 to 7 read zero in words 256 and 257
+   * - D
+     - R = 1, 5
+     - 1
+     - ``dump_lost`` while C is unreleased, C read again unchanged
+
+Every lag word and both count words are compared with the reference model, at a read latency of 3 cycles, and ``rd_data`` must be zero in every other cycle. The bench is listed as an ``[[extra_bench]]`` of the tile in ``signoff/corr_tile.toml``, with the run ``+test=ports``. It takes 51,000 cycles and 0.1 to 0.4 s.
+
+Tile mutant 92
+--------------
+
+With ``advance`` high in the last step, the prompt index steps once more, the prompt copies and ``prompt_blank`` take the next sample, and, when the lag offset is 15 modulo 16, ``wrap`` issues one more read of the prompt memory. None of this reaches an output:
+
+- The products are clocked only while ``stepping`` is high, and ``step_valid`` is low in the cycle after the last step, so the changed copies and ``prompt_blank`` are never multiplied or summed.
+- The next pass reloads ``prompt_index`` and ``prompt_next`` at ``start`` (which has priority over ``advance``), ``prompt_word`` at preload count 3, and the copies and ``prompt_blank`` at ``preload_done``, all before its first step.
+- The extra read's word is never sampled, because ``prompt_word`` loads only at preload count 3 and at a wrap in a later step. The read can hold a pending fill write one cycle longer, far inside the 16 cycles between fill words, so no word is lost or late for a replay.
+- ``last_step``, ``first_step`` and ``last_step_queued`` are unchanged, so ``cmd_done``, the fold and ``gap_max`` are unchanged.
+
+The only difference is on the pins of a sample memory. The sign-off analysis sets aside reads that no output uses, but it did not decide this mutant within its time.
+
+Tile mutant 99
+--------------
+
+The fold walks each word pair as read, read, write, write at the same two addresses. With ``access_write`` stuck at 1, the two read accesses of the write bank also write ``bank_write_data``. The memory model returns the old word on a write, so the fold adds to the right values, and the two write accesses two cycles later store the right sums at the same addresses. The read bank is never written (``bank_write`` is gated by ``write_bank``), and no access reads the write bank between the two.
+
+The wrong word can persist only when a core reset falls between a read and its write. After the reset ``write_bank`` is 0 and no dump is pending, and every later dump writes all of its lag words in its first segment before any of them is read, so the word is never returned. At the tile's ports it would show only on a read of a bank that holds no completed dump, which the interface leaves undefined. A memory that returns the written data on a write would make this mutant visible; the project's model does not.
+
+Top mutant 94
+-------------
+
+``open_distance`` is read only while ``open`` is high: in ``over`` and in ``issue_distance``. ``open`` is cleared by reset and abort and rises only on an issue with ``open`` low, in the same cycle in which ``open_distance`` is loaded with ``issue_distance``. The reset value is therefore never read, and the reset of this register could be dropped.
+
+A miter of the original and the mutated ``corr_tile_scheduler`` with free inputs, a reset in the first cycle, ``scan_en`` low, the clock gates as latch models and every register starting at zero was proved with SymbiYosys (``abc pdr``) in 141 s. The same miter with ``write_next`` changed by an OR with ``d_low`` fails in 5 steps.
+
+Top mutant 102
+--------------
+
+The mutant lets lane 0 pop on every strobe, also while it is out of lock. The deskew raises ``strobe`` only while some lane is locked, and a lane enters ``LANE_LOCK`` only at ``lock_all``, which ends the alignment for every lane at once. So no lane is in ``LANE_ALIGN`` while any lane is locked, and a changed pop can only happen while lane 0 is in ``LANE_OFF``. There ``count`` and ``read_pointer`` drift, which changes only ``holding``. The deskew reads ``holding`` only through ``~locked | holding`` and ``locked & holding``, ``ready`` is 1 in ``LANE_OFF`` whatever ``holding`` is, and ``head`` is the blank code. The only way out of ``LANE_OFF`` is ``align_exec``, which clears both pointers and the count in the same cycle.
+
+A miter of the original ``corr_lane_deskew`` and one with lane 0 mutated was proved by k-induction (SymbiYosys, ``smtbmc yices``, depth 4) in 44 s, under the same conditions as for mutant 94. The induction needs these invariants, which were proved with it: both copies hold the same state except ``count`` and ``read_pointer`` of lane 0 in ``LANE_OFF``, a lane in ``LANE_ALIGN`` implies ``aligning`` and a locked lane implies its absence, and ``count`` agrees with the pointers in every lane out of ``LANE_OFF``. Property-directed reachability on the same miter without the invariants had not finished after 11 minutes and was stopped. As a control, a mutant whose ``head`` gives 0 instead of the blank code while out of lock fails in 11 steps on a four-lane copy of the miter.
+
+Runs
+----
+
+The first two runs were made from the project's root at the commits named. The scratch runs used copies of the RTL outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Run
+     - Command
+     - Result
+   * - Tile, commit 3080f62
+     - ``signoff run signoff/corr_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_tile -j 2``
+     - ``PASS mutants 2 of 2 items passed, 357 s``: all 30 of 30 caught (1 equivalent), control 18 of 20 caught (1 equivalent, 1 set aside); survivors 92 and 99. Mutant 30 caught by ``corr_tile_tb.test=ports``: ``rd_data 0000000000000c000000000000000000, expected 00000000000000000000000000000000 for word 257``
+   * - Top, commit 3080f62
+     - ``signoff run signoff/corr_array.toml --only lock,design,bench,coverage,mutants --out build/signoff_array -j 2``
+     - ``PASS mutants 2 of 2 items passed, 1056 s``: all 30 of 30 caught (2 equivalent), control 18 of 20 caught (1 equivalent); survivors 94 and 102
+   * - Tile bench on mutated copies
+     - Verilator build of ``corr_tile_tb`` on a copy of ``rtl/`` with one mutant written in by hand
+     - 30: ``BENCH FAIL`` (2 errors, word 257 of dumps C and C again); 92 and 99: ``BENCH PASS``
+   * - Proof of 94
+     - ``sby`` with ``abc pdr`` on the scheduler miter
+     - PASS in 141 s; control mutation FAIL at step 5
+   * - Proof of 102
+     - ``sby`` with ``smtbmc yices``, k-induction of depth 4, on the deskew miter with 16 lanes
+     - PASS in 44 s; control mutation FAIL at step 11 with 4 lanes
+
+Both ``signoff`` runs end in ``SIGNOFF PARTIAL``, because ``--only`` leaves the layout checks out. Lock is N/A in this checkout. The tile's mutant figures count the new bench. Counted with the array bench alone, which is what binds at a release, the tile's draw stays at 96.7% and 90.0%, because an extra bench does not count there.
+
+Four-state check
+----------------
+
+The four-state run now reads one dump after its idle reset: tile 0 with ``R`` = 1 on lane 0, 4,160 samples, one request. ``res_data``, ``res_tile`` and ``res_last`` are judged in every cycle with ``res_valid`` high, and the script fails if that never happens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run, commit d258179
+     - Result
+   * - ``scripts/four_state.sh``, as ``make four-state`` runs it
+     - ``FOUR-STATE PASS``, 58 outputs checked, none unknown, 26 words judged
+   * - ``scripts/four_state.sh tests/cases/xstate_unknown_samples.args``
+     - ``FOUR-STATE FAIL``, ``res_data`` unknown in 25 of 26 words
+   * - ``scripts/four_state.sh tests/cases/xstate_readout_context_unknown.args``
+     - ``FOUR-STATE FAIL``, ``res_req_ready``, ``res_valid``, ``res_data`` and ``res_last`` unknown, 2 words returned
+
+The pass rests on one setting. The readout's two context ``passes`` registers have no reset, and the first word after a request derives its successor from the slot that is written in that same cycle (``issue_tile`` has a bypass for it, ``issue_passes`` has none). Word 0 is followed by word 1 for every ``R``, so the value does not matter in silicon, but in the elaborated netlist the unknown reaches ``rd_valid``, ``res_valid`` and ``res_req_ready`` and stays there. The bench sets both registers to 0 once the core reset has ended, and the third case above shows what happens without that. A bypass or a reset in the RTL would remove the setting.
+
+Not checked
+-----------
+
+- The tile bench has not been run at gate level. This checkout has no synthesized or routed tile, so gatesim was not run.
+- Mutants 92 and 99 were not proved formally, because a proof needs the six memories modelled. The arguments above rest on the project's memory model.
