@@ -41,9 +41,9 @@ signoff-array: array signoff-tile
 
 # Own checks of what the sign-off command leaves out
 include scripts/four_state.mk scripts/scan_shift.mk scripts/flat_timing.mk scripts/check_targets.mk \
-  scripts/exceptions.mk
+  scripts/exceptions.mk scripts/latency_gatesim.mk
 
 scripts: array
-	$(MAKE) --no-print-directory -k four-state scan-shift flat-timing check-targets exceptions
+	$(MAKE) --no-print-directory -k four-state scan-shift flat-timing check-targets exceptions latency-gatesim
 
 signoff: signoff-array scripts

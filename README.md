@@ -46,6 +46,7 @@ You need the tools of the `chip` machine: OpenROAD-flow-scripts in `/opt/orfs` w
 | `make signoff` | Both levels built, the sign-off command run on the tile and then on the top, and the project's own checks below. |
 | `make four-state` | Icarus simulation of the array's RTL from an unknown state: no control output may be unknown after reset. |
 | `make scan-shift` | Trace and Verilator shift of every scan chain of the routed tile and array. |
+| `make latency-gatesim` | Zero-delay Verilator run of the bench's back-to-back readout on the routed array and tile netlists, judged on the readout latency and its spread across the tiles. |
 | `make flat-timing` | OpenSTA on the routed top with all eight tile netlists and their parasitics, each mode at the slow and fast corners. |
 | `make check-targets` | The targets that the sign-off command does not measure: SLVT share, utilization, tile aspect, channel widths and the clock arrival at the port registers. |
 
