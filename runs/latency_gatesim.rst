@@ -44,13 +44,13 @@ The run used the netlists of the earlier signed-off layout, the top's ``final.v`
 
    latency_gatesim: tile: 51591 cells, 6 blocks and memories, 261821 physical cells dropped, 0 instances renamed
    latency_gatesim: array: 54382 cells, 8 blocks and memories, 785464 physical cells dropped, 0 instances renamed
-   latency_gatesim: built in 155 s, largest process 1393 MB
+   latency_gatesim: built in 186 s, largest process 1393 MB
    latency_gatesim:   [7999] back-to-back readout: 8 dumps checked
    latency_gatesim:   FIGURE readout_latency_cycles 6
    latency_gatesim:   FIGURE readout_latency_spread_cycles 0
    latency_gatesim:   FIGURE cycles 7999
    latency_gatesim:   BENCH PASS
-   latency_gatesim: simulated in 1 s, peak memory 10 MB
+   latency_gatesim: simulated in 2 s, peak memory 10 MB
    latency_gatesim: PASS, readout latency 6 cycles, spread 0, 7999 cycles simulated
 
 .. list-table::
@@ -66,7 +66,7 @@ The run used the netlists of the earlier signed-off layout, the top's ``final.v`
      - 0
      - 0
 
-Each of the eight tiles reads 6 cycles, and all eight dumps match the model. The whole test ran, so no shortened variant was needed. The run took 2 minutes 38 seconds in all on 4 threads at a machine load of about 23, almost all of it the build. The simulation of 7,999 cycles took 1 s. Sampled once a second, the build's processes held 3.7 GB at most together in a second build of the same inputs. The same run from seeds 2 to 5 gives the same figures and passes.
+Each of the eight tiles reads 6 cycles, and all eight dumps match the model. The whole test ran, so no shortened variant was needed. The run took 3 minutes 9 seconds in all from an empty build folder, on 4 threads at a machine load of about 26, almost all of it the build. The simulation of 7,999 cycles took 2 s in 10 MB. The largest process of the build held 1.4 GB, and sampled once a second, the build's processes held 3.7 GB at most together (in an earlier build of the same inputs). The same run from seeds 2 to 5 gives the same figures and passes.
 
 Bad inputs
 ----------

@@ -34,6 +34,7 @@ heartbeat() {
 }
 
 mkdir -p "$out"
+rm -f "$out/summary.txt"
 say "$mode"
 
 # Check the tools
