@@ -44,9 +44,42 @@ A copy of the tile's clock-tree script wrote a digest of every instance's master
 Fix
 ---
 
-The mirroring pass is left out of the place and clock-tree stages of both levels (commit 4b004b6). It cut the tile's half-perimeter wire by 2.2% at the clock-tree stage. The tile and the top were rebuilt without it, and the figures in ``runs/signoff.csv`` come from those builds.
+The mirroring pass is left out of the place and clock-tree stages of both levels (commit 4b004b6). It cut the tile's half-perimeter wire by 2.2% at the clock-tree stage. The tile and the top were rebuilt without it, and the figures in ``runs/signoff.csv`` come from those builds. The top's stages carried the same pass and were not checked for it separately; the top was rebuilt once.
 
 Two clean builds without it
 ---------------------------
 
-To be filled from the two clean builds of commit 9f67b35.
+Two clean checkouts of commit 9f67b35, each with an empty build folder, ran ``make -f flow/flow.mk views`` side by side on 10 threads each, beside other runs (the first build's detailed route was killed once when the machine ran out of memory, and ``make`` carried on from its clock-tree database). Every stage database, the netlist and the views came out equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - first build
+     - second build
+   * - ``1_2_yosys.v``
+     - ``c3af07a1...``
+     - ``c3af07a1...``
+   * - ``scan.odb`` to ``scan_stitch.odb``
+     - equal
+     - equal
+   * - ``cts.odb``
+     - ``676a5962...``
+     - ``676a5962...``
+   * - ``route.odb``, ``final.odb``
+     - ``e3e6ed77...``
+     - ``e3e6ed77...``
+   * - ``final.v``
+     - ``3005cbaa...``
+     - ``3005cbaa...``
+   * - ``corr_tile_{slow,fast,typical}.lib``, ``corr_tile.lef``, ``insertion.txt``
+     - equal
+     - equal
+   * - ``final.spef``
+     - differs in its ``*DATE`` line only
+     -
+   * - ``final.gds``
+     - differs in the 178 time stamps of its library and cell headers only
+     -
+
+Both builds give setup +129.0 ps at SS and hold +6.8 ps at FF at the final stage. The first build is the one signed off and used by the top.

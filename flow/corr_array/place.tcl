@@ -121,7 +121,9 @@ puts "place: ports"
 constrain_ports
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 puts "place: global placement"
-global_placement -timing_driven -routability_driven -density $place_density
+# The placer's step bound is kept at 1.04, below its default of 1.05: with the tiles' input-slew limits in their
+# views, the default stopped with a divergence after the routability phase (GPL-0307) and 1.04 converged.
+global_placement -timing_driven -routability_driven -density $place_density -max_phi_coef 1.04
 
 # Report where each block of the spine landed
 proc report_blocks {block} {
