@@ -42,7 +42,7 @@ Every input and output has a register right behind the pin. The budget outside t
 
 Every input but ``clk`` must also arrive with a transition of at most 120 ps (10% to 90%) at every corner. The tile's timing views carry this limit as ``max_transition`` on each input, so your repair buffers the nets to the tile as it does any other load. Their setup and hold constraints at the inputs are tables over the input transition at 5, 30, 60, 90 and 120 ps, each point written from the tile's own timing at that slew, so the top times each pin at the slew it sees.
 
-.. list-table:: Tile timing against the slew at its inputs (views stage, flow of commit TILE_COMMIT)
+.. list-table:: Tile timing against the slew at its inputs (views stage, flow of commit 9f67b35)
    :header-rows: 1
 
    * - Input slew
@@ -50,9 +50,33 @@ Every input but ``clk`` must also arrive with a transition of at most 120 ps (10
      - Hold WNS, SS
      - Setup WNS, FF
      - Hold WNS, FF
-SLEW_ROWS
+   * - 5 ps
+     - +145.5 ps
+     - +10.9 ps
+     - +280.4 ps
+     - +6.8 ps
+   * - 30 ps
+     - +136.2 ps
+     - +17.7 ps
+     - +280.4 ps
+     - +6.8 ps
+   * - 60 ps
+     - +126.2 ps
+     - +24.3 ps
+     - +277.0 ps
+     - +6.8 ps
+   * - 90 ps
+     - +117.8 ps
+     - +29.5 ps
+     - +272.0 ps
+     - +6.8 ps
+   * - 120 ps
+     - +111.4 ps
+     - +32.9 ps
+     - +268.0 ps
+     - +6.8 ps
 
-The figure of 120 ps was chosen from both sides of the pin. Inside the tile, the input paths lose about 0.3 ps of setup slack for every picosecond of input slew at SS, and at 120 ps the tile keeps SLACK_SS ps of setup at SS. Hold at the inputs improves with slew, so a sharp edge is the tile's worst case for hold, which the tables cover. Outside the tile, the spine's drivers reach the tiles over up to about 450 um, from the spine's west end to the far tile column. Without a limit, 515 of the 952 tile input pins in the array saw more than 120 ps at SS after routing, and 283 more than the 320 ps that the kit's cells allow at their own pins (layout of commit 7435142). Repeaters on the top's M4 and M5 tracks hold 120 ps with about one buffer every 100 um, which the spine's rows have room for. A tighter figure would add repeaters on most of the 952 nets, and a looser one would cost the tile its margin for the input paths.
+The figure of 120 ps was chosen from both sides of the pin. Inside the tile, every picosecond of input slew costs the input paths about 0.3 ps of setup at SS, and at 120 ps the tile still keeps +111.4 ps. Hold improves with slew, so a sharp edge is the tile's worst case for hold, and the tables cover it. Outside the tile, without a limit, 515 of the 952 tile input pins of the array saw more than 120 ps at SS on the routed layout of commit 7435142, and 283 more than the kit cells' own limit of 320 ps. With the limit, the top's placement repair inserted 7,776 buffers instead of 6,855, and the spine's cells grew from 19.6% to 20.0% of its rows (flow of commit 34c7bfc). A looser figure would cost the tile more of its input margin, and a tighter one would put repeaters on most of the 952 nets.
 
 The tile's supply pins are its M6 straps (``VDD`` and ``VSS``). The top reaches them with M7 straps. The tile uses M1 to M6 for signals, and nothing of the top may be drawn over it below M7.
 
