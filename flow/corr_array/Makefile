@@ -51,7 +51,8 @@ route_inputs := $(BUILD)/route_global.odb $(DESIGN_DIR)/route.tcl $(COMMON)
 eco_inputs := $(BUILD)/route.odb $(DESIGN_DIR)/eco_extract.tcl $(DESIGN_DIR)/eco.tcl \
   $(ROOT)/flow/common/eco.tcl $(COMMON) $(ROOT)/constraints/$(DESIGN).shift.sdc
 final_inputs := $(BUILD)/eco.odb $(DESIGN_DIR)/final.tcl $(COMMON) $(wildcard $(ROOT)/build/corr_tile/final.gds)
-views_inputs := $(BUILD)/final.odb $(BUILD)/final.spef $(DESIGN_DIR)/views.tcl $(COMMON)
+views_inputs := $(BUILD)/final.odb $(BUILD)/final.spef $(DESIGN_DIR)/views.tcl $(COMMON) \
+  $(TILE_VIEWS)/corr_tile_typical.lib
 
 # Run a stage when the hash of its inputs differs from its stamp
 # $(1) stage, $(2) database that it writes, $(3) command
@@ -117,7 +118,7 @@ final: eco
 
 # Views for the chip, each corner in a session of its own
 views: final
-	$(call run_stage,views,$(BUILD)/views/$(DESIGN).lef,for corner in slow fast; do \
+	$(call run_stage,views,$(BUILD)/views/$(DESIGN).lef,for corner in slow typical fast; do \
 	  export VIEW_CORNER=$$corner && $(OPENROAD) $(DESIGN_DIR)/views.tcl || exit 1; done)
 
 check: place

@@ -5,6 +5,11 @@ source $flow_dir/common/session.tcl
 source $flow_dir/common/views.tcl
 source $flow_dir/corr_array/load.tcl
 
+# Add the typical corner
+# Only this stage times at TT, so the corner stays out of the settings, which every stage reads.
+dict set corners typical TT
+dict set tile_libs typical [file join $tile_dir corr_tile_typical.lib]
+
 # Load one corner only
 # With several corners loaded, every timing view would take the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
@@ -17,9 +22,15 @@ read_db $build_dir/final.odb
 source $platform_dir/setRC.tcl
 read_spef $build_dir/final.spef
 
-# Constrain without driving cells
+# Choose the views folder
+# A run on a layout that it must not write to names a folder of its own.
 set views_dir $build_dir/views
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views_dir [file normalize $::env(VIEWS_DIR)]
+}
 file mkdir $views_dir
+
+# Constrain without driving cells
 set view_sdc $views_dir/$design.views.sdc
 write_view_sdc $func_sdc $view_sdc
 read_sdc $view_sdc
