@@ -6,7 +6,8 @@ SHELL := /bin/bash
 TILE_FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 ARRAY_FLOW := $(MAKE) --no-print-directory -f flow/corr_array/Makefile
 
-.PHONY: test tile-place array-place tile array handoff signoff-tile signoff-array scripts signoff
+.PHONY: test tile-place array-place tile array handoff handoff-check handoff-cases signoff-tile signoff-array \
+  scripts signoff
 
 # Checks run on every landing
 test:
@@ -29,6 +30,15 @@ array: tile
 handoff: array
 	$(ARRAY_FLOW) views
 	scripts/handoff.sh
+	$(MAKE) --no-print-directory handoff-check
+
+# Read the collected views back into their tools, and the array's timing model against flat timing
+handoff-check:
+	scripts/handoff_check.sh
+
+# The same read-back on broken views, each of which must fail
+handoff-cases:
+	scripts/handoff_cases.sh
 
 # Sign-off of each level, the tile first
 # The top's power sources are the bumps that its grid stage lays, kept in signoff/ for the configuration.
