@@ -3,7 +3,6 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
-root=$PWD
 
 # Take the inputs, which a run can point elsewhere
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
