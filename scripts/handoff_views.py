@@ -186,11 +186,7 @@ def check_gds(args):
     except ImportError as error:
         raise CheckError(f"the klayout module is missing: {error}")
     problems = []
-    layout = kdb.Layout()
-    try:
-        layout.read(str(need(args.gds)))
-    except RuntimeError as error:
-        raise CheckError(f"{args.gds} could not be read: {str(error).splitlines()[0]}")
+    layout = read_stream(kdb, args.gds)
     tops = [cell.name for cell in layout.top_cells()]
     print(f"gds: {args.gds}: {layout.cells()} cells, top cells {' '.join(tops)}, dbu {layout.dbu} um")
     if tops != [args.top]:
@@ -230,8 +226,7 @@ def check_gds(args):
         print(f"gds: {placed} placements of {block_name} in {args.top}")
         if placed != int(count):
             problems.append(f"{placed} placements of {block_name}, expected {count}")
-        block = kdb.Layout()
-        block.read(str(need(block_gds)))
+        block = read_stream(kdb, block_gds)
         for source, label in ((layout, args.gds), (block, block_gds)):
             cell = source.cell(block_name)
             if cell is None:
@@ -245,6 +240,15 @@ def check_gds(args):
             problems.append(f"{block_name} differs from {block_gds} in {len(differing)} layers or cells, first "
                             f"{differing[0]}")
     return problems
+
+
+def read_stream(kdb, path):
+    layout = kdb.Layout()
+    try:
+        layout.read(str(need(path)))
+    except RuntimeError as error:
+        raise CheckError(f"{path} could not be read: {str(error).splitlines()[0]}")
+    return layout
 
 
 def census(layout, cell):
