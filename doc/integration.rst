@@ -6,7 +6,7 @@ The array ``corr_array`` is delivered as a hard block for the chip floorplan, an
 Views
 -----
 
-``make handoff`` rebuilds both levels from the repository and collects their views in ``build/handoff/corr_tile`` and ``build/handoff/corr_array``.
+``make handoff`` rebuilds both levels from the repository, collects their views in ``build/handoff/corr_tile`` and ``build/handoff/corr_array`` with their checksums in ``build/handoff/SHA256SUMS``, and then reads every view back with ``make handoff-check``.
 
 .. list-table::
    :header-rows: 1
@@ -17,21 +17,51 @@ Views
    * - Layout
      - ``final.gds`` with the kit's cell layouts merged, the array's with the tile's own stream. The memories are black boxes.
    * - Netlist
-     - ``final.v``, with the scan chains stitched
+     - ``final.v``, with the scan chains stitched. It also lists the fillers and taps, which have no timing model.
    * - Parasitics
      - ``final.spef``, extracted with the kit's rules
    * - Placement
      - ``final.def``
    * - Constraints
-     - ``<level>.func.sdc`` and ``<level>.shift.sdc``
+     - ``<level>.func.sdc`` and ``<level>.shift.sdc``, with the port budgets counted from the mean clock arrival at the port registers
    * - Abstracts
-     - ``corr_tile.lef`` and ``corr_array.lef``
+     - ``corr_tile.lef`` and ``corr_array.lef``, each with its outline, its signal pins, its supply straps as the ``VDD`` and ``VSS`` pins, and an obstruction over every layer that it uses
    * - Timing models
-     - ``corr_tile_{slow,fast,typical}.lib`` and ``corr_array_{slow,fast}.lib``, each written in a session with its corner alone and without a driving cell on the clock port
+     - ``corr_tile_{slow,typical,fast}.lib`` and ``corr_array_{slow,typical,fast}.lib``, each written in a session with its corner alone and without a driving cell on the clock port. The array's typical model is timed on the kit's TT cells and the tile's typical model.
    * - Tile insertion delay
      - ``insertion.txt``, the tile's clock arrival at its registers and at its port registers for each corner
    * - Tile pin order
      - ``pin_order.txt``
+
+The abstract writer carries the supply straps of each level's top layer as its ``VDD`` and ``VSS`` pins, so no separate power view is needed. The pins and obstructions of the two abstracts are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Signal pins
+     - Supply pins
+     - Obstructed layers
+   * - ``corr_tile``
+     - 271 on M5, bottom edge
+     - 31 ``VDD`` and 31 ``VSS`` straps on M6
+     - M1 to M6
+   * - ``corr_array``
+     - 438 on M4, west and east edges
+     - 86 ``VDD`` and 87 ``VSS`` straps on M9
+     - M1 to M9
+
+Each timing model has one clock-to-output arc for each output, taken from the latest path. Time the hold of your paths from the array's outputs on the array's netlist and parasitics, because an output can switch much earlier than the model says. The models are also written without the 5% derates of the constraints, so derate them in your timing as you derate your own cells. They list ``VDD`` and ``VSS`` as plain input pins without a capacitance, which you can leave unconnected in a timing netlist.
+
+The read-back reads each view into a tool that consumes it, and fails on an error, on a warning of a missing object or on a missing file:
+
+* The streams are read into KLayout. Each must hold its level as the only top cell, span the die, leave no cell empty but the memories, and the array's copy of the tile must match the tile's own stream.
+* The abstracts are compared with the layouts' pins and straps, and read into OpenROAD with the netlist of the next level up (the array's netlist for the tile, and a netlist of an empty chip for the array), which must link with every pin of the block connected.
+* The netlists, parasitics, timing models and constraints of each corner and mode are read into OpenSTA at the level that consumes them, and the worst setup and hold paths are reported.
+* The array's slow and fast models are compared at every port with flat timing of the routed top with the eight routed tiles and their parasitics, without derates as in the models. The setup and hold at each input and the clock-to-output at each output must agree within 5 ps, which is the array's smallest signed-off margin (hold at FF).
+
+On the signed-off layout (flow of 7435142) the models agree exactly at every input that ends on a register of the top, but they fail the comparison at two groups of ports. At the 40 scan inputs that feed the tiles directly, setup and hold differ from flat timing by up to 52 ps at SS, because those nets reach the tiles with slews of up to 757 ps and the tile's views give their constraints only up to 120 ps. At the outputs other than the scan outputs, the clock-to-output stands 8 to 26 ps later than flat timing at SS and 4 to 12 ps later at FF, and at the scan outputs it is off by up to 18 ps. For these ports, take the timing from the array's netlist and parasitics until the models are rewritten.
 
 Tile
 ----

@@ -1,0 +1,264 @@
+Hand-off views
+==============
+
+The hand-off views were collected and read back from the earlier signed-off layout: the tile's routed layout of 13:24 (flow of 7e3f234, SIGNOFF PASS at 4b1ecee) with its views of the flow of 4b004b6 (120 ps input-slew budget), and the array's ``final.odb`` of 18:13 with its SPEF, netlist, DEF and stream (flow of 7435142, SIGNOFF PASS at 7435142). The array's build folder was being rebuilt by another run at the same time, so its five final files and the tile's views were copied first, and the copies' SHA-256 sums were checked equal to the folder's. Every figure below comes from those copies.
+
+Commands
+--------
+
+The array's views were written at commit 8b4624d, one OpenROAD session a corner, into a folder of their own (``ARRAY_COPY`` and ``ARRAY_VIEWS`` stand for the copy and that folder):
+
+.. code-block:: sh
+
+   for corner in slow typical fast; do
+     BUILD_DIR=$ARRAY_COPY VIEWS_DIR=$ARRAY_VIEWS TILE_VIEWS=$TILE_VIEWS THREAD_COUNT=4 VIEW_CORNER=$corner \
+       openroad -no_init -no_splash -threads 4 -exit flow/corr_array/views.tcl
+   done
+   ARRAY_BUILD=$ARRAY_COPY ARRAY_VIEWS=$ARRAY_VIEWS TILE_VIEWS=$TILE_VIEWS scripts/handoff.sh
+   make handoff-check      # commit c404664, 22 min 30 s
+   make handoff-cases      # commit cc95703
+
+``make handoff`` was not run as a whole, because its prerequisites would have rebuilt both levels in the layouts' own folders. Its views stage was run by hand as above, and its collection and read-back are the two scripts that it calls. The first collection listed its own checksum file in ``SHA256SUMS``. It was run again after the read-back with that mended, and every view came out with the same checksum.
+
+Each views session took about a minute and 2 GB. Timed in the session on the tiles' views and without driving cells, the array read as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - slow
+     - -2.0
+     - +12.0
+   * - typical
+     - +196.3
+     - +7.7
+   * - fast
+     - +289.5
+     - -0.4
+
+The array was signed off with the tile's views from before the input-slew budget, so these figures differ from its sign-off (setup +9.6 ps, hold +5.0 ps). With the driving cells of the constraints, the read-back below gives the array -16.5 ps of setup at SS, on ``scan_in[31]`` into ``u_tile3``, and +5.0 ps of hold at FF.
+
+Read-back
+---------
+
+``make handoff-check`` ended with ``handoff-check: 29 passed, 2 failed`` and ``handoff check: FAIL``. Every read-back passed, and the two failures are the comparison of the array's models with flat timing, described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 46 20
+
+   * - Read-back
+     - Tool
+     - What it read
+     - Result
+   * - ``files``
+     - shell
+     - the 22 views of both levels
+     - pass
+   * - ``gds.corr_tile``
+     - KLayout
+     - ``final.gds``: 179 cells, ``corr_tile`` the only top cell, spanning the 128.736 x 166.860 um die, empty cells ``fakeram_256x64`` and ``fakeram_256x128`` only
+     - pass
+   * - ``gds.corr_array``
+     - KLayout
+     - ``final.gds``: 219 cells, ``corr_array`` the only top cell, spanning the 555.744 x 403.920 um die, 8 placements of ``corr_tile``, whose 1,246,879 shapes and placements match the tile's stream
+     - pass
+   * - ``abstract.corr_tile``
+     - Python
+     - ``corr_tile.lef`` against the DEF: outline, 273 pins with their shapes, 271 signal pins on M5, 31 ``VDD`` and 31 ``VSS`` shapes on M6 covering all 31 straps of each, obstructions on M1 to M6, where the DEF routes
+     - pass
+   * - ``abstract.corr_array``
+     - Python
+     - ``corr_array.lef`` against the DEF: outline, 440 pins, 438 signal pins on M4, 86 ``VDD`` and 87 ``VSS`` shapes on M9 covering all 86 and 87 straps, obstructions on M1 to M9
+     - pass
+   * - ``lef.tile``
+     - OpenROAD
+     - the kit's LEFs and SS Liberty with the memories, ``corr_tile`` ``final.v``, linked with 313,418 instances
+     - pass
+   * - ``lef.array``
+     - OpenROAD
+     - the kit's cells, ``corr_tile.lef`` and ``corr_tile_slow.lib``, ``corr_array`` ``final.v``, linked with 839,854 instances, the 271 signal pins of each of the 8 tiles connected
+     - pass
+   * - ``lef.chip``
+     - OpenROAD
+     - ``corr_array.lef`` and ``corr_array_slow.lib`` with a generated netlist of an empty chip, all 438 signal pins connected
+     - pass
+   * - ``sta.<level>.<corner>.<mode>``
+     - OpenSTA
+     - 18 sessions, below
+     - pass
+   * - ``flat.slow``, ``flat.fast``
+     - OpenSTA
+     - the flat array, 1,690 port figures each, measured in 227 and 221 s after loading
+     - pass
+   * - ``compare.slow``, ``compare.fast``
+     - Python
+     - the array's models against the flat figures
+     - FAIL
+
+The OpenSTA sessions read, at each level, the libraries that its consumer reads, the netlist, the level's SPEF (except at the chip level), and the mode's constraints, and reported the worst paths. The tile level reads the tile's constraints, the array level the tile's timing model with the array's constraints, and the chip level the array's timing model with the array's constraints.
+
+.. list-table:: Worst slack (ps) of the read-back sessions
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Func setup
+     - Func hold
+     - Shift setup
+     - Shift hold
+   * - tile
+     - slow
+     - +127.5
+     - +7.6
+     - +7,652.2
+     - +39.3
+   * - tile
+     - typical
+     - +230.4
+     - +11.0
+     - +7,754.9
+     - +23.1
+   * - tile
+     - fast
+     - +271.8
+     - +6.5
+     - +7,808.2
+     - +11.7
+   * - array
+     - slow
+     - -16.5
+     - +12.0
+     - +852.4
+     - +29.7
+   * - array
+     - typical
+     - +177.9
+     - +10.3
+     - +897.5
+     - +19.9
+   * - array
+     - fast
+     - +266.0
+     - +5.0
+     - +925.9
+     - +5.0
+   * - chip
+     - slow
+     - +120.3
+     - +144.8
+     - +7,221.6
+     - +144.8
+   * - chip
+     - typical
+     - +283.8
+     - +99.1
+     - +7,378.4
+     - +99.1
+   * - chip
+     - fast
+     - +348.5
+     - +74.6
+     - +7,469.2
+     - +74.6
+
+Broken views
+------------
+
+``make handoff-cases`` ran the read-back on a copy of the hand-off with one view swapped for a file of ``tests/cases/handoff``, or left out, and ended with ``handoff-cases: 5 passed, 0 failed``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Broken view
+     - Read-back
+     - Result
+   * - ``corr_tile_truncated.lef`` as ``corr_tile.lef``
+     - ``lef.array``
+     - FAIL, ``[ERROR ODB-0292] LEF data from .../corr_tile.lef is discarded due to errors``; ``abstract.corr_tile`` failed as well (no ``END LIBRARY`` line)
+   * - ``corr_array_slow_syntax.lib`` as ``corr_array_slow.lib``
+     - ``sta.chip.slow.func``
+     - FAIL, ``Error: 164 .../corr_array_slow.lib line 45, syntax error``
+   * - ``corr_array_missing_port.sdc`` as ``corr_array.func.sdc``
+     - ``sta.array.slow.func``
+     - FAIL, ``Warning 366: corr_array.func.sdc line 6, port 'lane_valid[16]' not found.``
+   * - ``corr_tile_truncated.gds`` as the tile's ``final.gds``
+     - ``gds.corr_tile``
+     - FAIL, ``Unexpected end-of-file (position=6138, record number=474, ...)``
+   * - ``corr_array_typical.lib`` left out
+     - ``files``, ``sta.chip.typical.func``
+     - FAIL, ``missing file .../corr_array_typical.lib``
+
+The truncated stream is the first 6,144 bytes of the tile's ``final.gds``. In the first run of the cases, the array's stream check read the same truncated tile stream and stopped with a Python traceback. It still failed, but without a FAIL line, so that path was mended at cc95703 and the cases were run again.
+
+Timing models against flat timing
+---------------------------------
+
+Each flat session loads the tile netlist into all eight tiles with the tile's SPEF, the top netlist with its SPEF, and the array's functional constraints without the driving cells, as the views stage writes them. It then measures every port path as the model writer counts it. At an input, setup is the data delay from the port less the capture clock's delay plus the register's setup, and hold is the capture clock's delay less the data delay plus the hold, the worst over the endpoints of each clock. At an output, the figure is the arrival from the launching edge at the load of the constraints (5 fF, or 10 fF on ``res_*``), where the model's table is interpolated.
+
+The models are written without the constraints' derates. The slow model gives ``ahb_hready`` a setup of 543.1 ps. Its worst path in the array's own timing has 827.6 ps of data delay, 250.1 ps of capture clock delay and 18.2 ps of setup with the 5% derates, which gives 595.7 ps, and exactly 543.1 ps without them. The flat sessions therefore remove the derates before they measure. Ports under a max-delay exception (``rst_n``) are left out, because the model counts their paths against the capture clock's latency, which the exception ignores.
+
+The tolerance is 5 ps. The array's thinnest signed-off margin is its hold slack of +5.0 ps at FF, so a larger model error could pass a chip path at the array's boundary that flat timing fails.
+
+.. list-table:: Model less flat timing (ps), ``make handoff-check`` at c404664
+   :header-rows: 1
+   :widths: 22 10 10 14 14 14
+
+   * - Ports
+     - Check
+     - Arcs
+     - Slow, mean
+     - Slow, range
+     - Fast, range
+   * - other inputs, all ending in the top
+     - setup, hold
+     - 302 each
+     - 0.0
+     - 0.0
+     - 0.0
+   * - scan inputs
+     - setup
+     - 96
+     - +13.4
+     - 0.0 to +50.0
+     - 0.0 to +23.5
+   * - scan inputs
+     - hold
+     - 96
+     - -14.5
+     - -51.9 to 0.0
+     - -24.7 to 0.0
+   * - outputs other than scan
+     - clock-to-output
+     - 350
+     - +19.7
+     - +7.5 to +25.8
+     - +3.9 to +11.8
+   * - scan outputs
+     - clock-to-output
+     - 96
+     - +2.0
+     - -11.4 to +17.6
+     - -6.7 to +8.2
+
+Every one of the 1,242 model arcs outside ``rst_n`` found its flat path, and no flat path lacked an arc. Beyond 5 ps were 80 setup, 80 hold and 407 clock-to-output arcs at SS, and 40, 47 and 353 at FF, so both comparisons failed.
+
+The 80 input arcs of each check beyond 5 ps at SS are the 40 scan inputs whose chains enter a tile first, both edges of each. The other 8 chains start in the top and match exactly. The top's nets to those tile pins are long, and in the array's own timing ``scan_in[33]`` reaches ``u_tile3/scan_in[3]`` with a slew of 757.0 ps after 237.2 ps of wire. The tile's views tabulate their constraints only up to 120 ps, so the model's figures there rest on extrapolation far beyond the tables, while flat timing follows the real edge into the tile. The array was built before the 120 ps budget, and these nets break it.
+
+The clock-to-output tables stand above the array's own timing as well as above flat timing. For ``res_data[9]``, the array's own timing without derates gives 758.8 ps at 10 fF and 807.4 ps at 30 fF, the same as flat timing at 10 fF, while the model's table gives 784.3 and 835.3 ps there. Its driver is a BUFx2 with a 25.9 ps input slew and 0.5 fF of wire. The cause inside the model writer was not found.
+
+The model holds one clock-to-output arc for each output, the latest. The earliest arrival at an output came up to 286.7 ps before it at SS (``ahb_hreadyout``) and 156.6 ps at FF.
+
+A development run of the slow session with the derates left in (same layout and views, before c404664) read the model below flat timing on every arc: by 17.9 to 44.5 ps of hold and 23.4 to 52.6 ps of setup at the inputs that end in the top, and by 10.9 to 29.9 ps of clock-to-output at the outputs other than scan.
+
+Open
+----
+
+* The comparison fails at SS and FF. The models must be rewritten after the top meets the tile's input-slew budget, and the output tables' excess must be explained, before they can replace flat timing at the scan inputs and the outputs.
+* The models carry no derate. The integration notes tell the chip to derate them.
+* The array's setup at SS on the current tile views is -16.5 ps, and the views session reads -0.4 ps of hold at FF. Both come from the tile views being newer than the array's sign-off.
+* The typical model was read back in OpenSTA but not compared with flat timing. The clock tree arcs of the clock pins were not compared.
+* ``make handoff`` was not run end to end on a clean build.
