@@ -61,7 +61,7 @@ The read-back reads each view into a tool that consumes it, and fails on an erro
 * The netlists, parasitics, timing models and constraints of each corner and mode are read into OpenSTA at the level that consumes them, and the worst setup and hold paths are reported.
 * The array's slow and fast models are compared at every port with flat timing of the routed top with the eight routed tiles and their parasitics, without derates as in the models. The setup and hold at each input and the clock-to-output at each output must agree within 5 ps, which is the array's smallest signed-off margin (hold at FF).
 
-On the signed-off layout (flow of 7435142) the models agree exactly at every input that ends on a register of the top, but they fail the comparison at two groups of ports. At the 40 scan inputs that feed the tiles directly, setup and hold differ from flat timing by up to 52 ps at SS, because those nets reach the tiles with slews of up to 757 ps and the tile's views give their constraints only up to 120 ps. At the outputs other than the scan outputs, the clock-to-output stands 8 to 26 ps later than flat timing at SS and 4 to 12 ps later at FF, and at the scan outputs it is off by up to 18 ps. For these ports, take the timing from the array's netlist and parasitics until the models are rewritten.
+On the signed-off layout (flow of 7435142) the models agree exactly at every input that ends on a register of the top, but they fail the comparison at two groups of ports. At the 40 scan inputs that feed the tiles directly, setup and hold differ from flat timing by up to 52 ps at SS, because those nets reach the tiles with slews as high as 757 ps (``u_tile3/scan_in[3]`` at SS), while the tile's views give their constraints only up to 120 ps. At the outputs other than the scan outputs, the clock-to-output stands 8 to 26 ps later than flat timing at SS and 4 to 12 ps later at FF, and at the scan outputs it is off by up to 18 ps. For these ports, take the timing from the array's netlist and parasitics until the models are rewritten.
 
 Tile
 ----
