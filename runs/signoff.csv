@@ -20,15 +20,15 @@ corr_tile,bench_cycles,30051
 corr_tile,bench_pass_gap_cycles,10
 corr_tile,bench_readout_latency_cycles,6
 corr_tile,bench_readout_latency_spread_cycles,0
-corr_tile,cell_area_um2,6727.91
+corr_tile,cell_area_um2,6727.55
 corr_tile,core_area_um2,20847.1
 corr_tile,die_area_um2,21480.9
 corr_tile,excepted_endpoints,0
 corr_tile,exceptions,4
-corr_tile,hold_slack_ns,0.006541
+corr_tile,hold_slack_ns,0.006761
 corr_tile,period_ns,1
-corr_tile,power_mw,37.5021
-corr_tile,setup_slack_ns,0.127076
+corr_tile,power_mw,37.5017
+corr_tile,setup_slack_ns,0.131763
 corr_tile,synth_cells,44308
 corr_tile,timed_endpoints,26870
-corr_tile,wire_length_um,207816
+corr_tile,wire_length_um,207953
