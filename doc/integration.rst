@@ -108,13 +108,542 @@ Every input but ``clk`` must also arrive with a transition of at most 120 ps (10
 
 The figure of 120 ps was chosen from both sides of the pin. Inside the tile, every picosecond of input slew costs the input paths about 0.3 ps of setup at SS, and at 120 ps the tile still keeps +111.4 ps. Hold improves with slew, so a sharp edge is the tile's worst case for hold, and the tables cover it. Outside the tile, without a limit, 515 of the 952 tile input pins of the array saw more than 120 ps at SS on the routed layout of commit 7435142, and 283 more than the kit cells' own limit of 320 ps. With the limit, the top's placement repair inserted 7,776 buffers instead of 6,855, and the spine's cells grew from 19.6% to 20.0% of its rows (flow of commit 34c7bfc). A looser figure would cost the tile more of its input margin, and a tighter one would put repeaters on most of the 952 nets.
 
-The tile's supply pins are its M6 straps (``VDD`` and ``VSS``). The top reaches them with M7 straps. The tile uses M1 to M6 for signals, and nothing of the top may be drawn over it below M7.
+Array ports
+-----------
 
-The tile's ten scan chains enter on ``scan_in[9:0]`` and leave on ``scan_out[9:0]``. Each holds at most 800 flops, and the flops' inverting outputs make every chain invert. In the array, chain ``k`` of the upper tile of column ``c`` feeds chain ``k`` of the lower tile of that column, and the pair forms top chain ``10c + k``.
+The array's ports are grouped by interface below. Their function is specified in *Interface of the correlator array*, section Array ports.
 
-Array
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 8 14 16
+
+   * - Interface
+     - Ports
+     - Dir
+     - Clock
+     - Edge
+   * - Sample lanes
+     - ``lane_sample[63:0]``, ``lane_valid[15:0]``, ``lane_blank[15:0]``
+     - in
+     - ``clk``
+     - west
+   * - AHB-Lite
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - ``hclk``
+     - west
+   * - AHB-Lite
+     - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     - ``hclk``
+     - west
+   * - Readout
+     - ``res_req_valid``, ``res_req_tile[2:0]``, ``res_ready``
+     - in
+     - ``clk``
+     - east
+   * - Readout
+     - ``res_req_ready``, ``res_pending[7:0]``, ``res_valid``, ``res_data[127:0]``, ``res_tile[2:0]``, ``res_last``
+     - out
+     - ``clk``
+     - east
+   * - Clocks
+     - ``clk``, ``hclk``
+     - in
+     -
+     - west
+   * - Resets
+     - ``rst_n``
+     - in
+     - asynchronous
+     - west
+   * - Resets
+     - ``hresetn``
+     - in
+     - ``hclk``
+     - west
+   * - Test
+     - ``scan_en``, ``test_mode``
+     - in
+     - both
+     - west
+   * - Test
+     - ``scan_in[45:0]``, ``scan_out[45:0]``
+     - in, out
+     - ``clk``
+     - west
+   * - Test
+     - ``scan_in[47:46]``, ``scan_out[47:46]``
+     - in, out
+     - ``hclk``
+     - west
+
+Floorplan
+---------
+
+The die measures 555.744 x 403.920 um. The eight tiles stand in two rows of four around the spine. The upper row is placed as drawn (R0), and the lower row is mirrored about the x axis (MX), so the pins of every tile face the spine. Coordinates below are in um from the die's lower left corner.
+
+.. list-table:: Tile placement
+   :header-rows: 1
+
+   * - Column
+     - x
+     - Upper row, R0, y 231.930 to 398.790
+     - Lower row, MX, y 5.130 to 171.990
+   * - 0
+     - 6.048 to 134.784
+     - ``u_tile0``
+     - ``u_tile4``
+   * - 1
+     - 144.336 to 273.072
+     - ``u_tile1``
+     - ``u_tile5``
+   * - 2
+     - 282.624 to 411.360
+     - ``u_tile2``
+     - ``u_tile6``
+   * - 3
+     - 420.912 to 549.648
+     - ``u_tile3``
+     - ``u_tile7``
+
+The channels between the tiles of a row are 9.552 um wide, and they are blocked and hold no cells. The spine fills the 59.940 um between the two rows. Its cell rows run from y 174.420 to 229.500, which keeps them clear of the tiles' power-grid halo. The lane deskew, crossbar and register file sit at its west end, the scheduler in the middle, and the readout controller with the output registers at its east end.
+
+The 291 ports of the west edge (x = 0) and the 147 readout ports of the east edge (x = 555.744) lie within the height of the spine's rows, y 174.420 to 229.500. The pin placer orders them along each edge for short wires inside the array, so the pins of one interface are not grouped. Take each pin's position from the abstract of the delivered layout. Your nets reach the array only at these two edges, because the array obstructs every layer over its whole area.
+
+Clocks
+------
+
+``clk`` runs the lanes, the scheduler, the tiles and the readout. ``hclk`` runs the AHB-Lite slave and the staged settings. The two clocks are asynchronous. Every path between them stays inside the array and ends on a synchronizer or on a bundle that is held while its request is synchronized, so your timing needs no relation between them.
+
+.. list-table:: Clocks, as in the constraints and the sign-off limits
+   :header-rows: 1
+
+   * - Clock
+     - Period, functional
+     - Period, shift
+     - Setup uncertainty, functional
+     - Setup uncertainty, shift
+     - Hold uncertainty
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps
+     - 50 ps
+     - 10 ps
+   * - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - 50 ps
+     - 50 ps
+     - 10 ps
+
+Each clock has a tree of its own in the top, which starts at its port on the west edge. The ``clk`` tree has two parts. The register tree clocks the top's own registers, and a trunk laid as an H-tree along the middle of the spine reaches the ``clk`` pins of the tiles, where each tile's own tree takes over. The trunk is balanced so that the port registers of the top and of every tile see the same mean arrival.
+
+The port budgets count from the mean clock arrival over the top's own registers, the first row of the table below. Your clock tree must therefore reach the array's ``clk`` pin earlier than your own registers that exchange data with the array, by that insertion delay, as it would for a macro with its own tree. The same holds for ``hclk``. The mean over all registers, tiles included, is given for chip timing that reads the array's netlists and parasitics instead of its timing models.
+
+.. list-table:: Mean clock arrival behind the clock pins (flat timing of the final layout, @INSERTION_RUN@)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS (ps)
+     - FF (ps)
+   * - ``clk``
+     - The top's own registers, the reference of the port budgets
+     - @CLK_TOP_SS@
+     - @CLK_TOP_FF@
+   * - ``clk``
+     - All registers of the array, tiles included
+     - @CLK_ALL_SS@
+     - @CLK_ALL_FF@
+   * - ``hclk``
+     - The top's registers (no tile register is on ``hclk``)
+     - @HCLK_SS@
+     - @HCLK_FF@
+
+The functional and the shift mode time the same trees. On the earlier layout, flat timing gave identical arrivals in both modes (flow of commit 7435142, ``make flat-timing``), so the table holds for the shift mode too.
+
+Port budgets
+------------
+
+The constraints describe your side of each port by an input or output delay, counted from the clock edge at the register that lies nearest the mean arrival of the table above. An input delay means that the data must reach the pin no later than that time after the edge. An output delay is the time that your path and your register's setup take before the next edge. Every minimum delay is 0, so an input must be held until the edge at the array's registers, and an output changes no earlier than that edge. The constraints drive every input with a ``BUFx2_ASAP7_75t_R`` (pin ``Y``) in both modes.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+   * - ``lane_sample``, ``lane_valid``, ``lane_blank``
+     - ``clk``
+     - 0.40 ns
+     -
+     - 5 fF
+   * - ``res_req_valid``, ``res_req_tile``, ``res_ready``
+     - ``clk``
+     - 0.45 ns
+     -
+     - 10 fF
+   * - ``res_req_ready``, ``res_pending``, ``res_valid``, ``res_data``, ``res_tile``, ``res_last``
+     - ``clk``
+     -
+     - 0.45 ns
+     - 10 fF
+   * - AHB-Lite inputs
+     - ``hclk``
+     - 1.0 ns
+     -
+     - 5 fF
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - ``hclk``
+     -
+     - 1.0 ns
+     - 5 fF
+   * - ``hresetn``
+     - ``hclk``
+     - 0.5 ns
+     -
+     -
+   * - ``scan_in[45:0]``, ``scan_out[45:0]``
+     - ``clk``
+     - 0.1 ns
+     - 0.1 ns
+     - 5 fF
+   * - ``scan_in[47:46]``, ``scan_out[47:46]``
+     - ``hclk``
+     - 0.1 ns
+     - 0.1 ns
+     - 5 fF
+   * - ``scan_en``, ``test_mode``
+     -
+     - held at 0
+     -
+     - 5 fF on ``scan_en``
+
+``hresetn`` gets half the fabric period, because its path into the synchronizers is bounded by one core period counted from the ``hclk`` edge. ``rst_n`` has no budget against a clock. Its paths to the reset synchronizers are bounded to 1.0 ns without clock latency and have no hold check, because it is asserted asynchronously. The scan ports get a nominal 0.1 ns in this mode, because the tester holds them, and their paths inside the array are timed against the full period.
+
+.. list-table:: Shift mode
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+   * - ``scan_in[45:0]``, ``scan_out[45:0]``
+     - ``clk``
+     - 2.0 ns
+     - 2.0 ns
+     - 5 fF
+   * - ``scan_in[47:46]``, ``scan_out[47:46]``
+     - ``hclk``
+     - 2.0 ns
+     - 2.0 ns
+     - 5 fF
+   * - ``scan_en``, ``test_mode``, ``rst_n``
+     -
+     - held (see Scan test)
+     -
+     -
+   * - Lanes, readout, AHB-Lite, ``hresetn``
+     -
+     - as in the functional mode
+     - as in the functional mode
+     - as in the functional mode
+
+Resets
+------
+
+Each clock domain has a reset of its own. Both are asserted asynchronously. ``rst_n`` is released through the array's own synchronizer, and ``hresetn`` must be released in step with ``hclk``, as AMBA requires. The functional flops of both domains use synchronous reset, because the kit's scan flops have none, so each clock must run while its reset is low. The two resets can be asserted alone or together. Their order of release does not matter, because a core flag decides whether a fabric reset reloads the register file from the core or the core fetches the settings from the register file (*Correlator array plan*, section Clocks, resets and crossings).
+
+Core reset
+~~~~~~~~~~
+
+You can assert ``rst_n`` at any time, without reference to ``clk``. It clears the two-stage synchronizer at once, and the synchronizer's output reaches every unit of the spine and every tile through a reset flop of its own. Each tile registers it once more behind its pin. Hold ``rst_n`` low for at least four ``clk`` cycles. Its release needs no alignment to ``clk``.
+
+.. list-table:: Core reset, in rising edges of ``clk`` after the change of ``rst_n``
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - ``rst_n`` falls
+     - ``rst_n`` rises
+   * - at once
+     - Synchronizer output low
+     -
+   * - 1
+     - Reset flops of the spine low
+     - First synchronizer stage high
+   * - 2
+     - Spine units in reset. ``res_req_ready`` and ``res_valid`` low, ``res_pending`` cleared
+     - Synchronizer output high
+   * - 3
+     - Tile registers in reset
+     - Spine units released
+   * - 4
+     -
+     - ``res_req_ready`` high, tiles released
+
+If ``rst_n`` rises close to a ``clk`` edge, the release can take one edge more.
+
+After the release the core fetches one full copy of the staged settings, and the scheduler stays idle until it has arrived. ``COMMIT`` then reads CORE_READY. The lanes stay out of lock until the next ALIGN. During the core reset the AHB-Lite slave keeps working, keeps the staged settings and reads CORE_RESET in ``COMMIT``. A COPY written while CORE_RESET is set starts no copy, since the core fetches the settings by itself after the reset.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``hresetn`` drives the fabric's flops directly, without a synchronizer. They take the reset at the next rising edge of ``hclk``. Hold it low for at least one ``hclk`` cycle, and release it within its input budget after an ``hclk`` edge. It also clears at once the fabric's synchronizers of the core's handshake flags. The core sees the fabric reset through a fabric flop and a two-stage synchronizer, and a copy in flight is cancelled at both ends.
+
+The slave accepts a transfer in the first ``hclk`` cycle after the release. If the core holds a full copy of the settings, the register file is reloaded from it, and every transfer gets wait states until the reload is complete and for one cycle more. Otherwise the register file keeps its reset values, and the core fetches a copy of them.
+
+Outputs during reset
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Ports
+     - ``rst_n`` low
+     - ``hresetn`` low
+   * - ``res_req_ready``, ``res_valid``
+     - Low from the second ``clk`` edge. Words in flight are dropped.
+     - Normal operation
+   * - ``res_pending``
+     - Cleared at the second ``clk`` edge. Completed dumps are lost.
+     - Normal operation
+   * - ``res_data``, ``res_tile``, ``res_last``
+     - Not reset. They keep their last value and are valid only with ``res_valid``.
+     - Normal operation
+   * - ``ahb_hreadyout``
+     - Normal operation
+     - High from the first ``hclk`` edge. After the release, low in the wait states of the reload.
+   * - ``ahb_hrdata``
+     - Normal operation
+     - Not reset. Valid only in the data phase of a read.
+   * - ``ahb_hresp``
+     - Always 0 (OKAY)
+     - Always 0 (OKAY)
+   * - ``scan_out``
+     - The last flop of each chain. No function outside scan test.
+     - As for ``rst_n``
+
+The readout's two context registers that hold the pass count of a returned dump have no reset. In silicon and in two-state simulation their old value is never used. A four-state simulation of your chip, however, carries their unknown into ``res_valid`` and ``res_req_ready`` after the first request. To avoid that, deposit 0 on ``u_readout.g_context[0].passes`` and ``u_readout.g_context[1].passes`` once the core reset has ended, as the project's own four-state testbench does.
+
+Scan test
+---------
+
+Scan is muxed-D with the kit's scan flops. ``scan_en`` selects shift, and ``test_mode`` opens the tiles' clock gates and bypasses the reset synchronizers, so that ``rst_n`` reaches the registers without the synchronizer's two cycles. For a load or an unload, hold the array as follows:
+
+.. list-table:: Shift conditions
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Port
+     - Held at
+     - Effect
+   * - ``scan_en``
+     - 1
+     - Every scan flop takes its scan input, and every clock gate is open
+   * - ``test_mode``
+     - 1
+     - Reset synchronizers bypassed, every tile flop clocked
+   * - ``rst_n``
+     - 1
+     - No register is reset while the chains move
+   * - ``clk``, ``hclk``
+     - running
+     - Shift clocks, each at the shift period of the clock table
+
+Chain ``k`` of a tile enters on ``scan_in[k]`` and leaves on ``scan_out[k]`` of the tile. In the array, chain ``k`` of the upper tile of column ``c`` feeds chain ``k`` of the lower tile of that column, and the pair forms top chain ``10c + k``. The top's own flops are stitched after placement in the order of their location, and the flops of each domain are cut into chains of equal length, to within one flop. The synchronizer flops have an asynchronous reset and no scan twin, so they are on no chain. Every scan flop passes its inverted output (``QN``) to the next scan input, so a chain returns its data inverted when its length is odd.
+
+.. list-table:: Scan chains (lengths of the final layout, @SCAN_RUN@)
+   :header-rows: 1
+   :widths: 18 22 12 48
+
+   * - Level
+     - Chains
+     - Clock
+     - Flops per chain
+   * - ``corr_tile``
+     - 0 to 9
+     - ``clk``
+     - @CHAIN_TILE@, the same in every chain, at most 800 by design
+   * - ``corr_array``
+     - 0 to 39, through the tiles
+     - ``clk``
+     - @CHAIN_ARRAY_TILES@, two tile chains in series
+   * - ``corr_array``
+     - 40 to 45, the top's ``clk`` flops
+     - ``clk``
+     - @CHAIN_ARRAY_CLK@
+   * - ``corr_array``
+     - 46 and 47, the top's ``hclk`` flops
+     - ``hclk``
+     - @CHAIN_ARRAY_HCLK@
+
+In capture (``scan_en`` low, ``test_mode`` high) every tile flop is clocked, while the top's clock gates follow their functional enables. Neither mode of the constraints describes capture with ``test_mode`` high, so an at-speed capture needs constraints of its own. In functional operation, hold ``scan_en`` and ``test_mode`` low.
+
+Power
 -----
 
-Streams, AHB-Lite, clocks, resets and test ports enter on the west edge at the spine, and the readout port leaves on the east edge at the spine. The array uses M1 to M7 for signals, and M8 and M9 carry power only. Its supply pins are its M9 straps (1.6 um wide, every 6.25 um for each rail), and the static drop was budgeted for a 16 um bump every 50 um on each rail, with the ground lattice half a pitch off the supply lattice. The bump positions are given in the sign-off configuration (``signoff/corr_array.bumps.toml``, written by the grid stage).
+The array is fed from the chip's flip-chip bumps, which land directly on its M9 straps. The grid of each level is as follows.
 
-The port budgets of the array count from the mean clock arrival at its port registers, so the chip must allow for the array's clock insertion delay between its ``clk`` pin and those registers. On the signed-off layout with its extracted parasitics (``make flat-timing``, flow of commit 7435142), the mean ``clk`` arrival is 682.1 ps at the slow corner and 409.0 ps at the fast corner over the top's own registers, and 696.5 and 422.9 ps over all registers of the array, tiles included. The mean ``hclk`` arrival is 340.0 and 192.5 ps.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 48 20
+
+   * - Level
+     - Supply pins
+     - Rails and straps
+     - Signal layers
+   * - ``corr_tile``
+     - M6 straps
+     - M1 and M2 rails, M5 and M6 straps every 5.4 um
+     - M1 to M6
+   * - ``corr_array``
+     - M9 straps
+     - M1 and M2 rails, M5 straps every 5.4 um and M6 straps every 10.8 um in the spine, M7 straps every 5.4 um over the whole array, M8 and M9 straps 1.6 um wide every 6.25 um for each rail
+     - M1 to M7
+
+The top's M7 straps cross the tiles' M6 straps and join them with vias, so nothing of the top is drawn over a tile below M7. M8 and M9 carry no signals. The M7 to M9 straps are denser than the spine's own, because the tiles draw their whole current through them.
+
+The static drop was computed for one 16 um bump every 50 um on each rail, each feeding the M9 straps of its rail under its whole width. The ground lattice sits half a pitch off the supply lattice in both directions.
+
+.. list-table:: Bumps assumed for the static drop
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - First bump centre (x, y)
+     - Pitch in x and y
+   * - ``VDD``
+     - 88, 11 columns by 8 rows
+     - 15.357, 14.460 um
+     - 50 um
+   * - ``VSS``
+     - 88, 11 columns by 8 rows
+     - 40.357, 39.460 um
+     - 50 um
+
+The feed points under each bump are listed in the sign-off configuration (``signoff/corr_array.bumps.toml``, written by the grid stage). If your bump map differs from this lattice, the drop must be computed again with your positions.
+
+The specification allows 3% static drop on each rail, shared between the levels.
+
+.. list-table:: Static IR drop, in percent of the supply
+   :header-rows: 1
+
+   * - Rail
+     - Tile, limit
+     - Tile, measured
+     - Top, bumps to tile pins, limit
+     - Top, measured
+   * - ``VDD``
+     - 1.0
+     - @IR_TILE_VDD@
+     - 2.0
+     - @IR_TOP_VDD@
+   * - ``VSS``
+     - 1.0
+     - @IR_TILE_VSS@
+     - 2.0
+     - @IR_TOP_VSS@
+
+The tile's figures come from @TILE_SIGNOFF_RUN@ and the top's from @ARRAY_SIGNOFF_RUN@.
+
+Memories and estimates
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile holds six memories, and their views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Use
+     - Per tile
+     - In the array
+     - Power counted for each, at full load
+   * - ``fakeram_256x64``
+     - Sample buffers
+     - 4
+     - 32
+     - 2.0 mW
+   * - ``fakeram_256x128``
+     - Lag banks
+     - 2
+     - 16
+     - 3.0 mW
+
+The sign-off adds the power of each memory at full load to every instance, whatever the workload does, so the memories count 14 mW in each tile and 112 mW in the array. Their timing comes from the typical view at every corner, with a derate of 10% early and late in the tile's constraints, twice that of the cells. Every power figure, every static drop, and every timing figure of a path through a memory is therefore an estimate.
+
+.. list-table:: Power on the sign-off workload at the typical corner (estimates)
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Run
+   * - ``corr_tile``
+     - @POWER_TILE@ mW
+     - @TILE_SIGNOFF_RUN@
+   * - ``corr_array``, tiles included
+     - @POWER_ARRAY@ mW
+     - @ARRAY_SIGNOFF_RUN@
+
+Readout latency
+---------------
+
+A request accepted in cycle 0 returns the first word of its dump in the east output register (``res_valid`` high) in cycle 6, for every tile, without backpressure on ``res_ready``. The requirement is at most 8 cycles, with the same latency for every tile (spread 0). The gate-level runs simulate the routed netlists of the array and of the tile without delays, so they confirm the cycle count of the layout's netlists and say nothing about timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 10 44
+
+   * - Netlist
+     - Latency (cycles)
+     - Spread
+     - Run
+   * - RTL, testbench ``test=readout``
+     - 6
+     - 0
+     - Commit 4b1ecee, ``signoff run signoff/corr_tile.toml --record``
+   * - Routed netlists of the earlier layout
+     - 6
+     - 0
+     - Flow of commit 7435142, ``make latency-gatesim`` (*Readout latency on the routed netlists*, section Result on the earlier layout)
+   * - Routed netlists of the final layout
+     - @LATENCY_CYCLES@
+     - @LATENCY_SPREAD@
+     - @LATENCY_RUN@
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Item
+     - Figure
+     - Run
+   * - Flat timing across the tile boundary
+     - Setup -0.3 ps at SS in the functional mode, on one path from ``scan_in[31]`` to a scan input of ``u_tile3``. Hold passes at +5.0 ps at FF. The tile's input-slew limit of the final layout is meant to close it.
+     - Flow of commit 7435142, ``make flat-timing``
+   * - Array timing models against flat timing
+     - Outside the tolerance at SS and FF, at the scan inputs into the tiles and at the outputs (figures under Views). Take those ports' timing from the netlists and parasitics until the models are rewritten.
+     - ``make handoff-check`` at commit c404664, on the layout of flow 7435142 (*Hand-off views*, section Read-back)
+   * - Array timing on the tile's current views
+     - Setup -16.5 ps at SS (``scan_in[31]`` into ``u_tile3``) in the read-back, and hold -0.4 ps at FF in the views session, because the tile's views are newer than the array's layout
+     - As above, and the views sessions of commit 8b4624d
+   * - Checks not yet made
+     - The array's typical model and the clock arcs of the models are not compared with flat timing, and ``make handoff`` has not run end to end on a clean build
+     - *Hand-off views*, section Open
+   * - Readout latency on the final layout
+     - Not yet run on its netlists
+     - ``make latency-gatesim``
+
+@OPEN_ITEMS@
