@@ -27,6 +27,159 @@ set eco_cap_margin 10
 # It stands 5 ps inside the specification's 50 ps, so that only the outliers move: the move comes after the hold
 # swaps, and a register clocked earlier loses hold slack on the paths into it.
 set eco_rehang_tolerance 45
+# Port registers later than this get faster clock buffers, in ps, the clock-tree stage's tolerance for new leaves.
+set eco_branch_tolerance 30
+
+# Give the largest distance of a port register's late clock arrival from their mean, at the slow corner
+proc port_skew_spread {} {
+  sta::worst_slack -max
+  set arrivals [lmap pin [port_register_clocks] {
+    sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max] arrival]
+  }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $mean)}}]
+}
+
+# Speed up the clock branches that reach only late port registers
+# The buffers on the clock paths of port registers more than the tolerance after the mean are candidates, as
+# long as every port register below them is late too: the search climbs from each late register until it meets
+# a buffer that also clocks an on-time port register. Each candidate, the highest in the tree first, is swapped
+# for its SLVT twin, which keeps its footprint, pins and wires, and the swap is kept only if it narrows the
+# spread of the port registers about their mean.
+proc speed_late_branches {label tolerance} {
+  set late_pins [report_port_skew $label $tolerance]
+  if {![llength $late_pins]} {
+    return 0
+  }
+  set late [dict create]
+  foreach entry $late_pins {
+    dict set late [[sta::sta_to_db_pin [lindex $entry 0]] getInst] 1
+  }
+  set on_time [dict create]
+  foreach pin [port_register_clocks] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![dict exists $late $inst]} {
+      dict set on_time $inst 1
+    }
+  }
+
+  # Collect the candidates with their height above the late registers
+  set height [dict create]
+  set clean [dict create]
+  set buffers [dict create]
+  foreach inst [dict keys $late] {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 1} {$depth < 64} {incr depth} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set name [$driver getName]
+      if {![dict exists $clean $name]} {
+        dict set clean $name [expr {![clock_subtree_has $driver $on_time]}]
+      }
+      if {![dict get $clean $name]} {
+        break
+      }
+      dict set buffers $name $driver
+      if {![dict exists $height $name] || [dict get $height $name] < $depth} {
+        dict set height $name $depth
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+
+  # Swap the candidates that narrow the spread
+  set spread [port_skew_spread]
+  set start $spread
+  set swaps 0
+  foreach {name depth} [lsort -stride 2 -index 1 -integer -decreasing $height] {
+    set driver [dict get $buffers $name]
+    set master [[$driver getMaster] getName]
+    set twin [eco_faster_master $master]
+    if {$twin eq {}} {
+      continue
+    }
+    replace_cell [get_cells $name] $twin
+    set trial [port_skew_spread]
+    if {$trial < $spread - 0.5} {
+      set spread $trial
+      dict set ::eco_faster_cells $name 1
+      incr swaps
+    } else {
+      replace_cell [get_cells $name] $master
+    }
+  }
+  puts [format "%s: %d late port registers, %d of %d clock buffers above them swapped for their SLVT twins, spread %.1f to %.1f ps" \
+    $label [dict size $late] $swaps [dict size $buffers] $start $spread]
+  return $swaps
+}
+
+# Tell whether a clock buffer's subtree reaches a register of the given set
+proc clock_subtree_has {buffer registers} {
+  set pending [list [[$buffer findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $registers $inst]} {
+        return 1
+      }
+      set master [[$inst getMaster] getName]
+      set output ""
+      if {[string match BUF* $master]} {
+        set output [$inst findITerm Y]
+      } elseif {[string match ICG* $master]} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output ne "" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return 0
+}
+
+# Hang the late port registers on new leaves, and take the leaves back if the spread grows
+# A new leaf loads its donor's feed net, which can delay every register below that net. The new nets have no
+# parasitics yet, so the spread is judged on the pins alone.
+proc rehang_checked {tolerance} {
+  global block
+  set before [port_skew_spread]
+  set nets [dict create]
+  foreach pin [port_register_clocks] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set nets [[$iterm getInst] getName] [[$iterm getNet] getName]
+  }
+  if {![rehang_late_registers eco $tolerance]} {
+    return 0
+  }
+  set after [port_skew_spread]
+  if {$after < $before - 0.5} {
+    puts [format "eco: clock: new leaves kept, spread %.1f to %.1f ps" $before $after]
+    return 1
+  }
+  dict for {name net_name} $nets {
+    set iterm [[$block findInst $name] findITerm CLK]
+    if {[[$iterm getNet] getName] ne $net_name} {
+      $iterm disconnect
+      $iterm connect [$block findNet $net_name]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_*_rehang_eco [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  puts [format "eco: clock: new leaves taken back, spread %.1f ps with them against %.1f ps without" $after $before]
+  return 0
+}
 
 stage_start eco
 set ::clock_tree_built 1
@@ -50,7 +203,17 @@ proc report_eco {label} {
 }
 report_eco "eco: before repair"
 
-# Find the port registers clocked late on the extracted layout
+# Speed up the branches of late port registers
+# A branch can end up behind its neighbours, for example where the clock-tree stage's new leaves load a long
+# feed net. The buffers that clock only late port registers are swapped for their SLVT twins, which needs no
+# new routing.
+for {set round 1} {$round <= 3} {incr round} {
+  if {![speed_late_branches "eco: clock, round $round" $eco_branch_tolerance]} {
+    break
+  }
+}
+
+# Find the port registers still clocked late
 # The global-route stage splits leaves with slow clock pins by a buffer in series, which can put a port register
 # 45 ps behind its neighbours. Such registers get a new leaf fed from an on-time neighbour's branch, as at the
 # clock tree stage, after the swaps, and their nets are routed with the buffer round's steps.
@@ -73,7 +236,7 @@ if {$eco_insert_buffers || [llength $late_ports]} {
   global_route -start_incremental
   if {[llength $late_ports]} {
     puts "eco: new leaves for [llength $late_ports] late port registers"
-    rehang_late_registers eco $eco_rehang_tolerance
+    rehang_checked $eco_rehang_tolerance
   }
   if {$eco_insert_buffers} {
     puts "eco: repair design"
@@ -95,10 +258,12 @@ if {$eco_insert_buffers || [llength $late_ports]} {
   report_eco "eco: after repair, new nets without parasitics"
 
   # Route the changed nets
-  puts "eco: detailed route"
-  eco_detailed_route eco $build_dir/eco_drc.rpt
-  puts "eco: [count_router_violations $build_dir/eco_drc.rpt] violations left by the router, listed in\
-    $build_dir/eco_drc.rpt"
+  if {[llength $changed]} {
+    puts "eco: detailed route"
+    eco_detailed_route eco $build_dir/eco_drc.rpt
+    puts "eco: [count_router_violations $build_dir/eco_drc.rpt] violations left by the router, listed in\
+      $build_dir/eco_drc.rpt"
+  }
 
   # Fill the rows again and connect the supplies
   fill_rows
