@@ -23,9 +23,10 @@ set eco_shift_allowance 30
 set eco_insert_buffers 0
 set eco_slew_margin 10
 set eco_cap_margin 10
-# Port registers clocked later than their mean by more than this on the extracted layout get a new leaf, in ps.
-# It stands 5 ps inside the specification's 50 ps, so that only the outliers move: the move comes after the hold
-# swaps, and a register clocked earlier loses hold slack on the paths into it.
+# While the spread of the port registers exceeds the specification's 50 ps after the swaps below, those clocked
+# later than their mean by more than this get a new leaf, in ps. It stands 5 ps inside the limit, so that only
+# the outliers move: the move comes after the hold swaps, and a register clocked earlier loses hold slack on
+# the paths into it.
 set eco_rehang_tolerance 45
 # Port registers later than this get faster clock buffers, in ps, the clock-tree stage's tolerance for new leaves.
 set eco_branch_tolerance 30
@@ -40,34 +41,40 @@ proc port_skew_spread {} {
   tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $mean)}}]
 }
 
-# Speed up the clock branches that reach only late port registers
-# The buffers on the clock paths of port registers more than the tolerance after the mean are candidates, as
-# long as every port register below them is late too: the search climbs from each late register until it meets
-# a buffer that also clocks an on-time port register. Each candidate, the highest in the tree first, is swapped
-# for its SLVT twin, which keeps its footprint, pins and wires, and the swap is kept only if it narrows the
-# spread of the port registers about their mean.
-proc speed_late_branches {label tolerance} {
-  set late_pins [report_port_skew $label $tolerance]
-  if {![llength $late_pins]} {
-    return 0
-  }
-  set late [dict create]
-  foreach entry $late_pins {
-    dict set late [[sta::sta_to_db_pin [lindex $entry 0]] getInst] 1
-  }
-  set on_time [dict create]
+# Swap the clock buffers of one side of the port registers' spread
+# On the late side, the buffers on the clock paths of port registers more than the tolerance after the mean
+# are candidates for their SLVT twins; on the early side, those of port registers before the mean are
+# candidates for their RVT twins, which moves the mean later. A candidate must have no port register of the
+# other side below it: the search climbs from each register until it meets a buffer that has. Each candidate,
+# the highest in the tree first, keeps its footprint, pins and wires, and its swap is kept only if it narrows
+# the spread of the port registers about their mean.
+proc swap_clock_branches {label side tolerance} {
+  sta::worst_slack -max
+  set arrivals [dict create]
   foreach pin [port_register_clocks] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {![dict exists $late $inst]} {
-      dict set on_time $inst 1
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    dict set arrivals [[sta::sta_to_db_pin $pin] getInst] [sta::time_sta_ui [$path arrival]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set chosen [dict create]
+  set others [dict create]
+  dict for {inst arrival} $arrivals {
+    set offset [expr {$arrival - $mean}]
+    if {($side eq "late" && $offset > $tolerance) || ($side eq "early" && $offset < 0)} {
+      dict set chosen $inst 1
+    } else {
+      dict set others $inst 1
     }
   }
+  if {![dict size $chosen]} {
+    return 0
+  }
 
-  # Collect the candidates with their height above the late registers
+  # Collect the candidates with their height above the registers
   set height [dict create]
   set clean [dict create]
   set buffers [dict create]
-  foreach inst [dict keys $late] {
+  foreach inst [dict keys $chosen] {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 1} {$depth < 64} {incr depth} {
       set driver [net_driver $net]
@@ -76,7 +83,7 @@ proc speed_late_branches {label tolerance} {
       }
       set name [$driver getName]
       if {![dict exists $clean $name]} {
-        dict set clean $name [expr {![clock_subtree_has $driver $on_time]}]
+        dict set clean $name [expr {![clock_subtree_has $driver $others]}]
       }
       if {![dict get $clean $name]} {
         break
@@ -96,7 +103,7 @@ proc speed_late_branches {label tolerance} {
   foreach {name depth} [lsort -stride 2 -index 1 -integer -decreasing $height] {
     set driver [dict get $buffers $name]
     set master [[$driver getMaster] getName]
-    set twin [eco_faster_master $master]
+    set twin [expr {$side eq "late" ? [eco_faster_master $master] : [eco_slower_master $master]}]
     if {$twin eq {}} {
       continue
     }
@@ -104,14 +111,17 @@ proc speed_late_branches {label tolerance} {
     set trial [port_skew_spread]
     if {$trial < $spread - 0.5} {
       set spread $trial
-      dict set ::eco_faster_cells $name 1
+      if {$side eq "late"} {
+        dict set ::eco_faster_cells $name 1
+      }
       incr swaps
     } else {
       replace_cell [get_cells $name] $master
     }
   }
-  puts [format "%s: %d late port registers, %d of %d clock buffers above them swapped for their SLVT twins, spread %.1f to %.1f ps" \
-    $label [dict size $late] $swaps [dict size $buffers] $start $spread]
+  set flavor [expr {$side eq "late" ? "SLVT" : "RVT"}]
+  puts [format "%s: %d %s port registers, %d of %d clock buffers above them swapped for their %s twins, spread %.1f to %.1f ps" \
+    $label [dict size $chosen] $side $swaps [dict size $buffers] $flavor $start $spread]
   return $swaps
 }
 
@@ -146,7 +156,9 @@ proc clock_subtree_has {buffer registers} {
 
 # Hang the late port registers on new leaves, and take the leaves back if the spread grows
 # A new leaf loads its donor's feed net, which can delay every register below that net. The new nets have no
-# parasitics yet, so the spread is judged on the pins alone.
+# parasitics yet, so the spread is judged on the pins alone. The nets that a take-back touches lose their
+# detailed wires to the incremental global route, so they are routed again with the changed ones.
+set ::eco_touched_nets {}
 proc rehang_checked {tolerance} {
   global block
   set before [port_skew_spread]
@@ -168,10 +180,12 @@ proc rehang_checked {tolerance} {
     if {[[$iterm getNet] getName] ne $net_name} {
       $iterm disconnect
       $iterm connect [$block findNet $net_name]
+      lappend ::eco_touched_nets $net_name
     }
   }
   foreach inst [$block getInsts] {
     if {[string match clkbuf_*_rehang_eco [$inst getName]]} {
+      lappend ::eco_touched_nets [[[$inst findITerm A] getNet] getName]
       set net [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
@@ -203,12 +217,15 @@ proc report_eco {label} {
 }
 report_eco "eco: before repair"
 
-# Speed up the branches of late port registers
+# Narrow the spread of the port registers' clock arrival
 # A branch can end up behind its neighbours, for example where the clock-tree stage's new leaves load a long
-# feed net. The buffers that clock only late port registers are swapped for their SLVT twins, which needs no
-# new routing.
+# feed net. The buffers that clock only late port registers are swapped for their SLVT twins, and those that
+# clock only early ones for their RVT twins, which needs no new routing.
+report_port_skew "eco: clock" $eco_branch_tolerance
 for {set round 1} {$round <= 3} {incr round} {
-  if {![speed_late_branches "eco: clock, round $round" $eco_branch_tolerance]} {
+  set swaps [swap_clock_branches "eco: clock, round $round" late $eco_branch_tolerance]
+  incr swaps [swap_clock_branches "eco: clock, round $round" early $eco_branch_tolerance]
+  if {!$swaps} {
     break
   }
 }
@@ -217,7 +234,10 @@ for {set round 1} {$round <= 3} {incr round} {
 # The global-route stage splits leaves with slow clock pins by a buffer in series, which can put a port register
 # 45 ps behind its neighbours. Such registers get a new leaf fed from an on-time neighbour's branch, as at the
 # clock tree stage, after the swaps, and their nets are routed with the buffer round's steps.
-set late_ports [report_port_skew "eco: clock" $eco_rehang_tolerance]
+set late_ports {}
+if {[port_skew_spread] > $port_skew_limit} {
+  set late_ports [report_port_skew "eco: clock" $eco_rehang_tolerance]
+}
 
 # Swap the drivers of slow edges and the cells on failing setup paths for their faster twins, then the cells
 # on the hold paths for their slower twins, in the functional mode and then in the shift mode
@@ -251,7 +271,7 @@ if {$eco_insert_buffers || [llength $late_ports]} {
   set locked [eco_lock_unchanged $snapshot]
   detailed_placement
   eco_unlock $locked
-  set changed [eco_changed_nets $snapshot]
+  set changed [lsort -unique [concat [eco_changed_nets $snapshot] $::eco_touched_nets]]
   set destroyed [eco_destroy_wires $changed]
   puts "eco: [llength $changed] nets changed, wires of $destroyed destroyed"
   global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
