@@ -242,7 +242,7 @@ Each clock has a tree of its own in the top, which starts at its port on the wes
 
 The port budgets count from the mean clock arrival over the top's own registers, the first row of the table below. Your clock tree must therefore reach the array's ``clk`` pin earlier than your own registers that exchange data with the array, by that insertion delay, as it would for a macro with its own tree. The same holds for ``hclk``. The mean over all registers, tiles included, is given for chip timing that reads the array's netlists and parasitics instead of its timing models.
 
-.. list-table:: Mean clock arrival behind the clock pins (flat timing of the final layout, @INSERTION_RUN@)
+.. list-table:: Mean clock arrival behind the clock pins (flat timing of the final layout, ``make flat-timing`` on the layouts of tile flow 9f67b35 and top flow 34c7bfc with the ECO stage of 8041c80)
    :header-rows: 1
 
    * - Clock
@@ -251,16 +251,16 @@ The port budgets count from the mean clock arrival over the top's own registers,
      - FF (ps)
    * - ``clk``
      - The top's own registers, the reference of the port budgets
-     - @CLK_TOP_SS@
-     - @CLK_TOP_FF@
+     - 695.4
+     - 416.4
    * - ``clk``
      - All registers of the array, tiles included
-     - @CLK_ALL_SS@
-     - @CLK_ALL_FF@
+     - 708.1
+     - 434.9
    * - ``hclk``
      - The top's registers (no tile register is on ``hclk``)
-     - @HCLK_SS@
-     - @HCLK_FF@
+     - 331.5
+     - 187.2
 
 The functional and the shift mode time the same trees. On the earlier layout, flat timing gave identical arrivals in both modes (flow of commit 7435142, ``make flat-timing``), so the table holds for the shift mode too.
 
@@ -461,7 +461,7 @@ Scan is muxed-D with the kit's scan flops. ``scan_en`` selects shift, and ``test
 
 Chain ``k`` of a tile enters on ``scan_in[k]`` and leaves on ``scan_out[k]`` of the tile. In the array, chain ``k`` of the upper tile of column ``c`` feeds chain ``k`` of the lower tile of that column, and the pair forms top chain ``10c + k``. The top's own flops are stitched after placement in the order of their location, and the flops of each domain are cut into chains of equal length, to within one flop. The synchronizer flops have an asynchronous reset and no scan twin, so they are on no chain. Every scan flop passes its inverted output (``QN``) to the next scan input, so a chain returns its data inverted when its length is odd.
 
-.. list-table:: Scan chains (lengths of the final layout, @SCAN_RUN@)
+.. list-table:: Scan chains (lengths of the final layout, ``build/corr_tile/scan_chains.txt`` and ``build/corr_array/scan_chains.txt`` of the same layouts)
    :header-rows: 1
    :widths: 18 22 12 48
 
@@ -472,19 +472,19 @@ Chain ``k`` of a tile enters on ``scan_in[k]`` and leaves on ``scan_out[k]`` of 
    * - ``corr_tile``
      - 0 to 9
      - ``clk``
-     - @CHAIN_TILE@, the same in every chain, at most 800 by design
+     - 635, the same in every chain, at most 800 by design
    * - ``corr_array``
      - 0 to 39, through the tiles
      - ``clk``
-     - @CHAIN_ARRAY_TILES@, two tile chains in series
+     - 1,270, two tile chains in series
    * - ``corr_array``
      - 40 to 45, the top's ``clk`` flops
      - ``clk``
-     - @CHAIN_ARRAY_CLK@
+     - 1,171 or 1,172
    * - ``corr_array``
      - 46 and 47, the top's ``hclk`` flops
      - ``hclk``
-     - @CHAIN_ARRAY_HCLK@
+     - 706 and 707
 
 In capture (``scan_en`` low, ``test_mode`` high) every tile flop is clocked, while the top's clock gates follow their functional enables. Neither mode of the constraints describes capture with ``test_mode`` high, so an at-speed capture needs constraints of its own. In functional operation, hold ``scan_en`` and ``test_mode`` low.
 
@@ -544,16 +544,16 @@ The specification allows 3% static drop on each rail, shared between the levels.
      - Top, measured
    * - ``VDD``
      - 1.0
-     - @IR_TILE_VDD@
+     - 0.58
      - 2.0
      - @IR_TOP_VDD@
    * - ``VSS``
      - 1.0
-     - @IR_TILE_VSS@
+     - 0.62
      - 2.0
      - @IR_TOP_VSS@
 
-The tile's figures come from @TILE_SIGNOFF_RUN@ and the top's from @ARRAY_SIGNOFF_RUN@.
+The tile's figures come from the tile's whole ``signoff run signoff/corr_tile.toml --record`` at commit dd33267 and the top's from @ARRAY_SIGNOFF_RUN@.
 
 Memories and estimates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -588,8 +588,8 @@ The sign-off adds the power of each memory at full load to every instance, whate
      - Power
      - Run
    * - ``corr_tile``
-     - @POWER_TILE@ mW
-     - @TILE_SIGNOFF_RUN@
+     - 37.50 mW
+     - the tile's whole ``signoff run signoff/corr_tile.toml --record`` at commit dd33267
    * - ``corr_array``, tiles included
      - @POWER_ARRAY@ mW
      - @ARRAY_SIGNOFF_RUN@
@@ -616,9 +616,9 @@ A request accepted in cycle 0 returns the first word of its dump in the east out
      - 0
      - Flow of commit 7435142, ``make latency-gatesim`` (*Readout latency on the routed netlists*, section Result on the earlier layout)
    * - Routed netlists of the final layout
-     - @LATENCY_CYCLES@
-     - @LATENCY_SPREAD@
-     - @LATENCY_RUN@
+     - 6
+     - 0
+     - ``make latency-gatesim`` on the routed netlists of the same layouts, zero delay, RVT TT cell models
 
 Open items
 ----------

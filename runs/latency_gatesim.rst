@@ -90,3 +90,16 @@ Not covered
 -----------
 
 Because the simulation has no delays, it finds neither setup nor hold failures, clock skew, nor glitches on the gated clocks. Flat timing covers those. Because it is two-state, it does not show unknowns spreading from uninitialized state. The timeout and simulator-crash branches of the script were not triggered by any case. The final layout's netlists must be run again when they are written.
+
+Result on the final layout
+--------------------------
+
+``make latency-gatesim`` with the default paths, on the routed netlists of the tile (flow of commit 9f67b35) and the top (flow of commit 34c7bfc, ECO stage of commit 8041c80):
+
+.. code-block:: text
+
+   latency_gatesim:   FIGURE readout_latency_cycles 6
+   latency_gatesim:   FIGURE readout_latency_spread_cycles 0
+   latency_gatesim:   FIGURE cycles 7999
+   latency_gatesim:   BENCH PASS
+   latency_gatesim: PASS, readout latency 6 cycles, spread 0, 7999 cycles simulated

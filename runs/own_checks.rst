@@ -3,6 +3,27 @@ Own checks
 
 These are the project's own short checks of what the sign-off command does not cover. Each was seen to fail once on the bad input kept in ``tests/cases``.
 
+On the final layouts (tile flow of commit 9f67b35, top flow of commit 34c7bfc with the ECO stage of commit 8041c80), run from commit 8041c80:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Result
+   * - ``make flat-timing``
+     - PASS. Setup +8.7 ps at SS (across a tile boundary; +11.7 ps in the top, +187.7 ps inside the tiles), hold +0.6 ps at FF (across a tile boundary; +4.2 ps in the top, +6.8 ps inside the tiles), both modes. Worst slew at a tile input 95.9 ps at SS and 91.7 ps at FF against the views' 120 ps, over 952 pins, 16 held constant. On the fourth pass's layout with the new views the same check fails on 1,012.9 ps at ``u_tile7/smp_prompt[1]``.
+   * - ``make scan-shift``
+     - PASS, tile 10 chains of 635, array 48 chains (40 of 1,270, six of 1,171 or 1,172, two of 706 and 707)
+   * - ``make check-targets``
+     - PASS, 14 of 14. SLVT tile 25.0%, top 12.6%, array 23.5%; spine utilization 25.1%; clock balance against the tiles -16.3 ps
+   * - ``make exceptions``
+     - PASS, no exception inside one clock (:doc:`exceptions`); fails on ``exceptions_inside_clock``
+   * - ``make latency-gatesim``
+     - PASS, readout latency 6 cycles, spread 0, 7,999 cycles, zero delay (:doc:`latency_gatesim`)
+
+The rows below record the earlier runs.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 32 30 20

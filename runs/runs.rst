@@ -347,3 +347,23 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      - 0
      -
      - :doc:`array_fourth_pass`
+   * - tile
+     - 9f67b35
+     - clock tree, no mirroring pass, two clean builds equal
+     - +129.1
+     - 0
+     - +14.4
+     -
+     -
+     - 6,724
+     - :doc:`repeatability`
+   * - tile
+     - 9f67b35
+     - detailed route, final, extracted; views with the 120 ps input budget
+     - +129.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 6,728
+     - :doc:`array_fifth_pass`

@@ -145,10 +145,10 @@ foreach case $cases {
   lassign $case number text
   puts $out "case\t$number\t$text"
 }
-puts $out "held\t$held_total\t[join [lmap {kind number} $held {format %s:%d $kind $number}] { }]"
+puts $out "held\t$held_total\t[join [lmap {kind value} $held {format %s:%d $kind $value}] { }]"
 foreach row $rows {
   lassign $row number text count kinds inside_names
-  set summary [join [lmap {kind number} $kinds {format %s=%d [string map {" " _} $kind] $number}] { }]
+  set summary [join [lmap {kind value} $kinds {format %s=%d [string map {" " _} $kind] $value}] { }]
   puts $out "exception\t$number\t$text\t$count\t$summary\t[join $inside_names {; }]"
 }
 puts $out "inside_one_clock\t$inside_total"
