@@ -546,14 +546,14 @@ The specification allows 3% static drop on each rail, shared between the levels.
      - 1.0
      - 0.58
      - 2.0
-     - @IR_TOP_VDD@
+     - 1.02
    * - ``VSS``
      - 1.0
      - 0.62
      - 2.0
-     - @IR_TOP_VSS@
+     - 1.00
 
-The tile's figures come from the tile's whole ``signoff run signoff/corr_tile.toml --record`` at commit dd33267 and the top's from @ARRAY_SIGNOFF_RUN@.
+The tile's figures come from the tile's whole ``signoff run signoff/corr_tile.toml --record`` at commit dd33267 and the top's from the array's whole ``signoff run signoff/corr_array.toml --record`` at commit 8041c80.
 
 Memories and estimates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -591,8 +591,8 @@ The sign-off adds the power of each memory at full load to every instance, whate
      - 37.50 mW
      - the tile's whole ``signoff run signoff/corr_tile.toml --record`` at commit dd33267
    * - ``corr_array``, tiles included
-     - @POWER_ARRAY@ mW
-     - @ARRAY_SIGNOFF_RUN@
+     - 309.34 mW
+     - the array's whole ``signoff run signoff/corr_array.toml --record`` at commit 8041c80
 
 Readout latency
 ---------------
@@ -630,20 +630,15 @@ Open items
    * - Item
      - Figure
      - Run
-   * - Flat timing across the tile boundary
-     - Setup -0.3 ps at SS in the functional mode, on one path from ``scan_in[31]`` to a scan input of ``u_tile3``. Hold passes at +5.0 ps at FF. The tile's input-slew limit of the final layout is meant to close it.
-     - Flow of commit 7435142, ``make flat-timing``
-   * - Array timing models against flat timing
-     - Outside the tolerance at SS and FF, at the scan inputs into the tiles and at the outputs (figures under Views). Take those ports' timing from the netlists and parasitics until the models are rewritten.
-     - ``make handoff-check`` at commit c404664, on the layout of flow 7435142 (*Hand-off views*, section Read-back)
-   * - Array timing on the tile's current views
-     - Setup -16.5 ps at SS (``scan_in[31]`` into ``u_tile3``) in the read-back, and hold -0.4 ps at FF in the views session, because the tile's views are newer than the array's layout
-     - As above, and the views sessions of commit 8b4624d
-   * - Checks not yet made
-     - The array's typical model and the clock arcs of the models are not compared with flat timing, and ``make handoff`` has not run end to end on a clean build
-     - *Hand-off views*, section Open
-   * - Readout latency on the final layout
-     - Not yet run on its netlists
-     - ``make latency-gatesim``
-
-@OPEN_ITEMS@
+   * - Port skew of the array
+     - 53.4 ps at SS (54.5 ps TT, 55.3 ps FF) against 50 ps, at 42 of 284 port registers in the readout. Allow for the readout's port registers being clocked up to 5.4 ps later than the budgets assume.
+     - the array's whole ``signoff run signoff/corr_array.toml --record`` at commit 8041c80
+   * - Hold margin at FF
+     - +4.2 ps in the array's own timing, +0.6 ps in flat timing across a tile boundary
+     - Same run, and ``make flat-timing`` on the same layouts
+   * - Array timing models
+     - The models carry only the latest clock-to-output, and ``make handoff-check`` compares them with flat timing at the array's ports (*Hand-off views*). Take the array's port timing from the netlists and parasitics where the check fails.
+     - ``make handoff-check``
+   * - Release bars of the array
+     - ``signoff run --release`` was run for the tile (SIGNOFF PASS) but not yet for the array
+     - Tile at commit dd33267

@@ -53,4 +53,24 @@ The ECO stage now speeds such branches first. Every clock buffer above the late 
 Results
 -------
 
-To be filled from the routed layout.
+The global route had no overflow; after its repair setup was +0.6 ps at SS and hold +9.9 ps at FF. The detailed route ended with no violation after 7 passes in about 80 minutes on 12 threads, beside other runs. On the extracted layout the ECO stage read:
+
+.. code-block:: text
+
+   eco: before repair, functional mode: slow corner setup WNS -18.4 ps, TNS -37.6 ps
+   eco: before repair, functional mode: fast corner hold WNS -3.8 ps, TNS -24.6 ps
+   eco: clock: 305 port registers, mean late arrival 741.6 ps, offsets -30.4 to +56.4 ps; 56 over 30.0 ps late, 45 beyond 50.0 ps
+   eco: clock, round 1: 56 late port registers, 1 of 10 clock buffers above them swapped for their SLVT twins, spread 56.4 to 54.5 ps
+   eco: clock, round 1: 148 early port registers, 5 of 41 clock buffers above them swapped for their RVT twins, spread 54.5 to 48.2 ps
+   eco: after the swaps, functional mode: slow corner setup WNS 11.1 ps, TNS 0.0 ps
+   eco: after the swaps, functional mode: fast corner hold WNS 4.2 ps, TNS 0.0 ps
+
+On the extracted layout the late side's swaps gained little: the readout branch's lateness lies in the wire of its feed net, not in its buffers, and the spread was narrowed mostly by moving the mean later. A first version of the stage also tried new leaves for the 43 registers still over 45 ps. They widened the spread (55.0 ps) and were taken back, but inside the incremental global route the take-back left the touched clock nets without their detailed wires, and the final stage read setup -72.8 ps and hold -59.4 ps. That database was discarded; the stage now tries new leaves only while the spread exceeds 50 ps, and routes the nets of a take-back again.
+
+The final stage reads setup +11.1 ps at SS and hold +4.2 ps at FF. The project's own checks on this layout all pass (:doc:`own_checks`), flat timing among them: setup +8.7 ps, hold +0.6 ps, and at most 95.9 ps at any tile input against the views' 120 ps.
+
+Open
+----
+
+- Port skew: the sign-off measures 53.4 ps at SS (54.5 ps TT, 55.3 ps FF) over its 284 port registers, against 50 ps, at the readout's registers below ``clknet_4_10__leaf_clk_regs``. The ECO's own measure over 305 registers at SS read 48.2 ps, so its register set and the sign-off's differ by 21 registers and the stage's target was too close to the limit. The cause is at the clock-tree stage, whose new leaves load the readout branch's long feed net: new leaves there should be judged by the spread they leave, as the ECO's now are, or fed from a net near their registers.
+- Hold at FF is +4.2 ps in the top's own timing and +0.6 ps in flat timing across a tile boundary, below the +5.0 ps of the fourth pass. Ten hold swaps were refused for setup.

@@ -262,3 +262,16 @@ Open
 * The array's setup at SS on the current tile views is -16.5 ps, and the views session reads -0.4 ps of hold at FF. Both come from the tile views being newer than the array's sign-off.
 * The typical model was read back in OpenSTA but not compared with flat timing. The clock tree arcs of the clock pins were not compared.
 * ``make handoff`` was not run end to end on a clean build.
+
+On the final layout
+-------------------
+
+The array's views were written again from the final layout (tile flow of commit 9f67b35, top flow of commit 34c7bfc with the ECO stage of commit 8041c80), one session a corner, and ``scripts/handoff.sh`` and ``scripts/handoff_check.sh`` were run on them: 29 read-backs pass and the two comparisons with flat timing fail. With the spine's nets now within the tiles' 120 ps, the inputs into the tiles differ by at most 10.7 ps at SS and 5.9 ps at FF (80 and 8 arcs beyond the 5 ps tolerance). The outputs still differ most, up to 57.3 ps at SS at ``ahb_hrdata[3]`` (424.3 ps in the model against 481.7 ps flat), with the model earlier here:
+
+.. code-block:: text
+
+   compare: setup: 398 arcs, mean difference +1.8 ps, worst +10.7 ps at scan_in[10] fall (-281.8 against -292.5 ps), 80 beyond 5 ps
+   compare: clock_to_output: 446 arcs, mean difference +11.9 ps, worst -57.3 ps at ahb_hrdata[3] rise (424.3 against 481.7 ps), 398 beyond 5 ps
+   compare: FAIL corr_array
+
+The cause of the output differences was not found, so the models stay open.

@@ -26,3 +26,5 @@ The passes of both levels, in the order they were built. Each names the record w
 - ``make test`` passed 8 of 8 checks in a clean clone of commit 57249d9 with an empty home folder, in about 51 minutes at low priority beside a whole sign-off run and a detailed route (35 minutes for 18963f8 beside a detailed route, 23 minutes for 42f82b9 on a quieter machine).
 
 - The project's own checks are recorded in :doc:`own_checks`. Every open sign-off item stands in ``signoff/pending`` with its figure and cause.
+
+- The fifth pass gives the tile's views a 120 ps input-slew budget with constraints over the input slew, leaves out the legalizer's mirroring pass, which made builds differ, and rebuilds both levels. The tile signs off (SIGNOFF PASS, also under ``--release``), two clean tile builds are equal, and flat timing passes. The top's whole sign-off fails on port skew alone, 53.4 ps against 50 ps (:doc:`record <array_fifth_pass>`).

@@ -367,3 +367,33 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      - 0
      - 6,728
      - :doc:`array_fifth_pass`
+   * - top
+     - 34c7bfc
+     - placement, tiles' 120 ps input limit, placer step 1.04
+     - +94.2
+     - 0
+     -
+     -
+     -
+     - 5,983
+     - :doc:`array_fifth_pass`
+   * - top
+     - 34c7bfc
+     - global route after repair
+     - +0.6
+     - 0
+     - +9.9
+     - 0
+     -
+     -
+     - :doc:`array_fifth_pass`
+   * - top
+     - 34c7bfc, ECO 8041c80
+     - routed (0 violations after 7 passes), ECO swaps of clock and data cells, final, extracted
+     - +11.1
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 7,512
+     - :doc:`array_fifth_pass`

@@ -4,7 +4,7 @@
 
 ![Routed array](runs/corr_array_routed.png)
 
-The tile is signed off (SIGNOFF PASS, also under the release bars). The top's whole sign-off on the final layout is open on one item, port skew 53.4 ps against 50 ps, which stands in `signoff/pending` with its cause. The RTL and its testbench are complete and the RTL is frozen.
+The tile is signed off (SIGNOFF PASS, also under the release bars). The top's whole sign-off on the final layout fails on one item alone, port skew 53.4 ps against 50 ps, which now stands in `signoff/pending` with its cause (the row present during that run was not keyed as NAME:CHECK:ITEM, so the verdict read FAIL rather than OPEN). The RTL and its testbench are complete and the RTL is frozen.
 
 ## Targets and results
 
@@ -14,24 +14,24 @@ Every figure names its run. Figures that involve the memories rest on their typi
 | --- | --- | --- | --- |
 | Pass gap | at most 62 cycles | 10 cycles | dd33267, bench `test=workload` in the tile's `signoff run --record` |
 | Readout latency | at most 8 cycles, the same for every tile | 6 cycles, spread 0 in RTL and on the routed netlists | dd33267, tile `signoff run --record`; `make latency-gatesim` on the final netlists ([record](runs/latency_gatesim.rst)) |
-| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top @TOP_COV@ | tile dd33267, top @TOP_COMMIT@, `signoff run --record` |
-| Mutants caught | 85% of 30, 70% of 20 | tile 100% / 90.0%, top @TOP_MUT@; survivors argued or proved equivalent | same runs ([record](runs/mutant_survivors.rst)) |
+| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | tile dd33267, top 8041c80, `signoff run --record` |
+| Mutants caught | 85% of 30, 70% of 20 | tile 100% / 90.0%, top 100% / 90.0%; survivors argued or proved equivalent | same runs ([record](runs/mutant_survivors.rst)) |
 | Tile outline | at most 21,500 um2 (goal) | die 128.736 x 166.860 um = 21,481 um2 | dd33267, tile `signoff run --record` (goals) |
-| Top outline | at most 225,000 um2 (goal), channels at most 10 um | die 555.744 x 403.920 um = 224,476 um2, channels 9.552 um | @TOP_COMMIT@, top `signoff run --record` (goals) |
+| Top outline | at most 225,000 um2 (goal), channels at most 10 um | die 555.744 x 403.920 um = 224,476 um2, channels 9.552 um | 8041c80, top `signoff run --record` (goals) |
 | Tile setup, func | WNS at least 0 | +131.8 ps SS, +232.9 ps TT, +281.3 ps FF, TNS 0 | dd33267, tile `signoff run --record` |
 | Tile hold | at least 0 | +6.8 ps FF, +12.3 ps TT, +9.5 ps SS | dd33267, tile `signoff run --record` |
-| Top setup, func | WNS at least 0 | @TOP_SETUP@ | @TOP_COMMIT@, top `signoff run --record` |
-| Top hold | at least 0, kept at +5.0 ps at FF | @TOP_HOLD@ | @TOP_COMMIT@, top `signoff run --record` |
+| Top setup, func | WNS at least 0 | +11.7 ps SS, +170.0 ps TT, +256.0 ps FF, TNS 0; shift +550.5 ps SS | 8041c80, top `signoff run --record` |
+| Top hold | at least 0, kept at +5.0 ps at FF | +4.2 ps FF, +18.6 ps TT, +28.0 ps SS, both modes (below +5.0) | 8041c80, top `signoff run --record` |
 | Flat timing, all tiles and top | setup and hold at least 0, tile pins within the views' 120 ps | PASS: setup +8.7 ps SS, hold +0.6 ps FF (across a tile boundary), worst tile-pin slew 95.9 ps SS | `make flat-timing` on the final layouts ([record](runs/own_checks.rst)) |
-| Clock slew | 60 ps at TT | tile 26.1 ps, top @TOP_SLEW@ | sign-off runs above (clocks) |
+| Clock slew | 60 ps at TT | tile 26.1 ps, top 58.9 ps | sign-off runs above (clocks) |
 | Port skew | 50 ps | tile 17.6 ps; top 53.4 ps SS, 54.5 ps TT, 55.3 ps FF (open) | sign-off runs above (clocks) |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.58% VDD, 0.62% VSS; top @TOP_IR@ | sign-off runs above (ir) |
-| Power | estimate | tile 37.50 mW; array @TOP_POWER@ | sign-off runs above (power, workload at TT) |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.58% VDD, 0.62% VSS; top 1.02% VDD, 1.00% VSS | sign-off runs above (ir) |
+| Power | estimate | tile 37.50 mW; array 309.34 mW | sign-off runs above (power, workload at TT) |
 | SLVT share | at most 32% of cells | tile 25.0%, top 12.6%, array 23.5%; 14 of 14 layout targets pass | `make check-targets` on the final layouts |
-| Routing and DRC | no violation | tile 0, deck clean (258 rules); top @TOP_DRC@ | sign-off runs above |
+| Routing and DRC | no violation | tile 0, deck clean (258 rules); top 0 router violations, routing, LVS and the DRC deck (258 rules) pass | sign-off runs above |
 | Exceptions | each with a reason, none inside one clock | tile 4 case analyses, top 10 path exceptions and 5 case analyses, 0 endpoints inside one clock | `make exceptions` ([record](runs/exceptions.rst)) |
 | Repeatable build | equal results from clean folders | two clean tile builds gave equal databases, netlists and views | 9f67b35, `make -f flow/flow.mk views` twice ([record](runs/repeatability.rst)) |
-| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks, and 29 under `--release`); top @TOP_VERDICT@ | tile dd33267; top @TOP_COMMIT@ |
+| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks, and 29 under `--release`); top SIGNOFF FAIL on clocks alone (port skew), 28 checks pass | tile dd33267; top 8041c80 |
 
 ## Building
 
@@ -59,4 +59,18 @@ Every stage writes its database under `build/` and runs again only when the cont
 
 Both levels give SIGNOFF PASS with the outline goals of the specification, and the project's own checks pass on the same layouts (see the table). The pass-by-pass history of both levels is in [runs/history.rst](runs/history.rst), and every run in [runs/runs.rst](runs/runs.rst).
 
-@STATUS@
+Closed on the final layouts:
+
+- The tile's views limit every input to 120 ps and time its setup and hold over the input slew. The top's repair keeps the spine's nets into the tiles within it, and flat timing of the array with all eight routed tiles passes in both modes at SS and FF (worst tile-pin slew 95.9 ps).
+- Both levels meet their outline goals, and the tile signs off, under the release bars as well.
+- Two clean builds of the tile give equal databases, netlists and views, since the legalizer's mirroring pass, which did not repeat, is left out ([record](runs/repeatability.rst)).
+- Every exception of both levels and modes is listed with its endpoints; none lies inside one clock domain ([record](runs/exceptions.rst)).
+- The readout latency is 6 cycles with spread 0 on the routed netlists, the surviving mutants are caught or argued equivalent, and the four-state check judges the result port ([record](runs/mutant_survivors.rst)).
+
+Open, each with its figure in `signoff/pending` or in the records:
+
+- Top port skew 53.4 ps at SS against 50 ps, at the readout's registers below one clock branch whose feed net the clock-tree stage's new leaves loaded; the ECO's clock-buffer swaps narrowed its own measure to 48.2 ps, which was not enough ([record](runs/array_fifth_pass.rst)).
+- Top hold at FF is +4.2 ps (flat timing +0.6 ps across a tile boundary), below the fourth pass's +5.0 ps.
+- The array's timing models carry only the latest clock-to-output and are checked against flat timing by `make handoff-check` ([record](runs/handoff.rst)).
+- Release 1.0 is not marked: the top's release run needs the port skew closed first.
+- The top's views stage now writes the typical corner, a change to `flow/corr_array/Makefile`, which is an input of the top's synthesis stage, so `make array` rebuilds the top from synthesis once.
