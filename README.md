@@ -72,5 +72,6 @@ Open, each with its figure in `signoff/pending` or in the records:
 - Top port skew 53.4 ps at SS against 50 ps, at the readout's registers below one clock branch whose feed net the clock-tree stage's new leaves loaded; the ECO's clock-buffer swaps narrowed its own measure to 48.2 ps, which was not enough ([record](runs/array_fifth_pass.rst)).
 - Top hold at FF is +4.2 ps (flat timing +0.6 ps across a tile boundary), below the fourth pass's +5.0 ps.
 - The array's timing models carry only the latest clock-to-output and are checked against flat timing by `make handoff-check` ([record](runs/handoff.rst)).
+- `make test` passed 8 of 8 checks in a clean clone of commit 5d91c55 with an empty home folder.
 - Release 1.0 is not marked: the top's release run needs the port skew closed first.
 - The top's views stage now writes the typical corner, a change to `flow/corr_array/Makefile`, which is an input of the top's synthesis stage, so `make array` rebuilds the top from synthesis once.
