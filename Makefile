@@ -42,12 +42,14 @@ handoff-cases:
 
 # Sign-off of each level, the tile first
 # The top's power sources are the bumps that its grid stage lays, kept in signoff/ for the configuration.
+# SIGNOFF_FLAGS passes options to both runs, for example --release for the release bars, or --record.
+SIGNOFF_FLAGS ?=
 signoff-tile: tile
-	signoff run signoff/corr_tile.toml --out build/signoff/corr_tile
+	signoff run signoff/corr_tile.toml --out build/signoff/corr_tile $(SIGNOFF_FLAGS)
 
 signoff-array: array signoff-tile
 	cmp build/corr_array/corr_array.bumps.toml signoff/corr_array.bumps.toml
-	signoff run signoff/corr_array.toml --out build/signoff/corr_array
+	signoff run signoff/corr_array.toml --out build/signoff/corr_array $(SIGNOFF_FLAGS)
 
 # Own checks of what the sign-off command leaves out
 include scripts/four_state.mk scripts/scan_shift.mk scripts/flat_timing.mk scripts/check_targets.mk \

@@ -432,15 +432,75 @@ proc net_driver {net} {
   return ""
 }
 
+# Give the largest distance of a port register's clock arrival from their mean
+# The sign-off holds the port registers to the limit at every corner, and in the fifth pass the fast corner
+# read 1.9 ps more than the slow one, so both are judged: the late arrivals at the slow corner and the early
+# ones, with both corners loaded, at the fast corner.
+proc port_skew_spread {} {
+  sta::worst_slack -max
+  sta::worst_slack -min
+  set pins [port_register_clocks]
+  set spread 0.0
+  foreach min_max {max min} {
+    set arrivals {}
+    foreach pin $pins {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
+      if {$path eq "NULL"} {
+        error "no clock arrival at [get_full_name $pin]"
+      }
+      lappend arrivals [sta::time_sta_ui [$path arrival]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach arrival $arrivals {
+      set spread [expr {max($spread, abs($arrival - $mean))}]
+    }
+  }
+  return $spread
+}
+
+# Move registers to a new leaf buffer fed from a given net, and back
+proc hang_leaf {name master feed iterms x y} {
+  global block
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  set new_net [odb::dbNet_create $block clknet_$name]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $new_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+proc unhang_leaf {buffer old_net iterms} {
+  set new_net [[$buffer findITerm Y] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $old_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $new_net
+}
+
 # Hang the late port registers on a branch that reaches their neighbours on time
 # For each leaf net that clocks port registers more than the tolerance after the mean, the late registers move
 # to a new buffer of their leaf buffer's master, placed at their centre and fed from the net that feeds the leaf
 # buffer of a nearby register clocked close to the mean. The new buffer then repeats that register's last
 # stage. Only registers and donors whose whole path up to the clk port is buffers are moved or used, so that
 # no register changes its clock gate. The caller legalizes.
+# A new buffer also loads its feed net, which delays every register below that net. In the fifth pass four of
+# the clock-tree stage's five new buffers hung on one feed net whose loads lay 86 um from its driver, and the
+# readout's registers below it ended 53.4 ps after the mean at sign-off. With a refresh command, each group
+# therefore tries the feed nets of its best donors, up to rehang_candidates of them, each timed with the
+# parasitics that the command brings up to date, and keeps the one that leaves the narrowest spread of the port
+# registers at both corners, if that is narrower than without a new buffer. Without one, the best donor is
+# taken, as the ECO stage does, which judges all its new buffers together.
 set rehang_radius 80.0
-proc rehang_late_registers {label tolerance} {
-  global block rehang_radius
+set rehang_candidates 6
+proc rehang_late_registers {label tolerance {refresh ""}} {
+  global block rehang_radius rehang_candidates
   set late_pins [report_port_skew $label $tolerance]
   if {![llength $late_pins]} {
     return 0
@@ -501,9 +561,9 @@ proc rehang_late_registers {label tolerance} {
     }
     set x [expr {$sum_x / [llength $iterms]}]
     set y [expr {$sum_y / [llength $iterms]}]
-    # The donor is the nearby register whose arrival is nearest the mean, a picosecond counted as 5 um.
-    set best ""
-    set best_score 1e9
+    # Donors are ranked by their arrival's distance from the mean, a picosecond counted as 5 um, plus their
+    # distance from the late registers; the best donor of each feed net is a candidate.
+    set scored {}
     foreach donor $donors {
       lassign $donor feed master donor_x donor_y arrival donor_net
       if {$donor_net eq $net_name} {
@@ -513,29 +573,49 @@ proc rehang_late_registers {label tolerance} {
       if {$distance > $rehang_radius} {
         continue
       }
-      set score [expr {5.0 * abs($arrival - $mean) + $distance}]
-      if {$score < $best_score} {
-        set best_score $score
-        set best $donor
+      lappend scored [list [expr {5.0 * abs($arrival - $mean) + $distance}] $donor]
+    }
+    set candidates {}
+    set feeds [dict create]
+    foreach entry [lsort -real -index 0 $scored] {
+      set feed_name [[lindex $entry 1 0] getName]
+      if {![dict exists $feeds $feed_name]} {
+        dict set feeds $feed_name 1
+        lappend candidates [lindex $entry 1]
       }
     }
-    if {$best eq ""} {
+    if {![llength $candidates]} {
       puts "$label: no register within $rehang_radius um of $net_name's late registers is on time, they stay"
       continue
     }
-    lassign $best feed master donor_x donor_y arrival donor_net
     set name [string map {\\ {} / _ \[ _ \] _ . _} $net_name]_rehang_$label
-    set buffer [odb::dbInst_create $block $master clkbuf_$name]
-    set new_net [odb::dbNet_create $block clknet_$name]
-    $new_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $new_net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $new_net
+    set best [lindex $candidates 0]
+    if {$refresh ne ""} {
+      eval $refresh
+      set spread [port_skew_spread]
+      set best ""
+      set best_spread [expr {$spread - 0.5}]
+      foreach donor [lrange $candidates 0 [expr {$rehang_candidates - 1}]] {
+        lassign $donor feed master
+        set buffer [hang_leaf $name $master $feed $iterms $x $y]
+        eval $refresh
+        set trial [port_skew_spread]
+        unhang_leaf $buffer $net $iterms
+        puts [format "%s:   %s's registers fed from %s: spread %.1f ps, against %.1f ps as they are" \
+          $label $net_name [$feed getName] $trial $spread]
+        if {$trial < $best_spread} {
+          set best $donor
+          set best_spread $trial
+        }
+      }
+      if {$best eq ""} {
+        eval $refresh
+        puts "$label: no feed net narrows the spread for $net_name's late registers, they stay"
+        continue
+      }
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    lassign $best feed master donor_x donor_y arrival donor_net
+    hang_leaf $name $master $feed $iterms $x $y
     puts [format "%s: %d registers of %s moved to clkbuf_%s, fed from %s as %s is (%.1f ps, %.1f um away)" \
       $label [llength $iterms] $net_name $name [$feed getName] $donor_net $arrival \
       [expr {hypot($donor_x - $x, $donor_y - $y) / 1000.0}]]

@@ -153,13 +153,15 @@ if {[split_slow_leaves cts $clock_slew_target beside]} {
 # In the third pass, the readout's rd_release registers at the spine's east end, which capture from the
 # res_ready port, were clocked 74.2 ps after the mean of the port registers at SS once extracted, over the
 # specification's 50 ps, and 77.5 ps after it on the estimates here: their leaf buffer stands 50 um from them,
-# behind a repeater and ten levels of the tree.
+# behind a repeater and ten levels of the tree. Each new leaf is timed on every candidate feed net and kept
+# only where it narrows the spread at both corners.
 estimate_parasitics -placement
-if {[rehang_late_registers cts $rehang_tolerance]} {
+if {[rehang_late_registers cts $rehang_tolerance {estimate_parasitics -placement}]} {
   detailed_placement
   estimate_parasitics -placement
   report_port_skew "cts: after the new leaves" $port_skew_tolerance
 }
+puts [format "cts: port registers within %.1f ps of their mean at both corners" [port_skew_spread]]
 
 # Repair both modes
 estimate_parasitics -placement

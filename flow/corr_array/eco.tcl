@@ -31,16 +31,6 @@ set eco_rehang_tolerance 45
 # Port registers later than this get faster clock buffers, in ps, the clock-tree stage's tolerance for new leaves.
 set eco_branch_tolerance 30
 
-# Give the largest distance of a port register's late clock arrival from their mean, at the slow corner
-proc port_skew_spread {} {
-  sta::worst_slack -max
-  set arrivals [lmap pin [port_register_clocks] {
-    sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max] arrival]
-  }]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $mean)}}]
-}
-
 # Swap the clock buffers of one side of the port registers' spread
 # On the late side, the buffers on the clock paths of port registers more than the tolerance after the mean
 # are candidates for their SLVT twins; on the early side, those of port registers before the mean are

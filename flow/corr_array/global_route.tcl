@@ -61,6 +61,7 @@ set hold_margin $route_hold_margin
 repair_on_global_routes route $congestion_report -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 report_slack "route: after repair at global route"
 report_port_skew "route: after repair at global route" $port_skew_tolerance
+puts [format "route: port registers within %.1f ps of their mean at both corners" [port_skew_spread]]
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 1 > $build_dir/route_repaired_paths.rpt
 
