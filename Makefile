@@ -53,9 +53,10 @@ signoff-array: array signoff-tile
 
 # Own checks of what the sign-off command leaves out
 include scripts/four_state.mk scripts/scan_shift.mk scripts/flat_timing.mk scripts/check_targets.mk \
-  scripts/exceptions.mk scripts/latency_gatesim.mk
+  scripts/exceptions.mk scripts/latency_gatesim.mk scripts/mutant_proofs.mk
 
 scripts: array
-	$(MAKE) --no-print-directory -k four-state scan-shift flat-timing check-targets exceptions latency-gatesim
+	$(MAKE) --no-print-directory -k four-state scan-shift flat-timing check-targets exceptions latency-gatesim \
+	  mutant-proofs
 
 signoff: signoff-array scripts
