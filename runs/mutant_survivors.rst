@@ -1,7 +1,7 @@
 Mutant survivors
 ================
 
-The sign-off mutants check draws 50 mutants at each level and runs the benches against each one until a run fails. The tile is tested through the array bench, with the mutant placed in ``u_tile0``, so a tile mutant counts as caught only when it shows at the array's ports or in a tile bench of its own. The previous sign-off runs left five mutants uncaught. One of them is now caught by a new tile bench. The other four change no output in any reachable state, for the reasons given below, and stay as survivors.
+The sign-off mutants check draws 50 mutants at each level and runs the benches against each one until a run fails. The tile is tested through the array bench, with the mutant placed in ``u_tile0``, so a tile mutant counts as caught only when it shows at the array's ports or in a tile bench of its own. The previous sign-off runs left five mutants uncaught. One of them is now caught by a new tile bench. The other four change no output in any reachable state, for the reasons given below, and stay as survivors. The two top survivors are also proved equivalent at their modules' ports by ``make mutant-proofs``.
 
 .. list-table::
    :header-rows: 1
@@ -90,19 +90,92 @@ Top mutant 94
 
 ``open_distance`` is read only while ``open`` is high: in ``over`` and in ``issue_distance``. ``open`` is cleared by reset and abort and rises only on an issue with ``open`` low, in the same cycle in which ``open_distance`` is loaded with ``issue_distance``. The reset value is therefore never read, and the reset of this register could be dropped.
 
-A miter of the original and the mutated ``corr_tile_scheduler`` with free inputs, a reset in the first cycle, ``scan_en`` low, the clock gates as latch models and every register starting at zero was proved with SymbiYosys (``abc pdr``) in 141 s. The same miter with ``write_next`` changed by an OR with ``d_low`` fails in 5 steps.
+A miter of the original and the mutated ``corr_tile_scheduler`` is proved with SymbiYosys and ABC's ``pdr`` in about a minute. Its inputs are free, both copies are reset in the first cycle, ``scan_en`` is held low, the clock gates are latch models and every register starts at zero. The control adds an OR with ``d_low`` to ``write_next`` and gives a counterexample in step 9 at the comparison of ``write_next``.
 
 Top mutant 102
 --------------
 
 The mutant lets lane 0 pop on every strobe, also while it is out of lock. The deskew raises ``strobe`` only while some lane is locked, and a lane enters ``LANE_LOCK`` only at ``lock_all``, which ends the alignment for every lane at once. So no lane is in ``LANE_ALIGN`` while any lane is locked, and a changed pop can only happen while lane 0 is in ``LANE_OFF``. There ``count`` and ``read_pointer`` drift, which changes only ``holding``. The deskew reads ``holding`` only through ``~locked | holding`` and ``locked & holding``, ``ready`` is 1 in ``LANE_OFF`` whatever ``holding`` is, and ``head`` is the blank code. The only way out of ``LANE_OFF`` is ``align_exec``, which clears both pointers and the count in the same cycle.
 
-A miter of the original ``corr_lane_deskew`` and one with lane 0 mutated was proved by k-induction (SymbiYosys, ``smtbmc yices``, depth 4) in 44 s, under the same conditions as for mutant 94. The induction needs these invariants, which were proved with it: both copies hold the same state except ``count`` and ``read_pointer`` of lane 0 in ``LANE_OFF``, a lane in ``LANE_ALIGN`` implies ``aligning`` and a locked lane implies its absence, and ``count`` agrees with the pointers in every lane out of ``LANE_OFF``. Property-directed reachability on the same miter without the invariants had not finished after 11 minutes and was stopped. As a control, a mutant whose ``head`` gives 0 instead of the blank code while out of lock fails in 11 steps on a four-lane copy of the miter.
+A miter of the original ``corr_lane_deskew`` and one with lane 0 mutated, with all 16 lanes, is proved by k-induction with SymbiYosys and Yices, under the same conditions as for mutant 94. The patch adds a parameter ``MUTANT`` to the lane FIFO that only lane 0 sets, so both copies keep the same instance names. The induction needs these invariants, which are proved with it: both copies hold the same state except ``count`` and ``read_pointer`` of lane 0 in ``LANE_OFF``, a lane in ``LANE_ALIGN`` implies ``aligning`` and a locked lane implies its absence, and ``count`` agrees with the pointers in every lane out of ``LANE_OFF``. Property-directed reachability on the same miter without the invariants had not finished after 11 minutes and was stopped.
+
+The control gives ``head`` 0 instead of the blank code in lane 0 while it is out of lock, and it first differs in step 11 at the comparison of ``d_sample``. The induction closes at depth 4, but a base case of depth 4 cannot reach that step, and the control then ends undecided. The proof and its control are therefore run to depth 12, which took 70 to 100 s for each.
+
+Mutant proofs
+-------------
+
+You can rerun both proofs with ``make mutant-proofs``, which needs SymbiYosys with ABC and Yices 2, and Yosys with ``read_slang``. For each proof the script copies the design files from ``rtl/``, applies the mutant's patch from ``tests/cases/mutant_proofs`` without fuzz, adds the suffix ``_m`` to the copied modules and proves a miter of the copy against the unchanged RTL. The same job then runs with the control's patch in place of the mutant's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 18 22 28
+
+   * - Proof
+     - Design files
+     - Miter
+     - Engine
+     - Control
+   * - 94
+     - ``corr_tile_scheduler.sv``
+     - ``scheduler_miter.sv``
+     - ``abc pdr``
+     - ``write_next`` also raised by ``d_low``
+   * - 102
+     - ``corr_lane_fifo.sv``, ``corr_lane_deskew.sv``
+     - ``deskew_miter.sv``
+     - ``smtbmc yices``, depth 12
+     - ``head`` 0 instead of the blank code in lane 0 while out of lock
+
+The patches are ``top94.patch`` and ``top102.patch``, and the controls are the same patches with one more change (``top94_control.patch``, ``top102_control.patch``). Both miters compare every output after the first cycle. ``miter_start.sv`` holds the reset and scan conditions given for mutant 94, and ``icg_model.sv`` is the latch model of the clock gate cell.
+
+A proof passes only on a SymbiYosys PASS, and a control passes only on a FAIL with a counterexample. A missing tool, a patch that does not apply or changes nothing, a timeout, an undecided result and a log without a verdict all fail. The script prints a ``PASS`` or ``FAIL`` line for each job and a closing line of passed and failed jobs, and it exits non-zero on any fail. Each job is limited to 900 s, which ``MUTANT_PROOF_TIMEOUT`` can change. ``MUTANT_PROOF`` selects one proof with its control, and ``MUTANT_PATCH`` then replaces that mutant's patch, for example with its control to see the check fail. The jobs and their logs are kept in ``build/mutant_proofs``. The jobs run one after another, and at most two solver processes run at once (the base case and the induction of proof 102).
+
+SymbiYosys starts ABC's ``pdr`` with the anytime schedule, whose time limit per output made the control's counterexample step change from run to run (steps 5, 9 and 7 in three runs of an earlier form of the miter). The engine line therefore passes ``-l`` once more, which turns the schedule off. With it off, the control of 94 gave its counterexample in step 9 in every run of the committed miter, and the control of 102 gave step 11 in every run.
+
+The run of commit f84d66f printed:
+
+.. code-block:: text
+
+   mutant_proofs: SBY v0.68, Yosys 0.69+post, Yices 2.7.0
+   mutant_proofs: PASS proof 94, equivalent, 54 s
+   mutant_proofs: PASS control 94, not equivalent, counterexample in step 9, assert (a.write_next == b.write_next), 6 s
+   mutant_proofs: PASS proof 102, equivalent, 98 s
+   mutant_proofs: PASS control 102, not equivalent, counterexample in step 11, assert (a.d_sample == b.d_sample), 72 s
+   mutant_proofs: finished in 230 s, results in build/mutant_proofs/results.txt
+   mutant_proofs: 4 passed, 0 failed
+
+With each control in place of its mutant, the proof fails:
+
+.. code-block:: text
+
+   mutant_proofs: FAIL proof 94, expected equivalent, sby FAIL (exit 2), counterexample in step 9, assert (a.write_next == b.write_next), 6 s (log build/mutant_proofs/proof94/sby.log)
+   mutant_proofs: PASS control 94, not equivalent, counterexample in step 9, assert (a.write_next == b.write_next), 6 s
+   mutant_proofs: 1 passed, 1 failed
+   mutant_proofs: FAIL proof 102, expected equivalent, sby FAIL (exit 2), counterexample in step 11, assert (a.d_sample == b.d_sample), 77 s (log build/mutant_proofs/proof102/sby.log)
+   mutant_proofs: PASS control 102, not equivalent, counterexample in step 11, assert (a.d_sample == b.d_sample), 66 s
+   mutant_proofs: 1 passed, 1 failed
+
+The failure cases were tried as well, each on proof 94 unless named otherwise:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Result
+   * - ``PATH=/usr/bin:/bin``, without the formal tools
+     - ``FAIL proof 94, missing tool sby yosys yosys-abc yosys-smtbmc yices-smt2``, and the same for its control
+   * - A patch whose hunk matches no line
+     - ``FAIL proof 94, /tmp/bad.patch does not apply``
+   * - ``MUTANT_PROOF_TIMEOUT=15``
+     - ``FAIL proof 94, expected equivalent, sby TIMEOUT (exit 8), 16 s``
+   * - Proof 102 run to depth 4 from an edited copy of the script
+     - Proof ``PASS`` in 42 s, control ``FAIL control 102, expected different, sby UNKNOWN (exit 4), 20 s``
 
 Runs
 ----
 
-The first two runs were made from the project's root at the commits named. The scratch runs used copies of the RTL outside the repository.
+The runs with a commit were made from the project's root. The tile bench runs on mutated copies used copies of ``rtl/`` outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -120,12 +193,15 @@ The first two runs were made from the project's root at the commits named. The s
    * - Tile bench on mutated copies
      - Verilator build of ``corr_tile_tb`` on a copy of ``rtl/`` with one mutant written in by hand
      - 30: ``BENCH FAIL`` (2 errors, word 257 of dumps C and C again); 92 and 99: ``BENCH PASS``
-   * - Proof of 94
-     - ``sby`` with ``abc pdr`` on the scheduler miter
-     - PASS in 141 s; control mutation FAIL at step 5
-   * - Proof of 102
-     - ``sby`` with ``smtbmc yices``, k-induction of depth 4, on the deskew miter with 16 lanes
-     - PASS in 44 s; control mutation FAIL at step 11 with 4 lanes
+   * - Proofs, commit f84d66f
+     - ``make mutant-proofs``
+     - ``4 passed, 0 failed`` in 230 s: proof 94 PASS in 54 s, its control a counterexample in step 9 in 6 s, proof 102 PASS in 98 s, its control a counterexample in step 11 in 72 s
+   * - Control as mutant 94, commit f84d66f
+     - ``make mutant-proofs MUTANT_PROOF=94 MUTANT_PATCH=tests/cases/mutant_proofs/top94_control.patch``
+     - ``FAIL proof 94``, counterexample in step 9, ``1 passed, 1 failed``, make exits with 2
+   * - Control as mutant 102, commit f84d66f
+     - ``make mutant-proofs MUTANT_PROOF=102 MUTANT_PATCH=tests/cases/mutant_proofs/top102_control.patch``
+     - ``FAIL proof 102``, counterexample in step 11, ``1 passed, 1 failed`` in 143 s, make exits with 2
 
 Both ``signoff`` runs end in ``SIGNOFF PARTIAL``, because ``--only`` leaves the layout checks out. Lock is N/A in this checkout. The tile's mutant figures count the new bench. Counted with the array bench alone, which is what binds at a release, the tile's draw stays at 96.7% and 90.0%, because an extra bench does not count there.
 
@@ -154,3 +230,5 @@ Not checked
 
 - The tile bench has not been run at gate level. This checkout has no synthesized or routed tile, so gatesim was not run.
 - Mutants 92 and 99 were not proved formally, because a proof needs the six memories modelled. The arguments above rest on the project's memory model.
+- The proofs of 94 and 102 start every register at zero. A register without a reset can start elsewhere in silicon, and such starts were not covered.
+- The machine was shared during the proof runs (load average near 20 on 15 cores), so the times above can vary between runs.

@@ -100,6 +100,10 @@ The rows below record the earlier runs.
      - Tile rebuilt at 7e3f234; the top rebuilt from its clock-tree stage with slow leaves split by place (flow of 7435142) on ``final.odb`` with its SPEF
      - PASS, 14 of 14. Top: SLVT 13.1% own (7,122 of 54,382 cells) and 23.6% with the tiles (110,402 of 467,110), spine rows 24.5%, channels 9.552 um; clock balance within -16.0 ps at every tile (bound 30 ps)
      - as above
+   * - Mutant proofs (``make mutant-proofs``)
+     - SymbiYosys on the RTL of commit f84d66f, top mutants 94 and 102 each with its control
+     - PASS, 4 of 4 in 230 s: both proofs equivalent, the controls give counterexamples in steps 9 and 11 (:doc:`mutant_survivors`)
+     - ``top94_control.patch`` and ``top102_control.patch`` as the mutants: proof FAIL on a counterexample
 
 The two setup misses of the third pass run from the top into a tile: ``u_readout/rd_valid[1]`` to ``u_tile1/rd_valid_q`` (-33.5 ps) and ``scan_in[31]`` to a scan input in ``u_tile3`` (-6.1 ps). In each, a BUFx2 or BUFx3 of the top drives about 48 fF of spine wire to the tile's pin, and the tile's first cell, a hold buffer, then reads 376 to 401 ps from the driver's output to its own, slow edge included. The tile's net behind the pin is short (0.19 fF, 190 ohm in its SPEF). The tile's Liberty views give each input a scalar setup and hold constraint (``rd_valid``: setup -136.6 ps rising at the slow corner), which does not follow the slew at the pin, so the top's own timing on the views reads these paths about 43 ps better than flat timing does, and its sign-off passes setup (+10.1 ps). A slew limit at the tiles' input pins in the top's repair, or views whose constraints follow the input slew, would close that gap. Neither was tried.
 
