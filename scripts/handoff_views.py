@@ -267,16 +267,19 @@ def census(layout, cell):
 # Timing model against flat timing
 
 def read_model(path):
-    """Map (pin, kind, transition, clock) to a scalar or to a table over the output load."""
+    """Map (pin, kind, transition, clock) to a scalar or to a table over the output load, and pin to its capacitance."""
     kinds = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock_to_output"}
     known = set(kinds) | {"min_clock_tree_path", "max_clock_tree_path"}
     arcs = {}
+    capacitances = {}
     skipped = {}
     pin = timing = None
     table = None
     for number, line in enumerate(need(path).read_text().splitlines(), 1):
         if found := re.match(r'\s*pin\("([^"]+)"\)', line):
             pin, timing = found.group(1), None
+        elif pin is not None and timing is None and (found := re.match(r"\s*capacitance : ([-+.\deE]+);", line)):
+            capacitances[pin] = float(found.group(1))
         elif re.match(r"\s*timing\(\)", line):
             timing = {}
         elif timing is not None and (found := re.match(r'\s*related_pin : "(\S+)";', line)):
@@ -306,7 +309,7 @@ def read_model(path):
             table = None
     if not arcs:
         raise CheckError(f"{path} holds no setup, hold or clock-to-output arcs")
-    return arcs, skipped
+    return arcs, capacitances, skipped
 
 
 def interpolate(index, values, load):
@@ -322,7 +325,7 @@ def interpolate(index, values, load):
 
 
 def compare(args):
-    arcs, skipped = read_model(args.lib)
+    arcs, capacitances, skipped = read_model(args.lib)
     flat = {}
     early = {}
     exceptions = set()
@@ -371,7 +374,13 @@ def compare(args):
         if key[1] == "clock_to_output":
             if row["endpoint"] != "rise":
                 problems.append(f"{' '.join(key)}: launched by a falling edge, which the model has no arc for")
-            model = interpolate(*arcs[key], row["load"])
+            # Read the table at the load plus the pin's own capacitance
+            # OpenSTA adds an output pin's capacitance to the load on its net, so the next level times the port there.
+            if key[0] not in capacitances:
+                problems.append(f"{key[0]}: the model gives the output no capacitance")
+                continue
+            row["pin_ff"] = capacitances[key[0]]
+            model = interpolate(*arcs[key], row["load"] + row["pin_ff"])
         else:
             model = arcs[key]
         rows.append((key, model, row, model - row["value"]))
@@ -380,7 +389,7 @@ def compare(args):
         stream.write(f"{'port':<20} {'kind':<16} {'edge':<5} {'clock':<6} {'model':>10} {'flat':>10} "
                      f"{'difference':>11}  endpoint or load\n")
         for key, model, row, difference in sorted(rows, key=lambda entry: -abs(entry[3])):
-            where = row["endpoint"] if key[1] != "clock_to_output" else f"{row['load']:g} fF"
+            where = row["endpoint"] if key[1] != "clock_to_output" else f"{row['load']:g} + {row['pin_ff']:g} fF"
             stream.write(f"{key[0]:<20} {key[1]:<16} {key[2]:<5} {key[3]:<6} {model:10.1f} {row['value']:10.1f} "
                          f"{difference:11.1f}  {where}\n")
     print(f"compare: {len(rows)} arcs of {len(arcs)} in the model matched to flat timing, table in {args.report}")
