@@ -54,14 +54,18 @@ The abstract writer carries the supply straps of each level's top layer as its `
 
 Each timing model has one clock-to-output arc for each output, taken from the latest path. Time the hold of your paths from the array's outputs on the array's netlist and parasitics, because an output can switch much earlier than the model says. The models are also written without the 5% derates of the constraints, so derate them in your timing as you derate your own cells. They list ``VDD`` and ``VSS`` as plain input pins without a capacitance, which you can leave unconnected in a timing netlist.
 
+Each output's delay table gives the array's own timing at the load of the constraints (5 fF on ``ahb_*`` and ``scan_*``, 10 fF on ``res_*``) plus the pin's capacitance, which OpenSTA adds to the load that you set. Away from that load, the delay grows only as the driving cell's does. On the long port nets of ``scan_out[31]`` to ``scan_out[39]``, a heavier load delays the output more than the model says, so time these ports on the array's netlist and parasitics if you load them well beyond 5 fF. The models are timed with an ideal edge at ``clk`` and ``hclk`` and have no table over the clock's slew. Add the delay of your clock edge, which makes the outputs about 9 ps later at SS for a 30 ps edge.
+
 The read-back reads each view into a tool that consumes it, and fails on an error, on a warning of a missing object or on a missing file:
 
 * The streams are read into KLayout. Each must hold its level as the only top cell, span the die, leave no cell empty but the memories, and the array's copy of the tile must match the tile's own stream.
 * The abstracts are compared with the layouts' pins and straps, and read into OpenROAD with the netlist of the next level up (the array's netlist for the tile, and a netlist of an empty chip for the array), which must link with every pin of the block connected.
 * The netlists, parasitics, timing models and constraints of each corner and mode are read into OpenSTA at the level that consumes them, and the worst setup and hold paths are reported.
-* The array's slow and fast models are compared at every port with flat timing of the routed top with the eight routed tiles and their parasitics, without derates as in the models. The setup and hold at each input and the clock-to-output at each output must agree within 5 ps, which is the array's smallest signed-off margin (hold at FF).
+* The array's slow and fast models are compared at every port with flat timing of the routed top with the eight routed tiles and their parasitics, without derates as in the models. The setup and hold at each input and the clock-to-output at each output must agree within 5 ps, which is the array's smallest signed-off margin (hold at FF). The clock-to-output is read from each table at the load of the constraints plus the pin's capacitance, where OpenSTA reads it.
 
 On the signed-off layout (flow of 7435142) the models agree exactly at every input that ends on a register of the top, but they fail the comparison at two groups of ports. At the 40 scan inputs that feed the tiles directly, setup and hold differ from flat timing by up to 52 ps at SS, because those nets reach the tiles with slews as high as 757 ps (``u_tile3/scan_in[3]`` at SS), while the tile's views give their constraints only up to 120 ps. At the outputs other than the scan outputs, the clock-to-output stands 8 to 26 ps later than flat timing at SS and 4 to 12 ps later at FF, and at the scan outputs it is off by up to 18 ps. For these ports, take the timing from the array's netlist and parasitics until the models are rewritten.
+
+On the final layout of the fifth pass, with the output tables moved to the load of the constraints, every output that the top drives agrees with flat timing to 0.1 ps. The scan outputs that a tile drives differ by up to 6.3 ps at SS, and the scan inputs into the tiles by up to 12.1 ps, because the tile's views are written with an ideal clock edge (run record *Hand-off views*, section *Output tables and the load*).
 
 Tile
 ----

@@ -274,4 +274,140 @@ The array's views were written again from the final layout (tile flow of commit 
    compare: clock_to_output: 446 arcs, mean difference +11.9 ps, worst -57.3 ps at ahb_hrdata[3] rise (424.3 against 481.7 ps), 398 beyond 5 ps
    compare: FAIL corr_array
 
-The cause of the output differences was not found, so the models stay open.
+The cause of the output differences was found afterwards, and is given under Output tables and the load below.
+
+Output tables and the load
+--------------------------
+
+The output differences came from the load of the constraints, which the model counted twice. Every output of the array has a load in the constraints (5 fF on ``ahb_*`` and ``scan_*``, 10 fF on ``res_*``). OpenSTA's ``write_timing_model`` times each output at that load. It then builds the output's table from the driving cell's own table and puts the timed arrival at the port's own net load, which it also writes as the pin's capacitance. OpenSTA at the next level adds the pin's capacitance to the load on the net and reads the table there, where the driver's delay for the load is added a second time. The comparison read the table at the load alone, which is no point that a consumer times. Where the port's own net holds more than the load, that point lies below the arrival, so the model came out early there.
+
+Every figure in this section was taken on the previous pass's final layout (top flow of commit 34c7bfc with the ECO stage of commit 8041c80, tile flow of commit 9f67b35), without derates. At SS the array times ``ahb_hrdata[3]`` with 27.42 fF of its own net and the 5 fF load on the output buffer:
+
+.. code-block:: text
+
+       2.30   40.34   29.08  356.39 ^ u_regfile/_05791_/Y (INVx1_ASAP7_75t_R)
+      32.42  216.13   82.41  438.79 ^ output251/Y (BUFx2_ASAP7_75t_L)
+             247.71   42.90  481.69 ^ ahb_hrdata[3] (out)
+
+.. list-table:: Rise tables of the old slow model against the array's timing (ps)
+   :header-rows: 1
+
+   * - Output
+     - Pin capacitance (fF)
+     - Load (fF)
+     - Array
+     - Table at the pin capacitance
+     - Table at the load
+     - Table at both
+   * - ``ahb_hrdata[3]``
+     - 27.42
+     - 5
+     - 481.7
+     - 481.7
+     - 424.3
+     - 494.4
+   * - ``res_data[9]``
+     - 0.67
+     - 10
+     - 780.1
+     - 780.1
+     - 805.1
+     - 806.9
+
+OpenSTA, reading the old model in a netlist of an empty chip with ``set_load 5`` on ``ahb_hrdata[3]``, reported 32.42 fF on the pin. Over all 446 output arcs, the old slow model read at the pin capacitance lies within -3.8 and +6.3 ps of flat timing, and read at the pin capacitance plus the load it stands 1.8 to 27.2 ps after it.
+
+Three other suspects were ruled out in the same session. The model written with and without ``set_timing_derate`` is the same byte for byte, because the model writer drops the derates. A ``set_load 0`` on the outputs after the constraints were read changed neither the arrivals nor the model, because the constraints' clock arrival probes had already timed the design. A 30 ps ``set_input_transition`` on ``clk`` and ``hclk`` made the four outputs probed about 9 ps later at SS, but flat timing has the same ideal edge at the array's clock ports, so this is not in the comparison.
+
+Fix
+~~~
+
+The views stage now lowers each output's ``cell_rise`` and ``cell_fall`` tables by the table's own rise from the pin capacitance to the pin capacitance plus the load of the constraints. The next level then reads the timed arrival at the load of the constraints. The transition tables are left as written. The comparison now reads each table at the load plus the pin capacitance, as OpenSTA does.
+
+Writing the views from constraints without the output loads was tried first. It left the model up to 10.8 ps early at SS and 11.8 ps at FF on the long port nets of ``scan_out[31]`` to ``scan_out[39]``. On ``scan_out[39]`` the 5 fF adds 12.6 ps on the net's resistance (38.2 ps of wire delay without the load and 50.8 ps with it) and 0.1 ps in its ``BUFx16f`` driver, while the table's slope comes from the driver alone. The moved tables hold that wire delay at the load of the constraints, but not its slope. If you load these outputs well beyond 5 fF, time them on the array's netlist and parasitics.
+
+The change touches the array's views stage (``flow/corr_array/views.tcl``) and the comparison, so it reruns only the array's views and ``make handoff-check``.
+
+Commands
+~~~~~~~~
+
+The views were written one session a corner from the saved final layout (``ARRAY_FINAL``) on the tile's views (``TILE_VIEWS``), into a folder of their own (``ARRAY_VIEWS``). They were collected with the tile's final build (``TILE_FINAL``) and compared with flat timing:
+
+.. code-block:: sh
+
+   for corner in slow typical fast; do
+     BUILD_DIR=$ARRAY_FINAL VIEWS_DIR=$ARRAY_VIEWS TILE_VIEWS=$TILE_VIEWS THREAD_COUNT=4 VIEW_CORNER=$corner \
+       openroad -no_init -no_splash -threads 4 -exit flow/corr_array/views.tcl
+   done
+   TILE_BUILD=$TILE_FINAL TILE_VIEWS=$TILE_VIEWS ARRAY_BUILD=$ARRAY_FINAL ARRAY_VIEWS=$ARRAY_VIEWS \
+     HANDOFF_DIR=$HANDOFF scripts/handoff.sh
+   HANDOFF_DIR=$HANDOFF HANDOFF_STEPS="files flat" scripts/handoff_check.sh
+
+Each views session printed ``446 output delay tables moved to the load of the constraints``. The flat sessions measured the same 1,690 port figures as the earlier run, identical to the last digit. They ran one at a time, and took 231 s at SS and 240 s at FF after loading. The read-back ended with ``handoff-check: 3 passed, 2 failed``.
+
+Result
+~~~~~~
+
+.. code-block:: text
+
+   compare: clock_to_output: 446 arcs, mean difference +0.6 ps, worst +6.3 ps at scan_out[3] rise (922.9 against 916.7 ps), 14 beyond 5 ps
+   compare: FAIL corr_array
+   compare: clock_to_output: 446 arcs, mean difference +0.3 ps, worst +2.9 ps at scan_out[23] rise (689.7 against 686.8 ps), 0 beyond 5 ps
+   compare: FAIL corr_array
+
+The first two lines are from SS and the last two from FF. Both comparisons still fail on the inputs into the tiles, which the change leaves as they were.
+
+.. list-table:: Worst difference of the model from flat timing (ps), with the arcs beyond 5 ps
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Before
+     - After
+     - With the tile's views changed
+   * - setup
+     - SS
+     - +10.7 (80)
+     - +10.7 (80)
+     - -3.8 (0)
+   * - hold
+     - SS
+     - -12.1 (80)
+     - -12.1 (80)
+     - +2.2 (0)
+   * - clock-to-output
+     - SS
+     - -57.3 (398)
+     - +6.3 (14)
+     - +2.6 (0)
+   * - setup
+     - FF
+     - +5.2 (6)
+     - +5.2 (6)
+     - -2.0 (0)
+   * - hold
+     - FF
+     - -5.9 (8)
+     - -5.9 (8)
+     - +1.2 (0)
+   * - clock-to-output
+     - FF
+     - -26.1 (381)
+     - +2.9 (0)
+     - +1.1 (0)
+
+The 350 arcs of the outputs other than scan and the 16 of ``scan_out[40]`` to ``scan_out[47]``, which the top drives, now agree with flat timing to 0.1 ps, because the array's own timing and flat timing differ only inside the tiles. The 80 arcs of the scan outputs that a tile drives lie within -0.7 and +6.3 ps at SS and within -1.1 and +2.9 ps at FF. The 14 of them beyond 5 ps at SS are rising edges.
+
+Tile views
+~~~~~~~~~~
+
+The remaining differences come from the tile's views, which carry two errors of their own. The tile's views are written under ``set_load 5`` on every tile output, so their output tables count that load twice, as the array's did (11.8 to 15.8 ps at SS). They are also written with an ideal edge at the tile's ``clk``, while the array's clock tree gives the tiles' clock pins 45 to 52 ps at SS, 38 to 41 ps at TT and 34 to 36 ps at FF. A model has no table over the slew of its clock. With a 50 ps edge, the tile times ``scan_out[3]`` 12.0 ps later at SS (509.8 against 521.8 ps), and the same lag of the tile's clock explains the scan inputs' setup 10.7 ps over and hold 12.1 ps under flat timing. At the scan outputs the two errors nearly cancel.
+
+The tile's views were written again from the tile's final layout, with the same move of the output tables and with 50, 40 and 35 ps edges at ``clk`` at SS, TT and FF, and the array's views were written on them. The comparison then passes at SS and FF, with every arc within 3.8 ps, as in the last column above. That change reruns the tile's views stage and, because the tile's views are an input of every stage of the array, the whole array, so it is not part of this flow. The insertion delays in ``insertion.txt`` were read with an ideal edge in that run as before, and came out unchanged.
+
+Not run
+~~~~~~~
+
+* Only the ``files`` and ``flat`` steps of ``scripts/handoff_check.sh`` were run. The read-backs of the streams, abstracts and OpenSTA sessions were not, although OpenSTA read the new slow model without a warning in the chip netlist.
+* The typical model was written but not compared with flat timing.
+* The transition tables, the clock tree arcs and the earliest clock-to-output were not compared.
+* ``make handoff`` and the array's sign-off were not run on the new views.
