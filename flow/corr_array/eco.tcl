@@ -4,8 +4,7 @@
 # repairing with that much margin at global route is too slow for the whole design, so the last misses are
 # repaired here on the extracted parasitics. Threshold swaps come first, since they need no new routing. The
 # buffer round after them places new cells and routes the changed nets again; on a copy of the routed tile its
-# detailed route took 40 minutes a pass on 3 threads and converged slowly, so it runs in full only when enabled,
-# and for hold alone when the swaps leave hold below a floor.
+# detailed route took 40 minutes a pass on 3 threads and converged slowly, so it runs only when enabled.
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common/session.tcl
@@ -240,22 +239,7 @@ eco_swap_for_hold "eco: shift mode" $eco_hold_margin $eco_setup_guard $eco_shift
 read_sdc $func_sdc
 report_eco "eco: after the swaps"
 
-# Find the hold misses that the swaps leave
-# A swap can be refused for setup, and a scan input fed straight from the previous register's output has no cell
-# to swap. Where hold at the fast corner stays below this floor in either mode, in ps, the buffer round runs
-# for hold alone. The floor is the hold slack that the sign-off recorded on the fourth pass.
-set eco_hold_floor 5.0
-set hold_after [sta::worst_slack -min -corner fast]
-read_sdc $shift_sdc
-set hold_after [expr {min($hold_after, [sta::worst_slack -min -corner fast])}]
-read_sdc $func_sdc
-set eco_hold_buffers [expr {$hold_after < $eco_hold_floor}]
-if {$eco_hold_buffers} {
-  puts [format "eco: hold WNS %.1f ps at the fast corner after the swaps, below %.1f ps, so hold buffers follow" \
-    $hold_after $eco_hold_floor]
-}
-
-if {$eco_insert_buffers || $eco_hold_buffers || [llength $late_ports]} {
+if {$eco_insert_buffers || [llength $late_ports]} {
   # Repair with the fillers out of the rows, then legalize the added and resized cells around the others
   remove_fillers
   set snapshot [eco_snapshot]
@@ -267,8 +251,6 @@ if {$eco_insert_buffers || $eco_hold_buffers || [llength $late_ports]} {
   if {$eco_insert_buffers} {
     puts "eco: repair design"
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  }
-  if {$eco_insert_buffers || $eco_hold_buffers} {
     puts "eco: repair hold, functional mode"
     repair_timing -hold -hold_margin $eco_hold_margin
     puts "eco: repair hold, shift mode"
