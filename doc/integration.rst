@@ -246,7 +246,7 @@ Each clock has a tree of its own in the top, which starts at its port on the wes
 
 The port budgets count from the mean clock arrival over the top's own registers, the first row of the table below. Your clock tree must therefore reach the array's ``clk`` pin earlier than your own registers that exchange data with the array, by that insertion delay, as it would for a macro with its own tree. The same holds for ``hclk``. The mean over all registers, tiles included, is given for chip timing that reads the array's netlists and parasitics instead of its timing models.
 
-.. list-table:: Mean clock arrival behind the clock pins (flat timing of the final layout, ``make flat-timing`` on the layouts of tile flow 9f67b35 and top flow 34c7bfc with the ECO stage of 8041c80)
+.. list-table:: Mean clock arrival behind the clock pins (flat timing of the final layout, ``make flat-timing`` on the layouts of tile flow 9f67b35 and top flow 54da72d)
    :header-rows: 1
 
    * - Clock
@@ -255,16 +255,16 @@ The port budgets count from the mean clock arrival over the top's own registers,
      - FF (ps)
    * - ``clk``
      - The top's own registers, the reference of the port budgets
-     - 695.4
-     - 416.4
+     - 694.0
+     - 415.9
    * - ``clk``
      - All registers of the array, tiles included
-     - 708.1
-     - 434.9
+     - 709.1
+     - 435.8
    * - ``hclk``
      - The top's registers (no tile register is on ``hclk``)
-     - 331.5
-     - 187.2
+     - 331.2
+     - 187.0
 
 The functional and the shift mode time the same trees. On the earlier layout, flat timing gave identical arrivals in both modes (flow of commit 7435142, ``make flat-timing``), so the table holds for the shift mode too.
 
@@ -557,7 +557,7 @@ The specification allows 3% static drop on each rail, shared between the levels.
      - 2.0
      - 1.00
 
-The tile's figures come from the tile's whole ``signoff run signoff/corr_tile.toml --record`` at commit dd33267 and the top's from the array's whole ``signoff run signoff/corr_array.toml --record`` at commit 8041c80.
+The tile's figures come from the tile's whole ``signoff run signoff/corr_tile.toml --record`` at commit dd33267 and the top's from the array's whole ``signoff run signoff/corr_array.toml --record`` at commit 54da72d, which read the same drops as the earlier layout.
 
 Memories and estimates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -595,8 +595,8 @@ The sign-off adds the power of each memory at full load to every instance, whate
      - 37.50 mW
      - the tile's whole ``signoff run signoff/corr_tile.toml --record`` at commit dd33267
    * - ``corr_array``, tiles included
-     - 309.34 mW
-     - the array's whole ``signoff run signoff/corr_array.toml --record`` at commit 8041c80
+     - 309.32 mW
+     - the array's whole ``signoff run signoff/corr_array.toml --record`` at commit 54da72d
 
 Readout latency
 ---------------
@@ -634,15 +634,15 @@ Open items
    * - Item
      - Figure
      - Run
-   * - Port skew of the array
-     - 53.4 ps at SS (54.5 ps TT, 55.3 ps FF) against 50 ps, at 42 of 284 port registers in the readout. Allow for the readout's port registers being clocked up to 5.4 ps later than the budgets assume.
-     - the array's whole ``signoff run signoff/corr_array.toml --record`` at commit 8041c80
+   * - Clock-pin slew of the array
+     - 63.3 ps at TT against 60 ps at one register (``u_crossbar/g_tile[3].u_valid/q``), at the end of 68 um of leaf wire. It does not change the array's timing at its ports.
+     - the array's whole ``signoff run signoff/corr_array.toml --record`` at commit 54da72d
    * - Hold margin at FF
-     - +4.2 ps in the array's own timing, +0.6 ps in flat timing across a tile boundary
+     - +2.1 ps in the array's own timing, +0.0 ps in flat timing across a tile boundary (``scan_in[0]`` into ``u_tile0``)
      - Same run, and ``make flat-timing`` on the same layouts
    * - Array timing models
      - The models carry only the latest clock-to-output, and ``make handoff-check`` compares them with flat timing at the array's ports (*Hand-off views*). Take the array's port timing from the netlists and parasitics where the check fails.
      - ``make handoff-check``
    * - Release bars of the array
-     - ``signoff run --release`` was run for the tile (SIGNOFF PASS) but not yet for the array
-     - Tile at commit dd33267
+     - ``signoff run --release`` passes for the tile. The array's release run was not completed, and it would fail on the clock-pin slew above.
+     - Tile in a clean build at commit 54da72d

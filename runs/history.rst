@@ -28,3 +28,4 @@ The passes of both levels, in the order they were built. Each names the record w
 - The project's own checks are recorded in :doc:`own_checks`. Every open sign-off item stands in ``signoff/pending`` with its figure and cause.
 
 - The fifth pass gives the tile's views a 120 ps input-slew budget with constraints over the input slew, leaves out the legalizer's mirroring pass, which made builds differ, and rebuilds both levels. The tile signs off (SIGNOFF PASS, also under ``--release``), two clean tile builds are equal, and flat timing passes. The top's whole sign-off fails on port skew alone, 53.4 ps against 50 ps (:doc:`record <array_fifth_pass>`).
+- The sixth pass times each of the clock-tree stage's new leaves on several feed nets and rebuilds the top from that stage. Port skew falls from 53.4 to 22.4 ps at SS and passes at every corner. The top's whole sign-off then fails on one clock pin's slew alone, 63.3 ps at TT against 60 ps, at a register 68 um from its leaf buffer. A clean checkout rebuilds both levels to equal databases (:doc:`record <array_sixth_pass>`, :doc:`clean build <clean_build>`).

@@ -3,7 +3,7 @@ Own checks
 
 These are the project's own short checks of what the sign-off command does not cover. Each was seen to fail once on the bad input kept in ``tests/cases``.
 
-On the final layouts (tile flow of commit 9f67b35, top flow of commit 34c7bfc with the ECO stage of commit 8041c80), run from commit 8041c80:
+On the final layouts (tile flow of commit 9f67b35, top flow of commit 54da72d), run from commit 54da72d:
 
 .. list-table::
    :header-rows: 1
@@ -12,15 +12,21 @@ On the final layouts (tile flow of commit 9f67b35, top flow of commit 34c7bfc wi
    * - Check
      - Result
    * - ``make flat-timing``
-     - PASS. Setup +8.7 ps at SS (across a tile boundary; +11.7 ps in the top, +187.7 ps inside the tiles), hold +0.6 ps at FF (across a tile boundary; +4.2 ps in the top, +6.8 ps inside the tiles), both modes. Worst slew at a tile input 95.9 ps at SS and 91.7 ps at FF against the views' 120 ps, over 952 pins, 16 held constant. On the fourth pass's layout with the new views the same check fails on 1,012.9 ps at ``u_tile7/smp_prompt[1]``.
+     - PASS. Setup +7.9 ps at SS (in the top; +60.5 ps across a tile boundary, +187.7 ps inside the tiles), hold +0.0 ps at FF (across a tile boundary, ``scan_in[0]`` into ``u_tile0``; +2.1 ps in the top, +6.8 ps inside the tiles), both modes. Worst slew at a tile input 110.7 ps at SS and 106.3 ps at FF against the views' 120 ps, over 952 pins, 16 held constant.
    * - ``make scan-shift``
-     - PASS, tile 10 chains of 635, array 48 chains (40 of 1,270, six of 1,171 or 1,172, two of 706 and 707)
+     - PASS, tile 10 chains of 635, array 48 chains (40 of 1,270, six of 1,171 or 1,172, two of 706 and 707), 59,243 scan flops on the traced chains
    * - ``make check-targets``
-     - PASS, 14 of 14. SLVT tile 25.0%, top 12.6%, array 23.5%; spine utilization 25.1%; clock balance against the tiles -16.3 ps
+     - PASS, 14 of 14. SLVT tile 25.0%, top 12.5%, array 23.5%; spine utilization 25.1%; clock balance against the tiles -18.0 ps. Passed again in a shell with only ``HOME`` and ``PATH`` set, after its make file was given the flow's folder (it had failed there on ``::env(FLOW_HOME)``)
    * - ``make exceptions``
-     - PASS, no exception inside one clock (:doc:`exceptions`); fails on ``exceptions_inside_clock``
+     - PASS, no exception inside one clock (:doc:`exceptions`): the tile 2 case analyses a mode, the top 6 path exceptions and 2 case analyses in the functional mode, 4 and 3 in the shift mode
    * - ``make latency-gatesim``
      - PASS, readout latency 6 cycles, spread 0, 7,999 cycles, zero delay (:doc:`latency_gatesim`)
+   * - ``make four-state``
+     - PASS, 58 outputs checked, none unknown after reset, and the result port known in every word of the dump
+   * - ``make mutant-proofs``
+     - PASS, 4 of 4: mutants 94 and 102 proved equivalent, and both controls end in a counterexample, in 386 s (:doc:`mutant_survivors`)
+
+On the fifth pass's layouts (top flow of commit 34c7bfc with the ECO stage of commit 8041c80) flat timing passed with setup +8.7 ps at SS and hold +0.6 ps at FF, both across a tile boundary, and a worst tile-pin slew of 95.9 ps, and the other checks passed as above.
 
 The rows below record the earlier runs.
 

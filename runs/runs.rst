@@ -397,3 +397,43 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      - 0
      - 7,512
      - :doc:`array_fifth_pass`
+   * - top
+     - b98b8f3
+     - clock tree, new leaves timed on their feed nets, port registers within 26.5 ps of their mean
+     - +2.5
+     - 0
+     - -28.7
+     -
+     -
+     -
+     - :doc:`array_sixth_pass`
+   * - top
+     - b98b8f3
+     - global route after repair
+     - +0.7
+     - 0
+     - -10.7
+     - 0
+     -
+     -
+     - :doc:`array_sixth_pass`
+   * - top
+     - 54da72d
+     - routed (0 violations after 7 passes), ECO swaps of clock and data cells, final, extracted
+     - +7.9
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 7,515
+     - :doc:`array_sixth_pass`
+   * - tile and top
+     - 54da72d
+     - clean checkout, ``make signoff`` with the release bars, databases equal to the rows above
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`clean_build`

@@ -4,34 +4,34 @@
 
 ![Routed array](runs/corr_array_routed.png)
 
-The tile is signed off (SIGNOFF PASS, also under the release bars). The top's whole sign-off on the final layout fails on one item alone, port skew 53.4 ps against 50 ps, which now stands in `signoff/pending` with its cause (the row present during that run was not keyed as NAME:CHECK:ITEM, so the verdict read FAIL rather than OPEN). The RTL and its testbench are complete and the RTL is frozen.
+The tile is signed off (SIGNOFF PASS, also under the release bars). The top's whole sign-off on the sixth pass's layout passes port skew at every corner and fails on one item alone, the clock-pin slew of one register at TT, 63.3 ps against 60 ps, which stands in `signoff/pending` with its cause. A clean checkout rebuilds both levels to equal databases. The RTL and its testbench are complete and the RTL is frozen.
 
 ## Targets and results
 
-Every figure names its run. Figures that involve the memories rest on their typical-only views and are estimates. The tile was built with the flow of commit 9f67b35 and the top with the flow of commit 34c7bfc and the ECO stage of commit 8041c80 ([record](runs/array_fifth_pass.rst)). Sign-off figures are in `runs/signoff.csv`.
+Every figure names its run. Figures that involve the memories rest on their typical-only views and are estimates. The tile was built with the flow of commit 9f67b35 and the top with the flow of commit 54da72d ([record](runs/array_sixth_pass.rst)), and a clean checkout rebuilt both to equal databases ([record](runs/clean_build.rst)). Sign-off figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
 | Pass gap | at most 62 cycles | 10 cycles | dd33267, bench `test=workload` in the tile's `signoff run --record` |
 | Readout latency | at most 8 cycles, the same for every tile | 6 cycles, spread 0 in RTL and on the routed netlists | dd33267, tile `signoff run --record`; `make latency-gatesim` on the final netlists ([record](runs/latency_gatesim.rst)) |
-| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | tile dd33267, top 8041c80, `signoff run --record` |
+| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | tile dd33267, top 54da72d, `signoff run --record` |
 | Mutants caught | 85% of 30, 70% of 20 | tile 100% / 90.0%, top 100% / 90.0%; survivors argued or proved equivalent | same runs ([record](runs/mutant_survivors.rst)) |
 | Tile outline | at most 21,500 um2 (goal) | die 128.736 x 166.860 um = 21,481 um2 | dd33267, tile `signoff run --record` (goals) |
-| Top outline | at most 225,000 um2 (goal), channels at most 10 um | die 555.744 x 403.920 um = 224,476 um2, channels 9.552 um | 8041c80, top `signoff run --record` (goals) |
+| Top outline | at most 225,000 um2 (goal), channels at most 10 um | die 555.744 x 403.920 um = 224,476 um2, channels 9.552 um | 54da72d, top `signoff run --record` (goals) |
 | Tile setup, func | WNS at least 0 | +131.8 ps SS, +232.9 ps TT, +281.3 ps FF, TNS 0 | dd33267, tile `signoff run --record` |
 | Tile hold | at least 0 | +6.8 ps FF, +12.3 ps TT, +9.5 ps SS | dd33267, tile `signoff run --record` |
-| Top setup, func | WNS at least 0 | +11.7 ps SS, +170.0 ps TT, +256.0 ps FF, TNS 0; shift +550.5 ps SS | 8041c80, top `signoff run --record` |
-| Top hold | at least 0, kept at +5.0 ps at FF | +4.2 ps FF, +18.6 ps TT, +28.0 ps SS, both modes (below +5.0) | 8041c80, top `signoff run --record` |
-| Flat timing, all tiles and top | setup and hold at least 0, tile pins within the views' 120 ps | PASS: setup +8.7 ps SS, hold +0.6 ps FF (across a tile boundary), worst tile-pin slew 95.9 ps SS | `make flat-timing` on the final layouts ([record](runs/own_checks.rst)) |
-| Clock slew | 60 ps at TT | tile 26.1 ps, top 58.9 ps | sign-off runs above (clocks) |
-| Port skew | 50 ps | tile 17.6 ps; top 53.4 ps SS, 54.5 ps TT, 55.3 ps FF (open) | sign-off runs above (clocks) |
+| Top setup, func | WNS at least 0 | +7.9 ps SS, +171.0 ps TT, +255.4 ps FF, TNS 0; shift +536.2 ps SS | 54da72d, top `signoff run --record` |
+| Top hold | at least 0, kept at +5.0 ps at FF | +2.1 ps FF, +12.7 ps TT, +15.4 ps SS, both modes (below +5.0) | 54da72d, top `signoff run --record` |
+| Flat timing, all tiles and top | setup and hold at least 0, tile pins within the views' 120 ps | PASS: setup +7.9 ps SS, hold +0.0 ps FF (across a tile boundary), worst tile-pin slew 110.7 ps SS | `make flat-timing` on the final layouts ([record](runs/own_checks.rst)) |
+| Clock slew | 60 ps at TT | tile 26.1 ps; top 63.3 ps at one register (open) | sign-off runs above (clocks) |
+| Port skew | 50 ps | tile 17.6 ps; top 22.4 ps SS, 18.2 ps TT, 19.9 ps FF | sign-off runs above (clocks) |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.58% VDD, 0.62% VSS; top 1.02% VDD, 1.00% VSS | sign-off runs above (ir) |
-| Power | estimate | tile 37.50 mW; array 309.34 mW | sign-off runs above (power, workload at TT) |
-| SLVT share | at most 32% of cells | tile 25.0%, top 12.6%, array 23.5%; 14 of 14 layout targets pass | `make check-targets` on the final layouts |
+| Power | estimate | tile 37.50 mW; array 309.32 mW | sign-off runs above (power, workload at TT) |
+| SLVT share | at most 32% of cells | tile 25.0%, top 12.5%, array 23.5%; 14 of 14 layout targets pass | `make check-targets` on the final layouts |
 | Routing and DRC | no violation | tile 0, deck clean (258 rules); top 0 router violations, routing, LVS and the DRC deck (258 rules) pass | sign-off runs above |
 | Exceptions | each with a reason, none inside one clock | tile 4 case analyses, top 10 path exceptions and 5 case analyses, 0 endpoints inside one clock | `make exceptions` ([record](runs/exceptions.rst)) |
-| Repeatable build | equal results from clean folders | two clean tile builds gave equal databases, netlists and views | 9f67b35, `make -f flow/flow.mk views` twice ([record](runs/repeatability.rst)) |
-| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks, and 29 under `--release`); top SIGNOFF FAIL on clocks alone (port skew), 28 checks pass | tile dd33267; top 8041c80 |
+| Repeatable build | equal results from clean folders | two clean tile builds gave equal databases, netlists and views; a clean checkout rebuilt the tile and the top to equal databases | 9f67b35, `make -f flow/flow.mk views` twice ([record](runs/repeatability.rst)); 54da72d, `make signoff` from a clean checkout ([record](runs/clean_build.rst)) |
+| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks, and 28 under `--release` in the clean build); top SIGNOFF FAIL on clocks alone (one clock pin's slew), 28 checks pass | tile dd33267; top 54da72d |
 
 ## Building
 
@@ -58,21 +58,23 @@ Every stage writes its database under `build/` and runs again only when the cont
 
 ## Closed and open
 
-Both levels give SIGNOFF PASS with the outline goals of the specification, and the project's own checks pass on the same layouts (see the table). The pass-by-pass history of both levels is in [runs/history.rst](runs/history.rst), and every run in [runs/runs.rst](runs/runs.rst).
+The tile gives SIGNOFF PASS, under the release bars as well. The top's sign-off fails on one clock pin's slew, and every other check passes, port skew among them. The project's own checks pass on the same layouts (see the table). The pass-by-pass history of both levels is in [runs/history.rst](runs/history.rst), and every run in [runs/runs.rst](runs/runs.rst).
 
 Closed on the final layouts:
 
-- The tile's views limit every input to 120 ps and time its setup and hold over the input slew. The top's repair keeps the spine's nets into the tiles within it, and flat timing of the array with all eight routed tiles passes in both modes at SS and FF (worst tile-pin slew 95.9 ps).
-- Both levels meet their outline goals, and the tile signs off, under the release bars as well.
-- Two clean builds of the tile give equal databases, netlists and views, since the legalizer's mirroring pass, which did not repeat, is left out ([record](runs/repeatability.rst)).
-- Every exception of both levels and modes is listed with its endpoints; none lies inside one clock domain ([record](runs/exceptions.rst)).
-- The readout latency is 6 cycles with spread 0 on the routed netlists, the surviving mutants are caught or argued equivalent, and the four-state check judges the result port ([record](runs/mutant_survivors.rst)).
+- Top port skew: the clock-tree stage now times each new leaf on several feed nets and keeps the one that leaves the narrowest spread at both corners, and the spread fell from 53.4 to 22.4 ps at SS ([record](runs/array_sixth_pass.rst)).
+- The tile's views limit every input to 120 ps and time its setup and hold over the input slew. The top's repair keeps the spine's nets into the tiles within it, and flat timing of the array with all eight routed tiles passes in both modes at SS and FF (worst tile-pin slew 110.7 ps).
+- Both levels meet their outline goals.
+- A clean checkout with an empty home folder rebuilds both levels to databases equal to the signed-off ones, and two clean builds of the tile give equal databases, netlists and views ([record](runs/clean_build.rst), [record](runs/repeatability.rst)).
+- Every exception of both levels and modes is listed with its endpoints, and none lies inside one clock domain ([record](runs/exceptions.rst)).
+- The readout latency is 6 cycles with spread 0 on the routed netlists. The surviving mutants are caught, proved equivalent by `make mutant-proofs` or argued equivalent, and the four-state check judges the result port ([record](runs/mutant_survivors.rst)).
+- The array's timing models no longer count the output load twice, and their clock-to-output agrees with flat timing within 6.3 ps at SS on the fifth pass's layout ([record](runs/handoff.rst)).
 
 Open, each with its figure in `signoff/pending` or in the records:
 
-- Top port skew 53.4 ps at SS against 50 ps, at the readout's registers below one clock branch whose feed net the clock-tree stage's new leaves loaded; the ECO's clock-buffer swaps narrowed its own measure to 48.2 ps, which was not enough ([record](runs/array_fifth_pass.rst)).
-- Top hold at FF is +4.2 ps (flat timing +0.6 ps across a tile boundary), below the fourth pass's +5.0 ps.
-- The array's timing models carry only the latest clock-to-output and are checked against flat timing by `make handoff-check` ([record](runs/handoff.rst)).
-- `make test` passed 8 of 8 checks in a clean clone of commit 5d91c55 with an empty home folder.
-- Release 1.0 is not marked: the top's release run needs the port skew closed first.
-- The top's views stage now writes the typical corner, a change to `flow/corr_array/Makefile`, which is an input of the top's synthesis stage, so `make array` rebuilds the top from synthesis once.
+- Top clock-pin slew 63.3 ps at TT against 60 ps at `u_crossbar/g_tile[3].u_valid/q`, 68 um of leaf wire from its buffer. The stages split leaves only over 70 ps at SS, which a wire-dominated edge passes, and the fix needs a rebuild of the top from the scan stage ([record](runs/array_sixth_pass.rst)).
+- An ECO that adds cells to the routed top does not route in reasonable time: the detailed router reported about 1,900 violations over the whole die for 2 changed nets as for 78.
+- Top hold at FF is +2.1 ps (flat timing +0.0 ps across a tile boundary) and setup at SS +7.9 ps, below the margins of the earlier passes.
+- The array's models are off by up to 12.1 ps at the scan inputs that feed the tiles, because the tile's views take an ideal clock edge and count their own output load twice ([record](runs/handoff.rst)).
+- Release 1.0 is not marked: the top's release run would fail on the clock-pin slew, and it was not completed on the clean build.
+- The top's views stage now writes the typical corner, a change to `flow/corr_array/Makefile`, which is an input of the top's synthesis stage. A build that started before that change reruns the top from synthesis once.
