@@ -644,5 +644,5 @@ Open items
      - The models carry only the latest clock-to-output, and ``make handoff-check`` compares them with flat timing at the array's ports (*Hand-off views*). Take the array's port timing from the netlists and parasitics where the check fails.
      - ``make handoff-check``
    * - Release bars of the array
-     - ``signoff run --release`` passes for the tile. The array's release run was not completed, and it would fail on the clock-pin slew above.
-     - Tile in a clean build at commit 54da72d
+     - ``signoff run --release`` passes for the tile and fails for the array on the clock-pin slew above
+     - Both in a clean build at commit b076d08

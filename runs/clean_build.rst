@@ -41,9 +41,23 @@ What went wrong
 - The run's ``make`` was stopped by a ``pkill`` meant for another build, after the top's detailed route had written ``route.odb`` but before the stage wrote its stamp. The database was found equal to the working build's, the stamp was written from the stage's inputs as ``make`` computes it, and ``make`` was started again from there.
 - The top's release run was killed by the kernel for memory (a 12 GB process), beside the working build's own sign-off and an ECO trial, so the top has no release result from this build.
 - ``make check-targets`` failed in the clean shell: ``can't read "::env(FLOW_HOME)"``. Its make file now sets the flow's folder as the other checks' scripts do, and the check then passed with ``env -i`` on the final layouts (14 of 14).
-- The own checks after it were stopped together with the run, so their figures in :doc:`own_checks` come from the working build, on equal layouts.
+- The own checks after it were stopped together with the run.
 
-Not run
--------
+Release run
+-----------
 
-The top's ``--release`` run, and the comparison of a clean build's top sign-off with the README, were not completed. Since the top fails its sign-off on one clock pin's slew (:doc:`array_sixth_pass`), its release run would fail on that item.
+The same clone, updated to commit b076d08 (the check-targets fix only), ran ``env -i HOME=$EMPTY PATH=$PATH TERM=dumb make -j2 signoff SIGNOFF_FLAGS=--release`` once more. Every stage of both levels was kept by its stamps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/corr_tile.toml --release``
+     - ``SIGNOFF PASS corr_tile: 28 passed``, record 18 of 18
+   * - ``signoff run signoff/corr_array.toml --release``
+     - ``SIGNOFF FAIL corr_array (not signed off): 28 passed; failed: clocks``, record 19 of 19
+   * - own checks (``make scripts``)
+     - four-state, scan shift, flat timing, check-targets, readout latency and mutant proofs (4 of 4) PASS
+
+The top's record check compares every recorded figure with ``runs/signoff.csv``, so the clean build's sign-off agrees with the working build's figures in the README. Its ``clocks`` check failed on the clock-pin slew, 63.254 ps at TT at ``u_crossbar/g_tile[3].u_valid/q``, as in the working build. That checkout still held the old pending row of port skew, which the release run also failed as stale. The pending row of the slew was committed afterwards (d4e8f5f), and under the release bars an open item fails as well, so release 1.0 is not marked.

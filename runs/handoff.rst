@@ -411,3 +411,15 @@ Not run
 * The typical model was written but not compared with flat timing.
 * The transition tables, the clock tree arcs and the earliest clock-to-output were not compared.
 * ``make handoff`` and the array's sign-off were not run on the new views.
+
+On the sixth pass's layout
+--------------------------
+
+The array's views were written again from the sixth pass's final layout (top flow of commit 54da72d, with the output tables moved to the load of the constraints), and ``scripts/handoff.sh`` and ``scripts/handoff_check.sh`` were run on them at commit d4e8f5f: ``handoff-check: 29 passed, 2 failed``. The read-backs pass. The outputs now agree with flat timing within 6.2 ps at SS and 2.9 ps at FF. The scan inputs into the tiles still differ by up to 12.0 ps, from the tile's views, as described above:
+
+.. code-block:: text
+
+   compare: setup: 398 arcs, mean difference +1.8 ps, worst +10.5 ps at scan_in[10] fall (-290.3 against -300.9 ps), 80 beyond 5 ps
+   compare: hold: 398 arcs, mean difference -2.1 ps, worst -12.0 ps at scan_in[10] fall (335.7 against 347.7 ps), 80 beyond 5 ps
+   compare: clock_to_output: 446 arcs, mean difference +0.6 ps, worst +6.2 ps at scan_out[3] rise (925.5 against 919.3 ps), 15 beyond 5 ps
+   compare: clock_to_output: 446 arcs, mean difference +0.3 ps, worst +2.9 ps at scan_out[23] rise (718.5 against 715.6 ps), 0 beyond 5 ps

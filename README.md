@@ -31,7 +31,7 @@ Every figure names its run. Figures that involve the memories rest on their typi
 | Routing and DRC | no violation | tile 0, deck clean (258 rules); top 0 router violations, routing, LVS and the DRC deck (258 rules) pass | sign-off runs above |
 | Exceptions | each with a reason, none inside one clock | tile 4 case analyses, top 10 path exceptions and 5 case analyses, 0 endpoints inside one clock | `make exceptions` ([record](runs/exceptions.rst)) |
 | Repeatable build | equal results from clean folders | two clean tile builds gave equal databases, netlists and views; a clean checkout rebuilt the tile and the top to equal databases | 9f67b35, `make -f flow/flow.mk views` twice ([record](runs/repeatability.rst)); 54da72d, `make signoff` from a clean checkout ([record](runs/clean_build.rst)) |
-| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks, and 28 under `--release` in the clean build); top SIGNOFF FAIL on clocks alone (one clock pin's slew), 28 checks pass | tile dd33267; top 54da72d |
+| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks, and 28 under `--release` in the clean build); top SIGNOFF FAIL on clocks alone (one clock pin's slew), 28 checks pass, the same under `--release` in the clean build | tile dd33267; top 54da72d; clean build b076d08 |
 
 ## Building
 
@@ -75,6 +75,6 @@ Open, each with its figure in `signoff/pending` or in the records:
 - Top clock-pin slew 63.3 ps at TT against 60 ps at `u_crossbar/g_tile[3].u_valid/q`, 68 um of leaf wire from its buffer. The stages split leaves only over 70 ps at SS, which a wire-dominated edge passes, and the fix needs a rebuild of the top from the scan stage ([record](runs/array_sixth_pass.rst)).
 - An ECO that adds cells to the routed top does not route in reasonable time: the detailed router reported about 1,900 violations over the whole die for 2 changed nets as for 78.
 - Top hold at FF is +2.1 ps (flat timing +0.0 ps across a tile boundary) and setup at SS +7.9 ps, below the margins of the earlier passes.
-- The array's models are off by up to 12.1 ps at the scan inputs that feed the tiles, because the tile's views take an ideal clock edge and count their own output load twice ([record](runs/handoff.rst)).
-- Release 1.0 is not marked: the top's release run would fail on the clock-pin slew, and it was not completed on the clean build.
+- The array's models are off by up to 12.0 ps at the scan inputs that feed the tiles (29 read-backs pass, the comparison fails), because the tile's views take an ideal clock edge and count their own output load twice ([record](runs/handoff.rst)).
+- Release 1.0 is not marked: the top's release run from the clean checkout gave SIGNOFF FAIL on the clock-pin slew alone, and its record check matched every recorded figure ([record](runs/clean_build.rst)).
 - The top's views stage now writes the typical corner, a change to `flow/corr_array/Makefile`, which is an input of the top's synthesis stage. A build that started before that change reruns the top from synthesis once.
