@@ -51,8 +51,8 @@ route_inputs := $(BUILD)/route_global.odb $(DESIGN_DIR)/route.tcl $(COMMON)
 eco_inputs := $(BUILD)/route.odb $(DESIGN_DIR)/eco_extract.tcl $(DESIGN_DIR)/eco.tcl \
   $(ROOT)/flow/common/eco.tcl $(COMMON) $(ROOT)/constraints/$(DESIGN).shift.sdc
 final_inputs := $(BUILD)/eco.odb $(DESIGN_DIR)/final.tcl $(COMMON) $(wildcard $(ROOT)/build/corr_tile/final.gds)
-views_inputs := $(BUILD)/final.odb $(BUILD)/final.spef $(DESIGN_DIR)/views.tcl $(COMMON) \
-  $(TILE_VIEWS)/corr_tile_typical.lib
+views_inputs := $(BUILD)/final.odb $(BUILD)/final.spef $(DESIGN_DIR)/views.tcl $(ROOT)/flow/common/views.tcl \
+  $(COMMON) $(TILE_VIEWS)/corr_tile_typical.lib
 
 # Run a stage when the hash of its inputs differs from its stamp
 # $(1) stage, $(2) database that it writes, $(3) command
