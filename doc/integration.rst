@@ -65,7 +65,7 @@ The read-back reads each view into a tool that consumes it, and fails on an erro
 
 On the signed-off layout (flow of 7435142) the models agree exactly at every input that ends on a register of the top, but they fail the comparison at two groups of ports. At the 40 scan inputs that feed the tiles directly, setup and hold differ from flat timing by up to 52 ps at SS, because those nets reach the tiles with slews as high as 757 ps (``u_tile3/scan_in[3]`` at SS), while the tile's views give their constraints only up to 120 ps. At the outputs other than the scan outputs, the clock-to-output stands 8 to 26 ps later than flat timing at SS and 4 to 12 ps later at FF, and at the scan outputs it is off by up to 18 ps. For these ports, take the timing from the array's netlist and parasitics until the models are rewritten.
 
-On the final layout of the fifth pass, with the output tables moved to the load of the constraints, every output that the top drives agrees with flat timing to 0.1 ps. The scan outputs that a tile drives differ by up to 6.3 ps at SS, and the scan inputs into the tiles by up to 12.1 ps, because the tile's views are written with an ideal clock edge (run record *Hand-off views*, section *Output tables and the load*).
+On the final layout of the fifth pass, with the output tables moved to the load of the constraints, every output that the top drives agrees with flat timing to 0.1 ps. With the tile's views written at the clock edge that the array's tree gives the tiles' clock pins, every port agrees within 3.8 ps at SS and FF (run record *Hand-off views*, section *Output tables and the load*).
 
 Tile
 ----

@@ -402,7 +402,7 @@ Tile views
 
 The remaining differences come from the tile's views, which carry two errors of their own. The tile's views are written under ``set_load 5`` on every tile output, so their output tables count that load twice, as the array's did (11.8 to 15.8 ps at SS). They are also written with an ideal edge at the tile's ``clk``, while the array's clock tree gives the tiles' clock pins 45 to 52 ps at SS, 38 to 41 ps at TT and 34 to 36 ps at FF. A model has no table over the slew of its clock. With a 50 ps edge, the tile times ``scan_out[3]`` 12.0 ps later at SS (509.8 against 521.8 ps), and the same lag of the tile's clock explains the scan inputs' setup 10.7 ps over and hold 12.1 ps under flat timing. At the scan outputs the two errors nearly cancel.
 
-The tile's views were written again from the tile's final layout, with the same move of the output tables and with 50, 40 and 35 ps edges at ``clk`` at SS, TT and FF, and the array's views were written on them. The comparison then passes at SS and FF, with every arc within 3.8 ps, as in the last column above. That change reruns the tile's views stage and, because the tile's views are an input of every stage of the array, the whole array, so it is not part of this flow. The insertion delays in ``insertion.txt`` were read with an ideal edge in that run as before, and came out unchanged.
+The tile's views were written again from the tile's final layout, with the same move of the output tables and with 50, 40 and 35 ps edges at ``clk`` at SS, TT and FF, and the array's views were written on them. The comparison then passes at SS and FF, with every arc within 3.8 ps, as in the last column above. The tile's views stage now does both (``flow/corr_tile/views.tcl``, with the table move shared in ``flow/common/views.tcl``). The change reruns the tile's views stage and, because the tile's views are an input of every stage of the array, the whole array. The insertion delays in ``insertion.txt`` were read with an ideal edge in that run as before, and came out unchanged.
 
 Not run
 ~~~~~~~

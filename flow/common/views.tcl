@@ -104,3 +104,60 @@ proc merge_slew_views {point_files points budget view_file} {
   close $target
   return [list $limited $converted]
 }
+
+# Map every output to its load in the constraints
+proc output_loads {} {
+  set loads [dict create]
+  foreach port [all_outputs] {
+    dict set loads [get_full_name $port] [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+  }
+  return $loads
+}
+
+# Read a table at a load, straight beyond its ends as OpenSTA reads it
+proc table_value {index values load} {
+  set low 0
+  while {$low < [llength $index] - 2 && [lindex $index $low+1] <= $load} {
+    incr low
+  }
+  lassign [lrange $index $low $low+1] low_load high_load
+  lassign [lrange $values $low $low+1] low_value high_value
+  expr {$low_value + ($load - $low_load) / ($high_load - $low_load) * ($high_value - $low_value)}
+}
+
+# Move the output delays of a timing model to the load of the constraints
+# The model writer times each output at that load and puts the arrival on the port's own net load, which is the
+# pin's capacitance in the model. The next level adds its load to the pin's capacitance, so the load would count
+# twice. Each delay table is therefore lowered by its own rise over the load, which puts the timed arrival at the
+# pin's capacitance plus the load. Writing without the loads instead would leave out the delay that the load adds
+# on a long port net's resistance, because a table's slope comes from the driving cell alone.
+proc move_output_tables {lib_file loads} {
+  set stream [open $lib_file]
+  set lines [split [string trimright [read $stream]] \n]
+  close $stream
+  set pin ""
+  set table ""
+  set moved 0
+  set stream [open $lib_file w]
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*capacitance : ([-+.0-9eE]+);} $line -> pin_load]} {
+    } elseif {[regexp {^\s*(\w+)\(\w*\) \{} $line -> table]} {
+      set index {}
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> text]} {
+      set index [split [string map {" " ""} $text] ,]
+    } elseif {[dict exists $loads $pin] && [regexp {^\s*index_2\(} $line]} {
+      error "views: $pin has a delay table over two variables, which move_output_tables cannot move"
+    } elseif {[dict exists $loads $pin] && $table in {cell_rise cell_fall}
+        && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent text]} {
+      set values [split $text ,]
+      set load [dict get $loads $pin]
+      set shift [expr {[table_value $index $values $pin_load] - [table_value $index $values [expr {$pin_load + $load}]]}]
+      set line "${indent}values(\"[join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]\");"
+      incr moved
+    }
+    puts $stream $line
+  }
+  close $stream
+  return $moved
+}

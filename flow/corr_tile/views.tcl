@@ -12,6 +12,13 @@ source $flow_dir/common/views.tcl
 set input_slew_budget 120
 set input_slew_points {5 30 60 90 120}
 
+# Clock edge at the tile's clock pin, in ps
+# A timing model has no table over the slew of its clock, so the models are written with the edge that the
+# array's clock tree gives the tiles' clock pins, 45 to 52 ps at SS, 38 to 41 ps at TT and 34 to 36 ps at FF on
+# the final layout of the fifth pass. Written with an ideal edge, every arc of the models came about 12 ps early
+# at SS. The insertion delays are still read with an ideal edge.
+set clock_pin_slews {slow 50 typical 40 fast 35}
+
 # Load one corner only
 # With several corners loaded, every timing view would take the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
@@ -83,6 +90,8 @@ if {$source_stage eq "final"} {
 # Write the timing model at each input slew
 # The model is written after the arrivals are read, because writing it clears the timing graph. Each point is
 # timed with every input but the clock at that slew, and the slack printed is the tile's own at that slew.
+set output_loads [output_loads]
+set_input_transition [dict get $clock_pin_slews $corner] [get_ports clk]
 set slew_dir $views_dir/slew_points
 file mkdir $slew_dir
 set data_inputs [all_inputs -no_clocks]
@@ -99,6 +108,10 @@ foreach slew $input_slew_points {
 set view_file $views_dir/${design}_$corner.lib
 lassign [merge_slew_views $point_files $input_slew_points $input_slew_budget $view_file] limited converted
 puts "views: wrote $view_file, $limited inputs limited to $input_slew_budget ps, $converted constraints over input slew"
+
+# Move the output delays to the load of the constraints
+set moved [move_output_tables $view_file $output_loads]
+puts "views: $moved output delay tables moved to the load of the constraints"
 
 # Write the abstract once
 if {$corner eq [lindex $view_corners 0]} {
