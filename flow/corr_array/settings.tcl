@@ -108,8 +108,12 @@ set memory_clock_pin clk
 set trunk_rule clk_trunk
 set register_tree_ndr half
 # Register clock pins slower than this at the slow corner get a leaf buffer of their own, in ps. The
-# specification's limit is 60 ps at the typical corner, where edges are about a quarter faster.
-set clock_slew_target 70.0
+# specification's limit is 60 ps at the typical corner. An edge that a buffer drives is about a quarter faster
+# there than at SS, but one that a long leaf wire makes is not: on the sixth pass's final layout the clock pin
+# of u_crossbar/g_tile[3].u_valid, 68 um of wire from its leaf buffer, stood at 68.8 ps at SS and 63.3 ps at TT
+# (a ratio of 0.92), after the estimates of both stages had put it under a target of 70 ps. At 58 ps at SS such
+# an edge stays under 53.7 ps at TT, the margin kept before.
+set clock_slew_target 58.0
 set trunk_rule_spacing {*2}
 
 # Timing repair
