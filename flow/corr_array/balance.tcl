@@ -458,6 +458,34 @@ proc port_skew_spread {} {
   return $spread
 }
 
+# Give the spread of the port registers' clock arrivals about their mean, as port_skew_spread does, and
+# their excess: the sum over both corners and every port register of its distance from the mean beyond a
+# tolerance, in ps
+proc port_skew_excess {tolerance} {
+  sta::worst_slack -max
+  sta::worst_slack -min
+  set pins [port_register_clocks]
+  set spread 0.0
+  set excess 0.0
+  foreach min_max {max min} {
+    set arrivals {}
+    foreach pin $pins {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
+      if {$path eq "NULL"} {
+        error "no clock arrival at [get_full_name $pin]"
+      }
+      lappend arrivals [sta::time_sta_ui [$path arrival]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach arrival $arrivals {
+      set offset [expr {abs($arrival - $mean)}]
+      set spread [expr {max($spread, $offset)}]
+      set excess [expr {$excess + max(0.0, $offset - $tolerance)}]
+    }
+  }
+  return [list $spread $excess]
+}
+
 # Move registers to a new leaf buffer fed from a given net, and back
 proc hang_leaf {name master feed iterms x y} {
   global block
@@ -497,6 +525,10 @@ proc unhang_leaf {buffer old_net iterms} {
 # parasitics that the command brings up to date, and keeps the one that leaves the narrowest spread of the port
 # registers at both corners, if that is narrower than without a new buffer. Without one, the best donor is
 # taken, as the ECO stage does, which judges all its new buffers together.
+# Judged by the spread alone, a group could not move while another group stood as late: in the seventh pass the
+# registers of four leaves stood 76.9 to 77.5 ps after the mean, and no single move narrowed the spread, so all
+# stayed. A feed net is therefore taken when it lowers the excess over the tolerance, summed over the port
+# registers at both corners, by at least a picosecond, and widens the spread by no more than half of one.
 set rehang_radius 80.0
 set rehang_candidates 6
 proc rehang_late_registers {label tolerance {refresh ""}} {
@@ -592,25 +624,25 @@ proc rehang_late_registers {label tolerance {refresh ""}} {
     set best [lindex $candidates 0]
     if {$refresh ne ""} {
       eval $refresh
-      set spread [port_skew_spread]
+      lassign [port_skew_excess $tolerance] spread excess
       set best ""
-      set best_spread [expr {$spread - 0.5}]
+      set best_excess [expr {$excess - 1.0}]
       foreach donor [lrange $candidates 0 [expr {$rehang_candidates - 1}]] {
         lassign $donor feed master
         set buffer [hang_leaf $name $master $feed $iterms $x $y]
         eval $refresh
-        set trial [port_skew_spread]
+        lassign [port_skew_excess $tolerance] trial trial_excess
         unhang_leaf $buffer $net $iterms
-        puts [format "%s:   %s's registers fed from %s: spread %.1f ps, against %.1f ps as they are" \
-          $label $net_name [$feed getName] $trial $spread]
-        if {$trial < $best_spread} {
+        puts [format "%s:   %s's registers fed from %s: spread %.1f ps, excess %.1f ps, against %.1f and %.1f ps\
+          as they are" $label $net_name [$feed getName] $trial $trial_excess $spread $excess]
+        if {$trial <= $spread + 0.5 && $trial_excess < $best_excess} {
           set best $donor
-          set best_spread $trial
+          set best_excess $trial_excess
         }
       }
       if {$best eq ""} {
         eval $refresh
-        puts "$label: no feed net narrows the spread for $net_name's late registers, they stay"
+        puts "$label: no feed net lowers the excess for $net_name's late registers, they stay"
         continue
       }
     }
