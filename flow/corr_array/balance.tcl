@@ -432,33 +432,7 @@ proc net_driver {net} {
   return ""
 }
 
-# Give the largest distance of a port register's clock arrival from their mean
-# The sign-off holds the port registers to the limit at every corner, and in the fifth pass the fast corner
-# read 1.9 ps more than the slow one, so both are judged: the late arrivals at the slow corner and the early
-# ones, with both corners loaded, at the fast corner.
-proc port_skew_spread {} {
-  sta::worst_slack -max
-  sta::worst_slack -min
-  set pins [port_register_clocks]
-  set spread 0.0
-  foreach min_max {max min} {
-    set arrivals {}
-    foreach pin $pins {
-      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
-      if {$path eq "NULL"} {
-        error "no clock arrival at [get_full_name $pin]"
-      }
-      lappend arrivals [sta::time_sta_ui [$path arrival]]
-    }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    foreach arrival $arrivals {
-      set spread [expr {max($spread, abs($arrival - $mean))}]
-    }
-  }
-  return $spread
-}
-
-# Give the spread of the port registers' clock arrivals about their mean, as port_skew_spread does, and
+# Give the spread of the port registers' clock arrivals about their mean, at both corners as below, and
 # their excess: the sum over both corners and every port register of its distance from the mean beyond a
 # tolerance, in ps
 proc port_skew_excess {tolerance} {
@@ -484,6 +458,14 @@ proc port_skew_excess {tolerance} {
     }
   }
   return [list $spread $excess]
+}
+
+# Give the largest distance of a port register's clock arrival from their mean
+# The sign-off holds the port registers to the limit at every corner, and in the fifth pass the fast corner
+# read 1.9 ps more than the slow one, so both are judged: the late arrivals at the slow corner and the early
+# ones, with both corners loaded, at the fast corner.
+proc port_skew_spread {} {
+  return [lindex [port_skew_excess 0.0] 0]
 }
 
 # Move registers to a new leaf buffer fed from a given net, and back
