@@ -20,6 +20,11 @@ set eco_setup_margin 10
 set eco_setup_guard 5
 # A swap made in the shift mode needs this much more functional setup slack, in ps.
 set eco_shift_allowance 30
+# Endpoints below this hold slack after the swaps have their capture register's leaf buffer tried, in ps: the
+# margin kept at the fast corner.
+set eco_leaf_hold_target 5
+# At most this many leaf buffers are tried, since each trial times both modes twice.
+set eco_leaf_trials 12
 set eco_insert_buffers 0
 set eco_slew_margin 10
 set eco_cap_margin 10
@@ -185,6 +190,86 @@ proc rehang_checked {tolerance} {
   return 0
 }
 
+# Give the worst hold slack at the fast corner over both modes, and an endpoint's own over both, leaving the
+# functional mode in force
+proc eco_hold_state {endpoint} {
+  global func_sdc shift_sdc
+  read_sdc $shift_sdc
+  set worst [sta::worst_slack -min -corner fast]
+  set own [eco_endpoint_slack $endpoint]
+  read_sdc $func_sdc
+  set worst [expr {min($worst, [sta::worst_slack -min -corner fast])}]
+  set own [expr {min($own, [eco_endpoint_slack $endpoint])}]
+  return [list $worst $own]
+}
+
+# Swap the leaf buffers of capture registers that still miss hold for their SLVT twins
+# On the seventh pass's extracted layout, hold at the fast corner stood 15 to 17 ps below the global route's
+# estimate at a few endpoints, such as the capture of cmd_done from u_tile6, whose register sits on a leaf
+# buffer that clocks it 98 ps after its feed at FF. Their data paths held only RVT cells, so the data swaps
+# could not lengthen them. A faster leaf buffer clocks every register below it earlier, which gives hold to the
+# paths they capture and takes it from the paths they launch, and takes setup from the first. Each endpoint
+# below the target in either mode is tried once, the worst first, and its swap is kept only if the endpoint's
+# own hold rises, the worst hold of both modes stays at the target or at its figure before, whichever is lower,
+# the worst setup at SS stays at the guard or above, and the port registers' spread grows by at most half a
+# picosecond and stays within the limit. The swap keeps the buffer's footprint, pins and wires.
+proc eco_swap_capture_leaves {label target guard trials} {
+  global func_sdc shift_sdc port_skew_limit
+  set swaps 0
+  set refused 0
+  set tried [dict create]
+  foreach mode_sdc [list $func_sdc $shift_sdc] {
+    read_sdc $mode_sdc
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $target -group_path_count 1000 \
+        -endpoint_path_count 1] {
+      lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    read_sdc $func_sdc
+    foreach endpoint $endpoints {
+      set pin [get_pins -quiet $endpoint]
+      if {$pin eq {}} {
+        continue
+      }
+      set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+      if {$clock_pin eq {}} {
+        continue
+      }
+      set leaf [net_driver [[sta::sta_to_db_pin $clock_pin] getNet]]
+      if {$leaf eq "" || [dict exists $tried [$leaf getName]] || [dict size $tried] >= $trials} {
+        continue
+      }
+      dict set tried [$leaf getName] 1
+      set master [[$leaf getMaster] getName]
+      set twin [eco_faster_master $master]
+      if {$twin eq {} || ![string match BUF* $master]} {
+        continue
+      }
+      lassign [eco_hold_state $endpoint] hold_before own_before
+      set spread_before [port_skew_spread]
+      set setup_floor [expr {min($guard, [sta::worst_slack -max -corner slow])}]
+      set cell [get_cells [$leaf getName]]
+      replace_cell $cell $twin
+      lassign [eco_hold_state $endpoint] hold_after own_after
+      set setup_after [sta::worst_slack -max -corner slow]
+      set spread_after [port_skew_spread]
+      puts [format "%s: %s for %s at %s: own hold %.1f to %.1f ps, worst %.1f to %.1f ps, setup %.1f ps,\
+        spread %.1f to %.1f ps" $label [$leaf getName] $twin $endpoint $own_before $own_after $hold_before \
+        $hold_after $setup_after $spread_before $spread_after]
+      if {$own_after <= $own_before || $hold_after < min($hold_before, $target) || $setup_after < $setup_floor
+          || $spread_after > $spread_before + 0.5 || $spread_after > $port_skew_limit} {
+        replace_cell $cell $master
+        incr refused
+        continue
+      }
+      incr swaps
+    }
+  }
+  read_sdc $func_sdc
+  puts "$label: $swaps leaf buffers swapped for their SLVT twins, $refused refused"
+  return $swaps
+}
+
 stage_start eco
 set ::clock_tree_built 1
 load_top_stage $build_dir/route.odb $func_sdc
@@ -237,6 +322,7 @@ eco_swap_for_hold "eco: functional mode" $eco_hold_margin $eco_setup_guard 0 $fu
 read_sdc $shift_sdc
 eco_swap_for_hold "eco: shift mode" $eco_hold_margin $eco_setup_guard $eco_shift_allowance $shift_sdc
 read_sdc $func_sdc
+eco_swap_capture_leaves "eco: capture leaves" $eco_leaf_hold_target $eco_setup_guard $eco_leaf_trials
 report_eco "eco: after the swaps"
 
 if {$eco_insert_buffers || [llength $late_ports]} {
