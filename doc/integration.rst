@@ -627,6 +627,8 @@ A request accepted in cycle 0 returns the first word of its dump in the east out
 Open items
 ----------
 
+The figures elsewhere in this guide come from the sixth pass's layout (flow of commit 54da72d), the last one whose only sign-off failure was one clock pin's slew. The seventh pass (flow of commit 4928662) is not signed off; its figures below name its run.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 44 28
@@ -634,15 +636,18 @@ Open items
    * - Item
      - Figure
      - Run
+   * - Hold of the array at FF
+     - -16.2 ps at 7 endpoints in both modes on the seventh pass, behind two clones of the crossbar's sample-clock gates that the tree builder made; +2.1 ps on the sixth pass (+0.0 ps in flat timing across a tile boundary)
+     - the array's whole ``signoff run signoff/corr_array.toml --record`` at commits 4928662 and 54da72d, and ``make flat-timing`` on the same layouts
+   * - Signal slew of the array
+     - 408 ps at SS against 320 ps at the SE pins of the same two clones on the seventh pass; the sixth pass passes
+     - the same runs
    * - Clock-pin slew of the array
-     - 63.3 ps at TT against 60 ps at one register (``u_crossbar/g_tile[3].u_valid/q``), at the end of 68 um of leaf wire. It does not change the array's timing at its ports.
-     - the array's whole ``signoff run signoff/corr_array.toml --record`` at commit 54da72d
-   * - Hold margin at FF
-     - +2.1 ps in the array's own timing, +0.0 ps in flat timing across a tile boundary (``scan_in[0]`` into ``u_tile0``)
-     - Same run, and ``make flat-timing`` on the same layouts
+     - 44.1 ps at TT on the seventh pass; 63.3 ps at one register (``u_crossbar/g_tile[3].u_valid/q``) on the sixth pass, which does not change the array's timing at its ports
+     - the same runs
    * - Array timing models
-     - The models carry only the latest clock-to-output, and ``make handoff-check`` compares them with flat timing at the array's ports (*Hand-off views*). Take the array's port timing from the netlists and parasitics where the check fails.
+     - The models carry only the latest clock-to-output. ``make handoff-check`` compares them with flat timing at the array's ports: on the seventh pass every port agrees within 4.0 ps at SS and 1.4 ps at FF; on the sixth pass the scan inputs into the tiles were 12.0 ps off. Take the array's port timing from the netlists and parasitics where the check fails.
      - ``make handoff-check``
    * - Release bars of the array
-     - ``signoff run --release`` passes for the tile and fails for the array on the clock-pin slew above
-     - Both in a clean build at commit b076d08
+     - ``signoff run --release`` passes for the tile and fails for the array, which is not signed off
+     - tile and array in a clean build at commit b076d08

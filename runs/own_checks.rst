@@ -3,6 +3,8 @@ Own checks
 
 These are the project's own short checks of what the sign-off command does not cover. Each was seen to fail once on the bad input kept in ``tests/cases``.
 
+On the seventh pass's layout (top flow of commit 4928662, tile as below), run from commit 4928662 with ``env -i`` and an empty home folder, ``make flat-timing`` FAILS: hold at FF is -16.2 ps in both modes at ``u_crossbar/g_tile[4].prompt[2]`` behind a clock-gate clone that the tree builder made, and -3.5 ps across a tile boundary; setup at SS is +5.4 ps and the tile pins' slew at most 84.3 ps. Scan shift (48 and 10 chains), four-state, exceptions, ``make check-targets`` (14 of 14), ``make latency-gatesim`` (6 cycles, spread 0) and ``make mutant-proofs`` (4 of 4) pass, and ``make handoff-check`` passes 31 read-backs with the models within 4.0 ps of flat timing (see :doc:`array_seventh_pass`).
+
 On the final layouts (tile flow of commit 9f67b35, top flow of commit 54da72d), run from commit 54da72d:
 
 .. list-table::

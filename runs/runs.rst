@@ -437,3 +437,33 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      -
      -
      - :doc:`clean_build`
+   * - top
+     - 44a4290
+     - clock tree from synthesis with the tile's new views, leaves split over 58 ps at SS, late port registers judged by their excess, port registers within 30.4 ps of their mean
+     - -1.5
+     - -1.5
+     - +13.9
+     -
+     -
+     -
+     - :doc:`array_seventh_pass`
+   * - top
+     - 44a4290
+     - global route after repair, no overflow, port spread 33.8 ps
+     - +0.2
+     - 0
+     - +14.9
+     - 0
+     -
+     -
+     - :doc:`array_seventh_pass`
+   * - top
+     - 4928662
+     - routed (0 violations after 7 passes), ECO swaps with capture-leaf swaps, final, extracted; the sign-off reads hold -16.2 ps and 2 slew pins at two clock-gate clones that the flow's parasitics missed
+     - +5.4
+     - 0
+     - -16.2
+     - 0
+     - 0
+     - 7,501
+     - :doc:`array_seventh_pass`

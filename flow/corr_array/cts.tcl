@@ -32,6 +32,38 @@ puts "cts: clock tree synthesis"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr $register_tree_ndr
 
+# Rename the tree builder's clock-gate clones, and repair the scan-enable net that they join
+# The tree builder clones a clock gate whose sinks lie apart, and names the clone and its output net after the
+# originals with a prefix, such as clone_1_u_crossbar/g_tile\[4\].u_sample_gate/u_icg, so that the name holds
+# a '/' outside any module. Extraction writes these nets, but reading the parasitics back finds neither the
+# clone's pins nor its output net (STA-1648, STA-1650), so in the seventh pass the ECO and final stages timed
+# them without wires and read hold +3.6 ps at FF where the sign-off read -16.2 ps behind two such clones. Each
+# '/' of such a name becomes '_'. Merging the clones back into their originals instead left each original gate
+# driving both branches, 765 ps of slew at its output and setup -28.7 ps after the repair on the global routes.
+# The clones' SE pins join the scan-enable net, which case analysis holds in both modes, so that no repair after
+# placement measured it, and the sign-off read 408 ps at those pins. Slew and load are therefore repaired once
+# more here with the case analysis lifted, as the placement stage does.
+proc rename_gate_clones {block} {
+  set renamed 0
+  foreach inst [$block getInsts] {
+    if {[string match clone_* [$inst getName]]} {
+      $inst rename [regsub -all {([^\\])/} [$inst getName] {\1_}]
+      incr renamed
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match clone* [$net getName]]} {
+      $net rename [regsub -all {([^\\])/} [$net getName] {\1_}]
+    }
+  }
+  return $renamed
+}
+puts "cts: [rename_gate_clones $block] clock-gate clones renamed"
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_sdc $func_sdc
+
 # Find the buffer that the tree builder hung on the clk port
 set port_net [[$block findBTerm clk] getNet]
 set register_root ""
