@@ -20,11 +20,13 @@ set eco_setup_margin 10
 set eco_setup_guard 5
 # A swap made in the shift mode needs this much more functional setup slack, in ps.
 set eco_shift_allowance 30
-# Endpoints below this hold slack after the swaps have their capture register's leaf buffer tried, in ps: the
-# margin kept at the fast corner.
+# Endpoints below this hold slack after the swaps have the clock cells of their capture register tried, in ps:
+# the margin kept at the fast corner.
 set eco_leaf_hold_target 5
-# At most this many leaf buffers are tried, since each trial times both modes twice.
-set eco_leaf_trials 12
+# At most this many clock cells are tried, since each trial times both modes twice, each at most this many
+# cells above its register.
+set eco_leaf_trials 20
+set eco_leaf_depth 6
 set eco_insert_buffers 0
 set eco_slew_margin 10
 set eco_cap_margin 10
@@ -203,17 +205,51 @@ proc eco_hold_state {endpoint} {
   return [list $worst $own]
 }
 
-# Swap the leaf buffers of capture registers that still miss hold for their SLVT twins
+# Give the clock buffers and clock gates on a register's clock path, from its clock pin upward
+# The walk passes a buffer by its input A and a clock gate by its input CLK, and stops at any other cell, at a
+# port or after the given number of cells.
+proc clock_path_cells {clock_pin depth} {
+  set cells {}
+  set net [[sta::sta_to_db_pin $clock_pin] getNet]
+  while {[llength $cells] < $depth && $net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input A
+    } elseif {[string match ICG* $master]} {
+      set input CLK
+    } else {
+      break
+    }
+    lappend cells $driver
+    set iterm [$driver findITerm $input]
+    if {$iterm eq "NULL"} {
+      break
+    }
+    set net [$iterm getNet]
+  }
+  return $cells
+}
+
+# Swap the clock cells of capture registers that still miss hold for their SLVT twins
 # On the seventh pass's extracted layout, hold at the fast corner stood 15 to 17 ps below the global route's
 # estimate at a few endpoints, such as the capture of cmd_done from u_tile6, whose register sits on a leaf
 # buffer that clocks it 98 ps after its feed at FF. Their data paths held only RVT cells, so the data swaps
-# could not lengthen them. A faster leaf buffer clocks every register below it earlier, which gives hold to the
+# could not lengthen them. A faster clock cell clocks every register below it earlier, which gives hold to the
 # paths they capture and takes it from the paths they launch, and takes setup from the first. Each endpoint
-# below the target in either mode is tried once, the worst first, and its swap is kept only if the endpoint's
-# own hold rises, the worst hold of both modes stays at the target or at its figure before, whichever is lower,
-# the worst setup at SS stays at the guard or above, and the port registers' spread grows by at most half a
-# picosecond and stays within the limit. The swap keeps the buffer's footprint, pins and wires.
-proc eco_swap_capture_leaves {label target guard trials} {
+# below the target in either mode, the worst first, has the cells of its capture clock path tried from the leaf
+# buffer upward, up to the depth given, leaving out those on the launch register's clock path, since a cell
+# that clocks both ends shifts both alike. On the eighth pass the leaf buffer alone left two endpoints at
+# -1.3 ps, captured 82 ps after their launch through a clone of a sample-clock gate behind a loaded leaf
+# buffer of the register tree. A swap is kept only if the endpoint's own hold rises, the worst hold of both
+# modes stays at the target or at its figure before, whichever is lower, the worst setup at SS stays at the
+# guard or above, and the port registers' spread grows by at most half a picosecond and stays within the
+# limit; the endpoint's walk ends once it reaches the target. The swap keeps the cell's footprint, pins and
+# wires.
+proc eco_swap_capture_leaves {label target guard trials depth} {
   global func_sdc shift_sdc port_skew_limit
   set swaps 0
   set refused 0
@@ -223,10 +259,12 @@ proc eco_swap_capture_leaves {label target guard trials} {
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -corner fast -slack_max $target -group_path_count 1000 \
         -endpoint_path_count 1] {
-      lappend endpoints [get_full_name [get_property $path endpoint]]
+      lappend endpoints [list [get_full_name [get_property $path endpoint]] \
+        [get_full_name [get_property $path startpoint]]]
     }
     read_sdc $func_sdc
-    foreach endpoint $endpoints {
+    foreach pair $endpoints {
+      lassign $pair endpoint startpoint
       set pin [get_pins -quiet $endpoint]
       if {$pin eq {}} {
         continue
@@ -235,38 +273,55 @@ proc eco_swap_capture_leaves {label target guard trials} {
       if {$clock_pin eq {}} {
         continue
       }
-      set leaf [net_driver [[sta::sta_to_db_pin $clock_pin] getNet]]
-      if {$leaf eq "" || [dict exists $tried [$leaf getName]] || [dict size $tried] >= $trials} {
-        continue
+      set launch_cells [dict create]
+      set launch_pin [get_pins -quiet $startpoint]
+      if {$launch_pin ne {}} {
+        set launch_clock [get_pins -quiet [get_full_name [get_cells -of_objects $launch_pin]]/CLK]
+        if {$launch_clock ne {}} {
+          foreach cell [clock_path_cells $launch_clock 64] {
+            dict set launch_cells [$cell getName] 1
+          }
+        }
       }
-      dict set tried [$leaf getName] 1
-      set master [[$leaf getMaster] getName]
-      set twin [eco_faster_master $master]
-      if {$twin eq {} || ![string match BUF* $master]} {
-        continue
+      foreach inst [clock_path_cells $clock_pin $depth] {
+        if {[dict exists $launch_cells [$inst getName]]} {
+          break
+        }
+        if {[dict exists $tried [$inst getName]] || [dict size $tried] >= $trials} {
+          continue
+        }
+        dict set tried [$inst getName] 1
+        set master [[$inst getMaster] getName]
+        set twin [eco_faster_master $master]
+        if {$twin eq {}} {
+          continue
+        }
+        lassign [eco_hold_state $endpoint] hold_before own_before
+        if {$own_before >= $target} {
+          break
+        }
+        set spread_before [port_skew_spread]
+        set setup_floor [expr {min($guard, [sta::worst_slack -max -corner slow])}]
+        set cell [get_cells [$inst getName]]
+        replace_cell $cell $twin
+        lassign [eco_hold_state $endpoint] hold_after own_after
+        set setup_after [sta::worst_slack -max -corner slow]
+        set spread_after [port_skew_spread]
+        puts [format "%s: %s for %s at %s: own hold %.1f to %.1f ps, worst %.1f to %.1f ps, setup %.1f ps,\
+          spread %.1f to %.1f ps" $label [$inst getName] $twin $endpoint $own_before $own_after $hold_before \
+          $hold_after $setup_after $spread_before $spread_after]
+        if {$own_after <= $own_before || $hold_after < min($hold_before, $target) || $setup_after < $setup_floor
+            || $spread_after > $spread_before + 0.5 || $spread_after > $port_skew_limit} {
+          replace_cell $cell $master
+          incr refused
+          continue
+        }
+        incr swaps
       }
-      lassign [eco_hold_state $endpoint] hold_before own_before
-      set spread_before [port_skew_spread]
-      set setup_floor [expr {min($guard, [sta::worst_slack -max -corner slow])}]
-      set cell [get_cells [$leaf getName]]
-      replace_cell $cell $twin
-      lassign [eco_hold_state $endpoint] hold_after own_after
-      set setup_after [sta::worst_slack -max -corner slow]
-      set spread_after [port_skew_spread]
-      puts [format "%s: %s for %s at %s: own hold %.1f to %.1f ps, worst %.1f to %.1f ps, setup %.1f ps,\
-        spread %.1f to %.1f ps" $label [$leaf getName] $twin $endpoint $own_before $own_after $hold_before \
-        $hold_after $setup_after $spread_before $spread_after]
-      if {$own_after <= $own_before || $hold_after < min($hold_before, $target) || $setup_after < $setup_floor
-          || $spread_after > $spread_before + 0.5 || $spread_after > $port_skew_limit} {
-        replace_cell $cell $master
-        incr refused
-        continue
-      }
-      incr swaps
     }
   }
   read_sdc $func_sdc
-  puts "$label: $swaps leaf buffers swapped for their SLVT twins, $refused refused"
+  puts "$label: $swaps clock cells swapped for their SLVT twins, $refused refused"
   return $swaps
 }
 
@@ -322,7 +377,8 @@ eco_swap_for_hold "eco: functional mode" $eco_hold_margin $eco_setup_guard 0 $fu
 read_sdc $shift_sdc
 eco_swap_for_hold "eco: shift mode" $eco_hold_margin $eco_setup_guard $eco_shift_allowance $shift_sdc
 read_sdc $func_sdc
-eco_swap_capture_leaves "eco: capture leaves" $eco_leaf_hold_target $eco_setup_guard $eco_leaf_trials
+eco_swap_capture_leaves "eco: capture clocks" $eco_leaf_hold_target $eco_setup_guard $eco_leaf_trials \
+  $eco_leaf_depth
 report_eco "eco: after the swaps"
 
 if {$eco_insert_buffers || [llength $late_ports]} {
