@@ -377,6 +377,7 @@ set endpoints [sta::endpoints]
 dict set figures endpoints [llength $endpoints]
 foreach side {max min} {
   set worst [dict create inside none boundary none top none]
+  set worst_path [dict create inside none boundary none top none]
   set timed 0
   foreach pin $endpoints {
     set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] $side]
@@ -403,6 +404,7 @@ foreach side {max min} {
     }
     if {[dict get $worst $region] eq "none" || $slack < [dict get $worst $region]} {
       dict set worst $region $slack
+      dict set worst_path $region "$start to $end"
     }
   }
   set check [expr {$side eq "max" ? "setup" : "hold"}]
@@ -410,10 +412,12 @@ foreach side {max min} {
   foreach region $regions {
     set value [dict get $worst $region]
     dict set figures ${check}_${region}_ps [expr {$value eq "none" ? "none" : [format %.1f $value]}]
+    dict set figures ${check}_${region}_path [dict get $worst_path $region]
   }
   step "$check worst slack inside a tile [dict get $figures ${check}_inside_ps] ps, across a tile boundary\
  [dict get $figures ${check}_boundary_ps] ps, top only [dict get $figures ${check}_top_ps] ps, $timed of\
  [llength $endpoints] endpoints with a $check check"
+  step "$check worst path across a tile boundary: [dict get $worst_path boundary]"
 }
 
 # Measure the slew at the tiles' input pins
