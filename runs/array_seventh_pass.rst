@@ -112,6 +112,6 @@ Run on the final layout of commit 4928662 with ``env -i`` and an empty home fold
 Open
 ----
 
-- Hold at FF -16.2 ps at 7 endpoints and 2 SE pins at 408 ps, both at the clock-gate clones (``signoff/pending``); the clone merge needs its rebuild and a sign-off run.
+- Hold at FF -16.2 ps at 7 endpoints and 2 SE pins at 408 ps, both at the clock-gate clones (``signoff/pending``); the clone rename in the clock-tree stage needs its rebuild and a sign-off run.
 - The wire length grew by 9% over the sixth pass with the new placement; the cause was not looked at.
 - Port skew of ``clk`` at SS is 38.8 ps, over the 37.2 ps margin kept before; IR drop 1.023% is over the 1.02% margin.

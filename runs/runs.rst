@@ -467,3 +467,43 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      - 0
      - 7,501
      - :doc:`array_seventh_pass`
+   * - top
+     - a4d53c7
+     - clock tree from placement, the tree builder's two clock-gate clones renamed and one buffer on the scan-enable net
+     - -1.5
+     - -1.5
+     - +13.9
+     -
+     -
+     -
+     - :doc:`array_eighth_pass`
+   * - top
+     - a4d53c7
+     - global route after repair, no overflow, port spread 35.3 ps
+     - +0.1
+     - 0
+     - +14.0
+     - 0
+     -
+     -
+     - :doc:`array_eighth_pass`
+   * - top
+     - a4d53c7
+     - routed (0 violations after 7 passes), ECO with the capture clock paths' SLVT twins, final, extracted; the build was lost with its machine before its sign-off ended
+     - +10.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     -
+     - :doc:`array_eighth_pass`
+   * - both
+     - bc67318
+     - clean checkout on a new machine, both levels from synthesis under ``env -i``: every stage figure as in the row above; tile release run SIGNOFF PASS (record 18 of 18)
+     - +10.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     -
+     - :doc:`array_eighth_pass`
