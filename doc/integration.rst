@@ -246,7 +246,7 @@ Each clock has a tree of its own in the top, which starts at its port on the wes
 
 The port budgets count from the mean clock arrival over the top's own registers, the first row of the table below. Your clock tree must therefore reach the array's ``clk`` pin earlier than your own registers that exchange data with the array, by that insertion delay, as it would for a macro with its own tree. The same holds for ``hclk``. The mean over all registers, tiles included, is given for chip timing that reads the array's netlists and parasitics instead of its timing models.
 
-.. list-table:: Mean clock arrival behind the clock pins (flat timing of the final layout, ``make flat-timing`` on the layouts of tile flow 9f67b35 and top flow 54da72d)
+.. list-table:: Mean clock arrival behind the clock pins (flat timing of the final layout, ``make flat-timing`` on the layouts of tile flow 9f67b35 and top flow a4d53c7, built at commit bc67318)
    :header-rows: 1
 
    * - Clock
@@ -255,16 +255,16 @@ The port budgets count from the mean clock arrival over the top's own registers,
      - FF (ps)
    * - ``clk``
      - The top's own registers, the reference of the port budgets
-     - 694.0
-     - 415.9
+     - 695.0
+     - 420.7
    * - ``clk``
      - All registers of the array, tiles included
-     - 709.1
-     - 435.8
+     - 717.3
+     - 438.6
    * - ``hclk``
      - The top's registers (no tile register is on ``hclk``)
-     - 331.2
-     - 187.0
+     - 335.8
+     - 189.5
 
 The functional and the shift mode time the same trees. On the earlier layout, flat timing gave identical arrivals in both modes (flow of commit 7435142, ``make flat-timing``), so the table holds for the shift mode too.
 
@@ -550,14 +550,14 @@ The specification allows 3% static drop on each rail, shared between the levels.
      - 1.0
      - 0.58
      - 2.0
-     - 1.02
+     - 1.023
    * - ``VSS``
      - 1.0
      - 0.62
      - 2.0
-     - 1.00
+     - 0.997
 
-The tile's figures come from the tile's whole ``signoff run signoff/corr_tile.toml --record`` at commit dd33267 and the top's from the array's whole ``signoff run signoff/corr_array.toml --record`` at commit 54da72d, which read the same drops as the earlier layout.
+The tile's figures come from the tile's whole ``signoff run signoff/corr_tile.toml --record`` at commit dd33267 and the top's from the array's whole ``signoff run signoff/corr_array.toml --record`` on the eighth pass's layout, built at commit bc67318.
 
 Memories and estimates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -595,8 +595,8 @@ The sign-off adds the power of each memory at full load to every instance, whate
      - 37.50 mW
      - the tile's whole ``signoff run signoff/corr_tile.toml --record`` at commit dd33267
    * - ``corr_array``, tiles included
-     - 309.32 mW
-     - the array's whole ``signoff run signoff/corr_array.toml --record`` at commit 54da72d
+     - 309.39 mW
+     - the array's whole ``signoff run signoff/corr_array.toml --record`` on the eighth pass's layout, built at commit bc67318
 
 Readout latency
 ---------------
@@ -627,7 +627,7 @@ A request accepted in cycle 0 returns the first word of its dump in the east out
 Open items
 ----------
 
-The figures elsewhere in this guide come from the sixth pass's layout (flow of commit 54da72d), the last one whose only sign-off failure was one clock pin's slew. The seventh pass (flow of commit 4928662) is not signed off; its figures below name its run.
+The figures in this guide come from the eighth pass's layouts, built from synthesis at commit bc67318 in a clean checkout (tile flow of 9f67b35, top flow of a4d53c7), where no figure names another run. Both levels give SIGNOFF PASS on them.
 
 .. list-table::
    :header-rows: 1
@@ -636,18 +636,15 @@ The figures elsewhere in this guide come from the sixth pass's layout (flow of c
    * - Item
      - Figure
      - Run
-   * - Hold of the array at FF
-     - -16.2 ps at 7 endpoints in both modes on the seventh pass, behind two clones of the crossbar's sample-clock gates that the tree builder made; +2.1 ps on the sixth pass (+0.0 ps in flat timing across a tile boundary)
-     - the array's whole ``signoff run signoff/corr_array.toml --record`` at commits 4928662 and 54da72d, and ``make flat-timing`` on the same layouts
-   * - Signal slew of the array
-     - 408 ps at SS against 320 ps at the SE pins of the same two clones on the seventh pass; the sixth pass passes
-     - the same runs
-   * - Clock-pin slew of the array
-     - 44.1 ps at TT on the seventh pass; 63.3 ps at one register (``u_crossbar/g_tile[3].u_valid/q``) on the sixth pass, which does not change the array's timing at its ports
-     - the same runs
+   * - Hold across a tile boundary in flat timing
+     - -0.2 ps at FF in both modes, from the tile's output register ``u_tile6/cmd_done`` into ``u_scheduler/g_tile[6].u_tile_scheduler/done_q``; the array's sign-off, which times the tile by its fast view, reads +8.1 ps there. The tile's fast view, like the array's models, carries the latest clock-to-output of each output, here 8.4 ps later than the earliest, which flat timing takes from the same clock pin. Chip timing that reads the tile's views for hold on paths out of a tile should allow about 10 ps at FF, or read the netlists and parasitics.
+     - ``make flat-timing``; probes of the top's and the tile's timing at FF
    * - Array timing models
-     - The models carry only the latest clock-to-output. ``make handoff-check`` compares them with flat timing at the array's ports: on the seventh pass every port agrees within 4.0 ps at SS and 1.4 ps at FF; on the sixth pass the scan inputs into the tiles were 12.0 ps off. Take the array's port timing from the netlists and parasitics where the check fails.
+     - The models carry only the latest clock-to-output. ``make handoff-check`` compares them with flat timing at the array's ports: every port agrees within 4.0 ps at SS and 1.3 ps at FF. Take the array's port timing from the netlists and parasitics where the check fails.
      - ``make handoff-check``
-   * - Release bars of the array
-     - ``signoff run --release`` passes for the tile and fails for the array, which is not signed off
-     - tile and array in a clean build at commit b076d08
+   * - Margins
+     - Static drop of the top 1.023% on ``VDD`` against its 2% share; port skew of ``clk`` 37.2 ps at SS against 50 ps
+     - the array's whole sign-off above
+   * - Release bars
+     - ``signoff run --release`` passes at both levels; release 1.0 is commit 1d288ec
+     - ``make signoff SIGNOFF_FLAGS="--release -j 10"`` in a clean checkout at commit 1d288ec

@@ -61,3 +61,8 @@ The same clone, updated to commit b076d08 (the check-targets fix only), ran ``en
      - four-state, scan shift, flat timing, check-targets, readout latency and mutant proofs (4 of 4) PASS
 
 The top's record check compares every recorded figure with ``runs/signoff.csv``, so the clean build's sign-off agrees with the working build's figures in the README. Its ``clocks`` check failed on the clock-pin slew, 63.254 ps at TT at ``u_crossbar/g_tile[3].u_valid/q``, as in the working build. That checkout still held the old pending row of port skew, which the release run also failed as stale. The pending row of the slew was committed afterwards (d4e8f5f), and under the release bars an open item fails as well, so release 1.0 is not marked.
+
+Clean build on a new machine
+----------------------------
+
+After the machine was replaced, a new clone of commit bc67318 rebuilt both levels from synthesis under ``env -i`` with an empty home folder (``make array``), and after commit 1d288ec ran ``make -j2 signoff SIGNOFF_FLAGS="--release -j 10"``: SIGNOFF PASS at both levels under the release bars, records 18 of 18 and 19 of 19, and every own check but flat timing passed. The stages' figures equal those of the first build of the same flow on the old machine; see :doc:`array_eighth_pass`.

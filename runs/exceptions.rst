@@ -3,7 +3,7 @@ Timing exceptions
 
 Every timing exception of both levels and both modes is listed here with the endpoints it covers. ``make exceptions`` (``scripts/exceptions.sh``) reads each level's netlist of the signed-off layout with the slow libraries (the top with the tile's slow view), reads the mode's SDC, and searches the late paths with each exception's own ``-from``, ``-to`` and ``-through``. A hold exception removes only the hold check of paths whose setup check stays, so its endpoints are found among the late paths too. Each endpoint is sorted by the path that reaches it: a reset path starts at a reset port or ends at an asynchronous pin, a crossing has different start and end clocks, and a test path starts or ends at a scan port or a scan pin. The check fails on any endpoint that is none of these, that is, on an exception inside one clock domain, and on an exception that covers no endpoint. It was seen to fail on ``tests/cases/exceptions_inside_clock``, a copy of the tile's functional SDC with a blanket multicycle path on ``clk`` (7,074 endpoints inside ``clk``).
 
-The figures are from the run on the layouts of this pass (tile flow of commit 9f67b35, top flow of commit 34c7bfc with the ECO stage of commit 8041c80). No exception reaches a path inside one clock domain, so none was removed or narrowed.
+The figures are from the run on the layouts of this pass (tile flow of commit 9f67b35, top flow of commit 34c7bfc with the ECO stage of commit 8041c80). No exception reaches a path inside one clock domain, so none was removed or narrowed. ``make exceptions`` on the eighth pass's layouts (clean checkout of commit bc67318, tile flow of 9f67b35, top flow of a4d53c7) gave the same exceptions, the same endpoint counts in every row, and no endpoint inside one clock.
 
 Path exceptions
 ---------------

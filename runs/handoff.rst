@@ -3,6 +3,8 @@ Hand-off views
 
 The hand-off views were collected and read back from the earlier signed-off layout: the tile's routed layout of 13:24 (flow of 7e3f234, SIGNOFF PASS at 4b1ecee) with its views of the flow of 4b004b6 (120 ps input-slew budget), and the array's ``final.odb`` of 18:13 with its SPEF, netlist, DEF and stream (flow of 7435142, SIGNOFF PASS at 7435142). The array's build folder was being rebuilt by another run at the same time, so its five final files and the tile's views were copied first, and the copies' SHA-256 sums were checked equal to the folder's. Every figure below comes from those copies.
 
+On the release layout (the eighth pass, built from synthesis in a clean checkout at commit bc67318), ``make handoff`` built the views of both levels with ``env -i`` and an empty home folder, and its ``make handoff-check`` ended ``handoff-check: 31 passed, 0 failed``: every read-back passed, and the array's models agree with flat timing at every port within 4.0 ps at SS (setup at ``scan_in[35]``) and 1.3 ps at FF, none beyond 5 ps. The rest of this record describes the earlier run.
+
 Commands
 --------
 

@@ -507,3 +507,13 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      - 0
      -
      - :doc:`array_eighth_pass`
+   * - both
+     - 1d288ec
+     - release run in the same clean checkout, ``make signoff SIGNOFF_FLAGS="--release -j 10"``: tile and top SIGNOFF PASS under the release bars (28 and 29 checks), records 18 of 18 and 19 of 19; flat timing FAIL (hold -0.2 ps at FF across a tile boundary)
+     - +10.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 7,496
+     - :doc:`array_eighth_pass`

@@ -4,35 +4,35 @@
 
 ![Routed array](runs/corr_array_routed.png)
 
-The tile is signed off (SIGNOFF PASS, also under the release bars). The top's whole sign-off on the seventh pass's layout passes clock slew (44.1 ps at TT) and port skew at every corner, and fails on hold at FF (-16.2 ps at 7 endpoints) and on the slew of two scan-enable pins (408 ps), both at two clock-gate clones that the tree builder made and that the flow's own timing could not see; both stand in `signoff/pending` with their cause, and the fix in the clock-tree stage is judged at global route but not yet routed or signed off. A clean checkout rebuilds both levels to equal databases. The RTL and its testbench are complete and the RTL is frozen.
+Both levels are signed off: the tile and the top each give SIGNOFF PASS on the layouts of the eighth pass, rebuilt from synthesis in a clean checkout on a new machine (commit bc67318, figures in `runs/signoff.csv`). Both also pass the release bars, in the `make signoff SIGNOFF_FLAGS="--release -j 10"` run of that clean checkout at commit 1d288ec, and release 1.0 is marked below. The project's own flat timing of the whole array misses hold at FF by 0.2 ps on one path out of a tile, which the top's sign-off, timing the tile by its fast view, reads at +8.1 ps; that stays open with its cause below. The RTL and its testbench are complete and the RTL is frozen.
 
 ## Targets and results
 
-Every figure names its run. Figures that involve the memories rest on their typical-only views and are estimates. The tile was built with the flow of commit 9f67b35 and the top with the flow of commit 4928662 ([record](runs/array_seventh_pass.rst)); at 54da72d a clean checkout rebuilt both to equal databases ([record](runs/clean_build.rst)). Sign-off figures are in `runs/signoff.csv`.
+Every figure names its run. Figures that involve the memories rest on their typical-only views and are estimates. Both levels were built from synthesis at commit bc67318 in a clean checkout with an empty home folder, the tile with the flow of 9f67b35 and the top with the flow of a4d53c7 ([record](runs/array_eighth_pass.rst)). "Top sign-off" is that layout's `signoff run signoff/corr_array.toml --record`, whose figures the release run gave again, "tile sign-off" the tile's `signoff run signoff/corr_tile.toml --record` at dd33267, whose figures the tile's release run at bc67318 gave again (record 18 of 18).
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
 | Pass gap | at most 62 cycles | 10 cycles | dd33267, bench `test=workload` in the tile's `signoff run --record` |
-| Readout latency | at most 8 cycles, the same for every tile | 6 cycles, spread 0 in RTL and on the routed netlists | dd33267, tile `signoff run --record`; `make latency-gatesim` on the final netlists ([record](runs/latency_gatesim.rst)) |
-| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | tile dd33267, top 4928662, `signoff run --record` |
-| Mutants caught | 85% of 30, 70% of 20 | tile 100% / 90.0%, top 100% / 90.0%; survivors argued or proved equivalent | same runs ([record](runs/mutant_survivors.rst)) |
-| Tile outline | at most 21,500 um2 (goal) | die 128.736 x 166.860 um = 21,481 um2 | dd33267, tile `signoff run --record` (goals) |
-| Top outline | at most 225,000 um2 (goal), channels at most 10 um | die 555.744 x 403.920 um = 224,476 um2, channels 9.552 um | 4928662, top `signoff run --record` (goals) |
-| Tile setup, func | WNS at least 0 | +131.8 ps SS, +232.9 ps TT, +281.3 ps FF, TNS 0 | dd33267, tile `signoff run --record` |
-| Tile hold | at least 0 | +6.8 ps FF, +12.3 ps TT, +9.5 ps SS | dd33267, tile `signoff run --record` |
-| Top setup, func | WNS at least 0 | +5.4 ps SS, +184.2 ps TT, +270.2 ps FF, TNS 0; shift +608.9 ps SS | 4928662, top `signoff run --record` |
-| Top hold | at least 0, kept at +5.0 ps at FF | **-16.2 ps FF** at 7 endpoints behind two clock-gate clones (open), +2.4 ps TT, +19.4 ps SS, both modes | 4928662, top `signoff run --record` |
-| Flat timing, all tiles and top | setup and hold at least 0, tile pins within the views' 120 ps | FAIL: setup +5.4 ps SS; hold -16.2 ps FF (the clone path) and -3.5 ps across a tile boundary; worst tile-pin slew 84.3 ps SS | 4928662, `make flat-timing` on the final layouts ([record](runs/array_seventh_pass.rst)) |
-| Clock slew | 60 ps at TT | tile 26.1 ps; top 44.1 ps | sign-off runs above (clocks) |
-| Port skew | 50 ps | tile 17.6 ps; top 38.8 ps SS, 32.3 ps TT, 31.6 ps FF | sign-off runs above (clocks) |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.58% VDD, 0.62% VSS; top 1.02% VDD, 1.00% VSS | sign-off runs above (ir) |
-| Signal slew | Liberty limits | tile pass; top **2 SE pins at 408 ps** against 320 ps at the clock-gate clones (open) | sign-off runs above (electrical) |
-| Power | estimate | tile 37.50 mW; array 309.40 mW | sign-off runs above (power, workload at TT) |
-| SLVT share | at most 32% of cells | tile 25.0%, top 12.6%, array 23.5%; 14 of 14 layout targets pass | 4928662, `make check-targets` on the final layouts |
-| Routing and DRC | no violation | tile 0, deck clean (258 rules); top 0 router violations, routing, LVS and the DRC deck (258 rules) pass | sign-off runs above |
-| Exceptions | each with a reason, none inside one clock | tile 4 case analyses, top 10 path exceptions and 5 case analyses, 0 endpoints inside one clock | `make exceptions` ([record](runs/exceptions.rst)) |
-| Repeatable build | equal results from clean folders | two clean tile builds gave equal databases, netlists and views; a clean checkout rebuilt the tile and the top to equal databases | 9f67b35, `make -f flow/flow.mk views` twice ([record](runs/repeatability.rst)); 54da72d, `make signoff` from a clean checkout ([record](runs/clean_build.rst)) |
-| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks, and 28 under `--release` in the clean build); top SIGNOFF FAIL on slack and electrical at the clock-gate clones (and on the stale pending row of clock slew, since removed), 25 checks pass | tile dd33267 (clean build b076d08); top 4928662 |
+| Readout latency | at most 8 cycles, the same for every tile | 6 cycles, spread 0 in RTL and on the routed netlists | dd33267, tile sign-off; bc67318, `make latency-gatesim` on the final netlists, zero delay ([record](runs/latency_gatesim.rst)) |
+| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | tile and top sign-off |
+| Mutants caught | 85% of 30, 70% of 20 | tile 100% / 90.0%, top 100% / 90.0%; survivors argued or proved equivalent | tile and top sign-off ([record](runs/mutant_survivors.rst)) |
+| Tile outline | at most 21,500 um2 (goal) | die 128.736 x 166.860 um = 21,481 um2 | tile sign-off (goals) |
+| Top outline | at most 225,000 um2 (goal), channels at most 10 um | die 555.744 x 403.920 um = 224,476 um2, channels 9.552 um | top sign-off (goals); `make check-targets` |
+| Tile setup, func | WNS at least 0 | +131.8 ps SS, +232.9 ps TT, +281.3 ps FF, TNS 0 | tile sign-off |
+| Tile hold | at least 0 | +6.8 ps FF, +12.3 ps TT, +9.5 ps SS | tile sign-off |
+| Top setup, func | WNS at least 0 | +10.9 ps SS, +184.7 ps TT, +272.1 ps FF, TNS 0; shift +605.8 ps SS | bc67318, top sign-off |
+| Top hold | at least 0, kept at +5.0 ps at FF | +5.0 ps FF, +12.5 ps TT, +18.2 ps SS, both modes | bc67318, top sign-off |
+| Flat timing, all tiles and top | setup and hold at least 0, tile pins within the views' 120 ps | **FAIL: hold -0.2 ps FF** across a tile boundary (`u_tile6/cmd_done` into the scheduler, open); setup +9.6 ps SS; tile-pin slew at most 87.7 ps SS | bc67318, `make flat-timing` ([record](runs/array_eighth_pass.rst)) |
+| Clock slew | 60 ps at TT | tile 26.1 ps; top 44.0 ps | tile and top sign-off (clocks) |
+| Port skew | 50 ps | tile 17.6 ps; top 37.2 ps SS, 34.5 ps TT, 33.6 ps FF | tile and top sign-off (clocks) |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.58% VDD, 0.62% VSS; top 1.023% VDD, 0.997% VSS | tile and top sign-off (ir) |
+| Signal slew | Liberty limits | tile pass; top pass, worst 301.5 ps against 320 ps at SS | tile and top sign-off (electrical) |
+| Power | estimate | tile 37.50 mW; array 309.39 mW | tile and top sign-off (power, workload at TT) |
+| SLVT share | at most 32% of cells | tile 25.0%, top 12.6%, array 23.5%; 14 of 14 layout targets pass | bc67318, `make check-targets` on the final layouts |
+| Routing and DRC | no violation | tile 0, deck clean (258 rules); top 0 router violations, routing, LVS and the DRC deck (258 rules, 460 of 2,296 windows) pass | tile and top sign-off |
+| Exceptions | each with a reason, none inside one clock | tile 4 case analyses, top 10 path exceptions and 5 case analyses, 0 endpoints inside one clock | bc67318, `make exceptions` ([record](runs/exceptions.rst)) |
+| Repeatable build | equal results from clean folders | two clean tile builds gave equal databases, netlists and views; a clean checkout on a new machine rebuilt both levels to the figures of the first build at every stage, and the tile to its recorded sign-off figures | 9f67b35, `make -f flow/flow.mk views` twice ([record](runs/repeatability.rst)); bc67318, `make array` from a clean checkout ([record](runs/array_eighth_pass.rst)) |
+| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks, also under `--release`); top SIGNOFF PASS under `--release` (29 checks, record 19 of 19) | tile dd33267, release run at 1d288ec; top release run at 1d288ec, whose record check matched the figures of the `--record` run at bc67318 |
 
 ## Building
 
@@ -59,24 +59,23 @@ Every stage writes its database under `build/` and runs again only when the cont
 
 ## Closed and open
 
-The tile gives SIGNOFF PASS, under the release bars as well. The top's sign-off on the seventh pass fails on hold and signal slew at two clock-gate clones, and every other check passes, clock slew and port skew among them. The pass-by-pass history of both levels is in [runs/history.rst](runs/history.rst), and every run in [runs/runs.rst](runs/runs.rst).
+Both levels give SIGNOFF PASS on the eighth pass's layouts. The pass-by-pass history is in [runs/history.rst](runs/history.rst), and every run in [runs/runs.rst](runs/runs.rst).
 
 Closed on the final layouts:
 
-- Top clock-pin slew: the clock-tree and global-route stages split leaves over 58 ps at SS (was 70 ps), and the worst register clock pin is 44.1 ps at TT (63.3 ps on the sixth pass) ([record](runs/array_seventh_pass.rst)).
-- Top port skew: each new leaf for late port registers is timed on several feed nets and judged by the excess over the tolerance; 38.8 ps at SS against 50 ps.
-- The tile's views take the clock edge of the array's tree and no longer count their output load twice, and the array's models agree with flat timing within 4.0 ps at SS at every port (31 read-backs pass).
-- The tile's views limit every input to 120 ps and time setup and hold over the input slew; the tile pins stay within 84.3 ps in flat timing.
+- Top hold and signal slew at the tree builder's clock-gate clones: the clock-tree stage renames the clones, whose '/' had kept the flow's reading of the parasitics off their nets, and repairs slew with the scan-enable case analysis lifted; the ECO stage tries SLVT twins along the capture clock path. Hold +5.0 ps at FF, no slew miss ([record](runs/array_eighth_pass.rst)).
+- Top clock-pin slew 44.0 ps at TT, port skew 37.2 ps at SS.
+- The tile's views limit every input to 120 ps and time setup and hold over the input slew; the tile pins stay within 87.7 ps in flat timing. The array's models agree with flat timing within 4.0 ps at every port (31 read-backs pass).
 - Both levels meet their outline goals.
-- A clean checkout with an empty home folder rebuilt both levels at 54da72d to databases equal to the working build, and two clean builds of the tile give equal databases, netlists and views ([record](runs/clean_build.rst), [record](runs/repeatability.rst)).
+- A clean checkout with an empty home folder on a new machine rebuilt both levels from synthesis to the first build's figures at every stage; two clean builds of the tile give equal databases, netlists and views ([record](runs/repeatability.rst)).
 - Every exception of both levels and modes is listed with its endpoints, and none lies inside one clock domain ([record](runs/exceptions.rst)).
 - The readout latency is 6 cycles with spread 0 on the routed netlists. The surviving mutants are caught, proved equivalent by `make mutant-proofs` or argued equivalent, and the four-state check judges the result port ([record](runs/mutant_survivors.rst)).
 
-Open, each with its figure in `signoff/pending` or in the records:
+Open:
 
-- Top hold at FF: -16.2 ps at 7 endpoints in both modes, behind two clones of the crossbar's sample-clock gates that the tree builder made. Their names hold a '/' outside any module, so the flow's own reading of the extracted parasitics dropped their nets (warnings STA-1648 and STA-1650) and the ECO stage read hold +3.6 ps. Flat timing agrees with the sign-off (-16.2 ps, and -3.5 ps across a tile boundary).
-- Top signal slew: the clones' SE pins see 408 ps at SS against 320 ps on the scan-enable net, which case analysis holds in both modes, so no stage after placement measured it.
-- The fix (`flow/corr_array/cts.tcl`) renames the clones so that the extracted parasitics read back onto them, and repairs slew once more with the scan-enable case analysis lifted. On the global routes of a rebuild from the clock-tree stage it gave setup +0.1 ps and hold +14.0 ps with no overflow; its detailed route and sign-off have not been run ([record](runs/array_seventh_pass.rst)). A merge of the clones back into their originals was tried first and left 765 ps of slew at the original gates.
-- An ECO that adds cells to the routed top does not route in reasonable time: the detailed router works over the whole die (about 1,900 violations after its first pass for 2 changed nets as for 78).
-- Margins below the earlier passes: setup at SS +5.4 ps, port skew at SS 38.8 ps (37.2 ps kept before), IR drop 1.023% (1.02%); the wire length grew by 9% with the new placement, cause not looked at.
-- Release 1.0 is not marked: the top is not signed off, and no release run or clean-checkout `make signoff` was made on this layout.
+- Flat timing misses hold at FF by 0.2 ps in both modes, from the tile's output register `u_tile6/cmd_done` into `done_q` of the scheduler, where the top's sign-off reads +8.1 ps. The tile's fast view carries the tile's latest clock-to-output (`write_timing_model` writes one delay an arc), here 8.4 ps later than the earliest that flat timing takes from the same clock pin. The fix, the fast view's output arcs lowered to the earliest arrival, needs the top rebuilt from synthesis and has not been built ([record](runs/array_eighth_pass.rst)).
+- Margins: IR drop of the top 1.023% (1.02% kept before); port skew of `clk` at SS 37.2 ps, at the 37.2 ps kept before; the wire length 9% above the sixth pass's, from a placement that ran to its target overflow where the sixth stopped denser.
+
+## Release 1.0
+
+Release 1.0 is commit 1d288ec: the RTL frozen at 3b276a6, the tile built with the flow of 9f67b35 and the top with the flow of a4d53c7, both from synthesis in a clean checkout with an empty home folder. In that checkout `make signoff SIGNOFF_FLAGS="--release -j 10"` gave SIGNOFF PASS at both levels under the release bars, with the record check of each level matching `runs/signoff.csv`, and its own checks passed except `make flat-timing`, the open item above ([record](runs/array_eighth_pass.rst)). The release leaves open: the flat-timing hold miss of 0.2 ps at FF on one path out of a tile, with its cause in the tile's fast view, and the margins listed above. The hand-off views of both levels are built by `make handoff` from this layout and read back by `make handoff-check` (31 of 31).
