@@ -179,10 +179,21 @@ The derate does not explain the gap: the top applies its early derate of 0.95 to
 
 The fix belongs in the tile's fast view: each output's clock-to-output lowered from the latest to the earliest arrival that the views stage reads in its own session, as ``move_output_tables`` already lowers each table by its load, and then checked against flat timing at the tile's pins as ``make handoff-check`` does for the array's models. A new fast view reruns the top from synthesis; that rebuild and its sign-off did not fit in this pass and have not been run.
 
+Fix of the fast view, not yet built into the top
+-------------------------------------------------
+
+After the release, the views stage was given the fix (``flow/corr_tile/views.tcl`` and ``flow/common/views.tcl``): at the fast corner it reads the earliest and the latest arrival of every output edge without derate, before the models are written, and lowers the fast view's clock-to-output tables by the difference. Its first run crashed OpenROAD (a path end read after the next search had freed it); each arrival is now read at once. Run on a copy of the clean checkout's tile folder (``make -f flow/flow.mk views``, which rebuilt the tile from synthesis: the copied stamps were not taken, for a reason not looked at):
+
+- ``views: fast corner earliest clock-to-output read for 298 output edges, down to -11.9 ps from the latest``, and 298 tables lowered.
+- ``cmd_done`` in the fast view: 232.0 ps (rise) at 1.44 fF, was 239.5 ps. At the top's 0.9 fF and after its early derate that is about 219.5 ps, against the 219.2 ps that flat timing takes from the same clock pin.
+- The tile's ``final.odb``, ``final.v``, LEF, slow and typical views of that rebuild are equal byte for byte to the release's: a third build of the tile from synthesis, in another folder, gives the same layout.
+
+The top has not been rebuilt with the new fast view. The view is an input of every stage of the top from synthesis on, so a build of a commit with the fix differs from release 1.0 from the top's synthesis onward, and its sign-off and flat timing are still to be run.
+
 Open
 ----
 
-- Flat timing: hold at FF -0.2 ps across a tile boundary, at ``u_tile6/cmd_done`` into ``done_q`` of the tile's scheduler, in both modes; the top's sign-off reads +8.1 ps there, because the fast view carries the tile's latest clock-to-output, 8.4 ps later at that pin than the earliest that flat timing takes. Fix not built.
+- Flat timing: hold at FF -0.2 ps across a tile boundary, at ``u_tile6/cmd_done`` into ``done_q`` of the tile's scheduler, in both modes; the top's sign-off reads +8.1 ps there, because the fast view carries the tile's latest clock-to-output, 8.4 ps later at that pin than the earliest that flat timing takes. The views stage now writes the earliest into the fast view; the top is not yet rebuilt with it.
 - The array's constraints leave the memories' 10% derate to the tile's views, but ``write_timing_model`` takes no derate, so the views do not carry it. No arc of the views passes a memory (the tile's ports are registered), so no figure changes; the constraint's comment is inaccurate.
 - IR drop 1.023% (VDD) against the 1.02% kept before; port skew of ``clk`` at SS 37.2 ps, at the 37.2 ps kept before.
 - The wire length stays 9% above the sixth pass's, for the cause above.

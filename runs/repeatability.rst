@@ -83,3 +83,5 @@ Two clean checkouts of commit 9f67b35, each with an empty build folder, ran ``ma
      -
 
 Both builds give setup +129.0 ps at SS and hold +6.8 ps at FF at the final stage. The first build is the one signed off and used by the top.
+
+A third build of the tile from synthesis, in another folder on the new machine (a copy of the clean checkout's tile folder whose copied stamps were not taken, for a reason not looked at, so every stage ran), gave a ``final.odb``, ``final.v``, LEF and slow and typical views equal byte for byte to those of the release build of commit bc67318 (see :doc:`array_eighth_pass`).

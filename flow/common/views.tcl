@@ -114,6 +114,78 @@ proc output_loads {} {
   return $loads
 }
 
+# Read a file as a list of lines
+proc read_lines {file} {
+  set stream [open $file]
+  set lines [split [string trimright [read $stream]] \n]
+  close $stream
+  return $lines
+}
+
+# Earliest clock-to-output of each output against the latest, without derate
+# The model writer puts the latest arrival of each output into the model, and takes no derate. A view that
+# serves hold checks wants the earliest. The result maps the port and its delay table to the earliest arrival less
+# the latest, in ps, for example {cmd_done cell_fall} to -7.4. The derates are lifted while the arrivals are read
+# and set again from the constraints afterwards.
+proc output_early_shifts {sdc_file} {
+  unset_timing_derate
+  set shifts [dict create]
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      # A path end lives only until the next search, so each arrival is read at once.
+      set arrivals {}
+      foreach delay {min max} {
+        set ends [find_timing_paths -path_delay $delay -${edge}_to $port]
+        if {[llength $ends] == 1} {
+          lappend arrivals [[lindex $ends 0] data_arrival_time]
+        }
+      }
+      if {[llength $arrivals] != 2} {
+        continue
+      }
+      lassign $arrivals early late
+      dict set shifts [list [get_full_name $port] cell_$edge] [expr {($early - $late) * 1e12}]
+    }
+  }
+  set stream [open $sdc_file]
+  set derates 0
+  foreach line [split [read $stream] \n] {
+    if {[string match "set_timing_derate *" $line]} {
+      eval $line
+      incr derates
+    }
+  }
+  close $stream
+  if {$derates == 0} {
+    error "views: $sdc_file sets no derate to set again"
+  }
+  return $shifts
+}
+
+# Lower the clock-to-output tables of a timing model by the shifts of output_early_shifts
+# Only the tables of rising_edge arcs move, so that a combinational arc through the block would keep its delay.
+proc lower_output_tables {lib_file shifts} {
+  set lines [read_lines $lib_file]
+  set lowered 0
+  lassign {"" "" ""} pin type table
+  set stream [open $lib_file w]
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\(\w*\) \{} $line -> table]} {
+    } elseif {$type eq "rising_edge" && [dict exists $shifts [list $pin $table]]
+        && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent text]} {
+      set shift [dict get $shifts [list $pin $table]]
+      set line "${indent}values(\"[join [lmap value [split $text ,] {format %.5f [expr {$value + $shift}]}] ,]\");"
+      incr lowered
+    }
+    puts $stream $line
+  }
+  close $stream
+  return $lowered
+}
+
 # Read a table at a load, straight beyond its ends as OpenSTA reads it
 proc table_value {index values load} {
   set low 0
@@ -132,9 +204,7 @@ proc table_value {index values load} {
 # pin's capacitance plus the load. Writing without the loads instead would leave out the delay that the load adds
 # on a long port net's resistance, because a table's slope comes from the driving cell alone.
 proc move_output_tables {lib_file loads} {
-  set stream [open $lib_file]
-  set lines [split [string trimright [read $stream]] \n]
-  close $stream
+  set lines [read_lines $lib_file]
   set pin ""
   set table ""
   set moved 0

@@ -92,6 +92,23 @@ if {$source_stage eq "final"} {
 # timed with every input but the clock at that slew, and the slack printed is the tile's own at that slew.
 set output_loads [output_loads]
 set_input_transition [dict get $clock_pin_slews $corner] [get_ports clk]
+
+# Earliest clock-to-output for the fast view
+# The top checks hold with the fast view, and a model holds the latest arrival of each output: on the eighth
+# pass's layout the fast view's cmd_done came 7.4 ps after the tile's earliest arrival without derate, and flat
+# timing found that path at -0.2 ps of hold where the top read +8.1 ps. The fast view's clock-to-output tables
+# are therefore lowered to the earliest arrival, read here at the model's clock edge and output load. Setup at the
+# fast corner then reads the tile's outputs early, which the slow view, the one that sets the period, does not.
+set early_shifts [dict create]
+if {$corner eq "fast"} {
+  set early_shifts [output_early_shifts $view_sdc]
+  set worst 0.0
+  dict for {key shift} $early_shifts {
+    set worst [expr {min($worst, $shift)}]
+  }
+  puts [format "views: %s corner earliest clock-to-output read for %d output edges, down to %.1f ps from the latest" \
+    $corner [dict size $early_shifts] $worst]
+}
 set slew_dir $views_dir/slew_points
 file mkdir $slew_dir
 set data_inputs [all_inputs -no_clocks]
@@ -112,6 +129,10 @@ puts "views: wrote $view_file, $limited inputs limited to $input_slew_budget ps,
 # Move the output delays to the load of the constraints
 set moved [move_output_tables $view_file $output_loads]
 puts "views: $moved output delay tables moved to the load of the constraints"
+if {[dict size $early_shifts] > 0} {
+  set lowered [lower_output_tables $view_file $early_shifts]
+  puts "views: $lowered clock-to-output tables lowered to the earliest arrival"
+}
 
 # Write the abstract once
 if {$corner eq [lindex $view_corners 0]} {

@@ -73,7 +73,7 @@ Closed on the final layouts:
 
 Open:
 
-- Flat timing misses hold at FF by 0.2 ps in both modes, from the tile's output register `u_tile6/cmd_done` into `done_q` of the scheduler, where the top's sign-off reads +8.1 ps. The tile's fast view carries the tile's latest clock-to-output (`write_timing_model` writes one delay an arc), here 8.4 ps later than the earliest that flat timing takes from the same clock pin. The fix, the fast view's output arcs lowered to the earliest arrival, needs the top rebuilt from synthesis and has not been built ([record](runs/array_eighth_pass.rst)).
+- Flat timing misses hold at FF by 0.2 ps in both modes, from the tile's output register `u_tile6/cmd_done` into `done_q` of the scheduler, where the top's sign-off reads +8.1 ps. The tile's fast view carries the tile's latest clock-to-output (`write_timing_model` writes one delay an arc), here 8.4 ps later than the earliest that flat timing takes from the same clock pin. The views stage now lowers the fast view's clock-to-output to the earliest arrival (after release 1.0; `cmd_done` from 239.5 to 232.0 ps, which then agrees with flat timing within 0.3 ps). The top has not been rebuilt with that view, so a build of the current commit differs from release 1.0 from the top's synthesis onward, and its sign-off and flat timing are still to be run ([record](runs/array_eighth_pass.rst)).
 - Margins: IR drop of the top 1.023% (1.02% kept before); port skew of `clk` at SS 37.2 ps, at the 37.2 ps kept before; the wire length 9% above the sixth pass's, from a placement that ran to its target overflow where the sixth stopped denser.
 
 ## Release 1.0
