@@ -22,7 +22,7 @@ set_load 5 [get_ports {lane_* ahb_* scan_*}]
 set_load 10 [get_ports res_*]
 
 # Derates
-# The memories sit inside the tiles, whose views carry their 10% derate, so no lib cell here needs it.
+# The memories sit inside the tiles, so no lib cell here needs their 10% derate.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -74,9 +74,9 @@ set_output_delay {*}$fabric -min 0 $fabric_scan_out
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # The asynchronous assertion of rst_n has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
-# hresetn is released in step with hclk and clears the fabric's flops synchronously. It also resets the core's
-# synchronizers, whose crossing bound counts from the hclk edge, so its budget is half the fabric period.
-set_input_delay {*}$fabric -max 500 [get_ports hresetn]
+# hresetn is an AHB-Lite input, released in step with hclk, and reaches only the fabric's flops, so it takes
+# the AHB-Lite budget.
+set_input_delay {*}$fabric -max 1000 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # Crossings

@@ -66,9 +66,9 @@ set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_
 # The tester holds rst_n released through every load and unload. In test mode it bypasses its reset
 # synchronizer and reaches every register's synchronous reset, which shift does not use.
 set_case_analysis 1 [get_ports rst_n]
-# hresetn is released in step with hclk and clears the fabric's flops synchronously. It also resets the core's
-# synchronizers, whose crossing bound counts from the hclk edge, so its budget is half the fabric period.
-set_input_delay {*}$fabric -max 500 [get_ports hresetn]
+# hresetn is an AHB-Lite input, released in step with hclk, and reaches only the fabric's flops, so it takes
+# the AHB-Lite budget.
+set_input_delay {*}$fabric -max 1000 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # Crossings

@@ -47,6 +47,14 @@ output_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# AHB-Lite fabric reset, released in step with hclk: the AHB-Lite budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # readout port, to the packetizer across the die
 [[timing.port]]
 name = "res_*"

@@ -127,6 +127,13 @@ module corr_ahb_master (
     read_data.delete();
   endtask
 
+  // Wait for every queued transfer and return its reads in order
+  task automatic wait_reads(output logic [31:0] results [$]);
+    wait (completed == issued);
+    results = read_data;
+    read_data.delete();
+  endtask
+
   // Wait for every queued transfer and return the last read
   task automatic wait_done(output logic [31:0] result);
     wait (completed == issued);

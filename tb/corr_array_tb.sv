@@ -54,9 +54,19 @@ module corr_array_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // A stretch delays the next hclk edge once, which moves every later hclk edge against clk
+  localparam real HCLK_START = 0.37;
+  real hclk_stretch = 0.0;
+  real hclk_half;
+
   initial begin
-    #0.37;
-    forever #(hclk_period / 2.0) hclk = ~hclk;
+    #(HCLK_START);
+    forever begin
+      hclk_half = hclk_period / 2.0 + hclk_stretch;
+      hclk_stretch = 0.0;
+      #(hclk_half);
+      hclk = ~hclk;
+    end
   end
 
   // Design
@@ -176,6 +186,8 @@ module corr_array_tb;
   logic [3:0]  route [2 * TILES];
   logic [31:0] staged_config [TILES];
   logic [31:0] staged_length [TILES];
+  logic [31:0] staged_phase [TILES];
+  logic [31:0] staged_rate [TILES];
   int          staged_skip [LANES];
   logic [15:0] staged_enable = 16'hffff;
   logic [3:0]  staged_window = 4'd4;
@@ -254,8 +266,10 @@ module corr_array_tb;
     write_tile_config(tile, 1'b1, passes, offset, phase_load);
     u_ahb.write(tile_register(tile, DUMP_LENGTH), 32'(dump_length));
     staged_length[tile] = 32'(dump_length);
-    if (phase_load)
+    if (phase_load) begin
       u_ahb.write(tile_register(tile, ROTATOR_PHASE), phase);
+      staged_phase[tile] = phase;
+    end
     if (route[2 * tile] != 4'(prompt_lane))
       set_route(2 * tile, prompt_lane);
     if (route[2 * tile + 1] != 4'(delayed_lane))
@@ -266,6 +280,7 @@ module corr_array_tb;
 
   task automatic set_rate(int tile, logic [31:0] rate);
     u_ahb.write(tile_register(tile, ROTATOR_RATE), rate);
+    staged_rate[tile] = rate;
   endtask
 
   task automatic write_lane_settings();
@@ -301,7 +316,7 @@ module corr_array_tb;
   endtask
 
   // Align with the lanes quiet, so the alignment takes effect at once
-  task automatic align_at_start();
+  task automatic align_at_start(bit report = 1'b1);
     logic [31:0] data;
     logic [31:0] tile_config [TILES];
     lanes_running = 1'b0;
@@ -321,7 +336,8 @@ module corr_array_tb;
     apply_skips();
     start_epoch(0);
     lanes_running = 1'b1;
-    note("aligned at sample 0, lanes running");
+    if (report)
+      note("aligned at sample 0, lanes running");
     if (verbose) begin
       read_register(LANE_ENABLE, data);
       note($sformatf("LANE_ENABLE %h", data));
@@ -480,6 +496,93 @@ module corr_array_tb;
     note($sformatf("CLIP_COUNT checked against %0d clipped samples", clip_expected));
   endtask
 
+  // Settings read back after a reset, in the order of setting_address
+  localparam int SETTINGS = 8 + 4 * TILES;
+
+  function automatic logic [11:0] setting_address(int index);
+    if (index == 0)
+      return LANE_ENABLE;
+    if (index == 1)
+      return DESKEW_WINDOW;
+    if (index < 6)
+      return SKIP0 + 12'(4 * (index - 2));
+    if (index == 6)
+      return ROUTE_LOW;
+    if (index == 7)
+      return ROUTE_HIGH;
+    return tile_register((index - 8) / 4, 4 * ((index - 8) % 4));
+  endfunction
+
+  function automatic string setting_name(int index);
+    string tile_names [4] = '{"TILE_CONFIG", "DUMP_LENGTH", "ROTATOR_PHASE", "ROTATOR_RATE"};
+    string array_names [8] = '{"LANE_ENABLE", "DESKEW_WINDOW", "SKIP0", "SKIP1", "SKIP2", "SKIP3", "ROUTE_LOW",
+                               "ROUTE_HIGH"};
+    if (index < 8)
+      return array_names[index];
+    return $sformatf("%s of tile %0d", tile_names[(index - 8) % 4], (index - 8) / 4);
+  endfunction
+
+  // Values the register file holds if it carries the bench's staged settings
+  function automatic void staged_settings(output logic [31:0] values [SETTINGS]);
+    values[0] = 32'(staged_enable);
+    values[1] = 32'(staged_window);
+    for (int r = 0; r < 4; r++) begin
+      values[2 + r] = '0;
+      for (int k = 0; k < 4; k++)
+        values[2 + r][8 * k +: 8] = 8'(staged_skip[4 * r + k]);
+    end
+    values[6] = '0;
+    values[7] = '0;
+    for (int o = 0; o < 8; o++) begin
+      values[6][4 * o +: 4] = route[o];
+      values[7][4 * o +: 4] = route[8 + o];
+    end
+    for (int t = 0; t < TILES; t++) begin
+      values[8 + 4 * t] = staged_config[t];
+      values[9 + 4 * t] = staged_length[t];
+      values[10 + 4 * t] = staged_phase[t];
+      values[11 + 4 * t] = staged_rate[t];
+    end
+  endfunction
+
+  // Read every setting back to back
+  task automatic read_settings(output logic [31:0] values [SETTINGS]);
+    logic [31:0] reads [$];
+    for (int i = 0; i < SETTINGS; i++)
+      u_ahb.enqueue(setting_address(i), 32'd0, 1'b0, 3'd2);
+    u_ahb.wait_reads(reads);
+    foreach (values[i])
+      values[i] = reads[i];
+  endtask
+
+  // Move the hclk edges later against clk
+  task automatic shift_hclk(real amount);
+    hclk_stretch = amount;
+    repeat (2) @(posedge hclk);
+  endtask
+
+  // Fabric reset over two hclk edges, released at the falling edge after them
+  task automatic pulse_fabric_reset();
+    hresetn = 1'b0;
+    repeat (2) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  // Core reset alone, which leaves every lane out of lock
+  task automatic reset_core();
+    lanes_running = 1'b0;
+    clocks(4);
+    #0.3;
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    clocks(6);
+    #0.3;
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    wait_core_ready();
+  endtask
+
   // Power-on reset of both domains
   task automatic power_on_reset();
     #0.05;
@@ -505,6 +608,8 @@ module corr_array_tb;
     for (int t = 0; t < TILES; t++) begin
       staged_config[t] = '0;
       staged_length[t] = '0;
+      staged_phase[t] = '0;
+      staged_rate[t] = '0;
     end
   endtask
 

@@ -138,6 +138,110 @@
     check_lanes_locked(16'hffff, 16'h0000);
   endtask
 
+  // Lane paused in the deskew window runs, and the sample at which it pauses
+  localparam int PAUSED = 6;
+  localparam int PAUSE_AT = 40;
+
+  // One lane paused after an alignment at one sample a cycle
+  task automatic pause_lane(int window, int pause, bit with_dumps, output bit fell);
+    int need [TILES] = '{1, 1, 1, 1, 1, 1, 1, 1};
+    logic [15:0] paused_mask = 16'(1 << PAUSED);
+    logic [15:0] locked;
+    logic [15:0] faulted;
+    logic [31:0] lock;
+    logic [31:0] fault;
+    int stalled;
+    int drop;
+    bit expected;
+
+    // predict the fall-out from the window and the FIFO depth
+    // Every lane holds two samples after the alignment, so the paused lane runs empty two cycles into its pause
+    // and keeps the strobe waiting for pause - 1 cycles. The others are full (16 samples) in stalled cycle 15.
+    stalled = pause - 1;
+    drop = window + 1 < 15 ? window + 1 : 15;
+    expected = stalled >= drop;
+
+    // start from a core with no lane in lock, so that the alignment acts at once
+    // An alignment waits for a segment boundary while any lane is in lock, which would cost 3,072 cycles a case.
+    reset_core();
+    reset_model();
+    reset_lanes();
+    reset_checker();
+    staged_window = 4'(window);
+    u_ahb.write(DESKEW_WINDOW, 32'(window));
+    for (int t = 0; t < TILES; t++) begin
+      if (with_dumps)
+        set_tile(t, 1, 64 * t, 0, 2 * t, 2 * t + 1);
+      else if (staged_config[t][0])
+        write_tile_config(t, 1'b0, 1, 0, 1'b0);
+    end
+
+    lane_event_kind[PAUSED] = KIND_HOLD;
+    lane_event_sample[PAUSED] = PAUSE_AT;
+    lane_event_cycles[PAUSED] = pause;
+    if (expected)
+      set_fault(PAUSED, PAUSE_AT, NO_FAULT);
+    set_rate_fraction(1, 1);
+    auto_request = with_dumps;
+    align_at_start(1'b0);
+
+    // read the lock state once the pause is over
+    wait_samples(PAUSE_AT + pause + 16);
+    settle_status();
+    read_register(LANE_LOCK, lock);
+    read_register(LANE_FAULT, fault);
+    fell = fault[PAUSED];
+    locked = expected ? ~paused_mask : 16'hffff;
+    faulted = expected ? paused_mask : 16'h0000;
+    if (lock[15:0] !== locked || fault[15:0] !== faulted)
+      fail($sformatf("DESKEW_WINDOW %0d, lane %0d paused %0d cycles: LANE_LOCK %h, LANE_FAULT %h, expected %h and %h",
+                     window, PAUSED, pause, lock[15:0], fault[15:0], locked, faulted));
+
+    // check the dumps while any lane is in lock, since the common count stops without one
+    if (with_dumps && lock[15:0] != 16'h0000) begin
+      wait_dumps(need, $sformatf("dumps with DESKEW_WINDOW %0d and lane %0d paused %0d cycles", window, PAUSED,
+                                 pause));
+      for (int t = 0; t < TILES; t++)
+        check_counters(t, 0, 0);
+    end
+  endtask
+
+  // Every deskew window, with lane 6 paused from W - 1 to W + 3 cycles
+  task automatic sweep_deskew_windows();
+    int boundary;
+    bit fell;
+
+    note($sformatf("deskew windows 0 to 15, lane %0d paused after an alignment at one sample a cycle", PAUSED));
+    staged_enable = 16'hffff;
+    for (int l = 0; l < LANES; l++)
+      staged_skip[l] = 0;
+    write_lane_settings();
+
+    for (int window = 0; window < 16; window++) begin
+      string kept = "";
+      string dropped = "";
+      for (int pause = window - 1; pause <= window + 3; pause++) begin
+        if (pause < 1)
+          continue;
+        pause_lane(window, pause, (window == 14 && pause == 16) || (window == 15 && pause == 18), fell);
+        if (fell)
+          dropped = {dropped, $sformatf(" %0d", pause)};
+        else
+          kept = {kept, $sformatf(" %0d", pause)};
+      end
+      note($sformatf("DESKEW_WINDOW %0d: lane %0d stays in lock after pauses of%s, falls out after%s cycles",
+                     window, PAUSED, kept, dropped));
+    end
+
+    // realign at a segment boundary to bring the paused lane back
+    boundary = (samples_sent() / SEGMENT_STEP + 1) * SEGMENT_STEP;
+    if (boundary - samples_sent() < 800)
+      boundary += SEGMENT_STEP;
+    set_fault(PAUSED, PAUSE_AT, boundary);
+    realign(boundary);
+    check_lanes_locked(16'hffff, 16'h0000);
+  endtask
+
   // Two lanes fall out of lock, a realignment recovers them, and a third lane fails after it
   task automatic run_lane_fault();
     localparam int LOSING = 4;
@@ -151,7 +255,7 @@
     int lost;
     bit done;
 
-    watchdog_cycles = 20000;
+    watchdog_cycles = 60000;
     auto_request = 1'b1;
     default_lanes();
     for (int t = 0; t < TILES - 1; t++)
@@ -227,6 +331,8 @@
         lost = 0;
     note($sformatf("tile 7 dump of segment 0 was %s", lost ? "aborted" : "returned"));
     check_counters(7, 0, lost);
+
+    sweep_deskew_windows();
   endtask
 
   // Input at the full rate, above what R = 2 and R = 4 can replay
@@ -453,6 +559,110 @@
     wait_dumps(need, "dumps after the core reset");
   endtask
 
+  // Fabric reset in each hclk cycle from a COPY's data phase on, at four hclk phases against clk
+  task automatic sweep_copy_resets(output bit failed, output int boundary);
+    localparam int CYCLES = 6;
+    localparam int PHASES = 4;
+    logic [31:0] current_copy [SETTINGS];
+    logic [31:0] new_copy [SETTINGS];
+    logic [31:0] values [SETTINGS];
+    logic [31:0] data;
+    logic [31:0] kept_config;
+    real delay;
+    real hclk_lead;
+    int offset = 40;
+    int waits;
+
+    failed = 1'b0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      string taken = "";
+      string cancelled = "";
+      if (phase > 0)
+        shift_hclk(0.25);
+      hclk_lead = HCLK_START + 0.25 * phase;
+      hclk_lead = hclk_lead - $floor(hclk_lead);
+
+      for (int k = 0; k < CYCLES; k++) begin
+        bit same_current = 1'b1;
+        bit same_new = 1'b1;
+
+        // stage a new lag offset for tile 0 and commit it
+        staged_settings(current_copy);
+        kept_config = staged_config[0];
+        write_tile_config(0, 1'b1, 1, offset, 1'b0);
+        staged_settings(new_copy);
+        waits = u_ahb.wait_states;
+        u_ahb.enqueue(COMMIT, COPY, 1'b1, 3'd2);
+
+        // assert hresetn in cycle k after the COMMIT address phase, over two hclk edges
+        // Cycle 0 is the COMMIT data phase, so its reset cancels the write. The offset within the cycle moves
+        // with the case, so that the reset falls on both sides of the clk edges.
+        do
+          @(posedge hclk);
+        while (!(ahb_hsel && ahb_htrans == 2'b10 && ahb_hwrite && ahb_haddr == COMMIT && ahb_hreadyout));
+        delay = 2.0 * k + 0.2 + 0.45 * ((phase + k) % 4);
+        #(delay);
+        pulse_fabric_reset();
+        u_ahb.wait_done(data);
+        if (u_ahb.wait_states != waits)
+          fail($sformatf("bench: the COMMIT write before the reset in cycle %0d waited %0d cycles", k,
+                         u_ahb.wait_states - waits));
+
+        // check that the file holds one copy or the other, whole
+        read_settings(values);
+        check_register(COMMIT, 32'h7, 32'h4, "COMMIT after a fabric reset around a COPY");
+        foreach (values[i]) begin
+          if (values[i] !== current_copy[i])
+            same_current = 1'b0;
+          if (values[i] !== new_copy[i])
+            same_new = 1'b0;
+        end
+
+        // follow the copy that the file shows
+        if (same_new) begin
+          taken = {taken, $sformatf(" %0d", k)};
+          add_setting(0, 0, 0, 1, offset, 0, 1'b0, 32'd0, 0, 1'b0);
+        end else if (same_current) begin
+          cancelled = {cancelled, $sformatf(" %0d", k)};
+          staged_config[0] = kept_config;
+        end else begin
+          fail($sformatf("fabric reset in cycle %0d (%0.2f ns, hclk %0.2f ns after clk): the file holds neither copy",
+                         k, delay, hclk_lead));
+          foreach (values[i])
+            if (values[i] !== current_copy[i] && values[i] !== new_copy[i])
+              note($sformatf("  %s reads %h, the copy before holds %h and the new copy %h", setting_name(i),
+                             values[i], current_copy[i], new_copy[i]));
+          failed = 1'b1;
+          return;
+        end
+        offset += 8;
+      end
+      note($sformatf("hclk edges %0.2f ns after clk edges: COPY taken with the reset in cycles%s, cancelled in%s",
+                     hclk_lead, taken, cancelled));
+    end
+
+    // drop an uncommitted PHASE_LOAD and DUMP_LENGTH with a short fabric reset
+    // The reload restores every setting but PHASE_LOAD, so only the clear can drop that bit.
+    u_ahb.write(tile_register(0, TILE_CONFIG), staged_config[0] | 32'h8);
+    u_ahb.write(tile_register(0, DUMP_LENGTH), 32'd3);
+    @(posedge hclk);
+    #0.3;
+    pulse_fabric_reset();
+    staged_settings(current_copy);
+    read_settings(values);
+    foreach (values[i])
+      if (values[i] !== current_copy[i]) begin
+        fail($sformatf("%s reads %h after a short fabric reset, the core holds %h", setting_name(i), values[i],
+                       current_copy[i]));
+        failed = 1'b1;
+      end
+    note("short fabric reset: the uncommitted PHASE_LOAD and DUMP_LENGTH of tile 0 are dropped");
+
+    // restore the hclk phase of the other runs
+    shift_hclk(1.25);
+    boundary = (samples_sent() / SEGMENT_STEP + 1) * SEGMENT_STEP;
+  endtask
+
   // Fabric reset alone in mid-traffic, then a fabric reset released during a core reset
   task automatic run_fabric_reset();
     int need [TILES] = '{1, 1, 1, 1, 0, 0, 0, 0};
@@ -463,8 +673,11 @@
     realtime released;
     logic [15:0] reads [$];
     string read_list = "";
+    int boundary;
+    bit failed;
+    bit done;
 
-    watchdog_cycles = 18000;
+    watchdog_cycles = 22000;
     auto_request = 1'b1;
     default_lanes();
     set_tile(0, 1, 0, 0, 0, 0);
@@ -473,10 +686,17 @@
     set_tile(3, 1, 256, 0, 0, 0);
     for (int o = 8; o < 2 * TILES; o++)
       set_route(o, o - 8);
+    for (int t = 4; t < TILES; t++)
+      set_tile(t, 1, 160 * t - 300, 0, 2 * t - 8, 2 * t - 7);
     set_rate(2, 32'h0100_0000);
     add_event(2, 0, 1'b0, 32'h0100_0000);
     set_rate_fraction(1, 1);
     align_at_start();
+
+    // reset the fabric around COPY writes while the first segment fills
+    sweep_copy_resets(failed, boundary);
+    if (failed)
+      return;
     for (int t = 0; t < TILES; t++) begin
       core_config[t] = staged_config[t];
       core_length[t] = staged_length[t];
@@ -493,6 +713,7 @@
     #0.5;
     u_ahb.enqueue(tile_register(2, ROTATOR_PHASE), 32'h1234_5678, 1'b1, 3'd2);
     u_ahb.enqueue(tile_register(0, TILE_CONFIG), 32'd0, 1'b0, 3'd2);
+    staged_phase[2] = 32'h1234_5678;
     @(posedge hclk);
     @(negedge hclk);
     hresetn = 1'b1;
@@ -527,6 +748,20 @@
 
     // the core ran on through the fabric reset
     wait_dumps(need, "dumps after the fabric reset");
+
+    // wait for dumps from the boundary after the last COPY, tile 0's with the lag offset the file showed
+    note($sformatf("waiting for dumps from segment %0d on", boundary / SEGMENT_STEP));
+    do begin
+      clocks(64);
+      done = 1'b1;
+      for (int t = 0; t < TILES; t++)
+        if (last_first[t] * SEGMENT_STEP < boundary)
+          done = 1'b0;
+    end while (!done);
+    if (setting_current[0] != setting_count[0] - 1)
+      fail($sformatf("tile 0 dumps segment %0d with lag offset %0d, the last copy the file showed has %0d",
+                     last_first[0], tile_setting[0][setting_current[0]].offset,
+                     tile_setting[0][setting_count[0] - 1].offset));
     settle_status();
     check_lanes_locked(16'hffff, 16'h0000);
     for (int t = 0; t < 4; t++)

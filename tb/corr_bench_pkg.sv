@@ -168,7 +168,7 @@ package corr_bench_pkg;
     bit restart;
   } setting_t;
 
-  localparam int MAX_SETTINGS = 8;
+  localparam int MAX_SETTINGS = 32;
 
   setting_t tile_setting [TILES][MAX_SETTINGS];
   int setting_count [TILES];

@@ -172,15 +172,9 @@ module corr_array
   );
 
   // Carry the fabric reset state into the core from a fabric flop
-  // hresetn is an input of the hclk domain alone, so the core sees the fabric reset one hclk edge late.
+  // hresetn is an input of the hclk domain alone. The register file drops fabric_alive at a fabric reset and
+  // raises it again once the core has seen it low and the file is cleared.
   logic fabric_alive;
-
-  always_ff @(posedge hclk) begin
-    if (!hresetn)
-      fabric_alive <= 1'b0;
-    else
-      fabric_alive <= 1'b1;
-  end
 
   corr_sync u_fabric_up_sync (
     .clk   (clk),
@@ -221,6 +215,8 @@ module corr_array
     .ahb_hresp            (ahb_hresp),
     .core_rst_n           (core_rst_n),
     .core_ready           (core_ready),
+    .fabric_up            (fabric_up),
+    .fabric_alive         (fabric_alive),
     .fetch                (fetch),
     .copy_req             (copy_req),
     .copy_ack             (copy_ack),

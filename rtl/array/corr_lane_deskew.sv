@@ -48,6 +48,7 @@ module corr_lane_deskew
   logic [LANES-1:0]      locked;
   logic [LANES-1:0]      holding;
   logic [LANES-1:0]      ready;
+  logic [LANES-1:0]      full;
 
   logic       align_pending;
   logic       clear_pending;
@@ -60,6 +61,7 @@ module corr_lane_deskew
   logic any_locked;
   logic all_ready;
   logic any_waiting;
+  logic any_full;
   logic exec_ok;
   logic align_exec;
   logic clear_exec;
@@ -122,6 +124,7 @@ module corr_lane_deskew
       .locked       (locked[l]),
       .holding      (holding[l]),
       .ready        (ready[l]),
+      .full         (full[l]),
       .fault        (lane_fault[l])
     );
   end
@@ -130,13 +133,17 @@ module corr_lane_deskew
   assign any_locked = |locked;
   assign all_ready = &(~locked | holding);
   assign any_waiting = |(locked & holding);
+  assign any_full = |(locked & full);
   assign exec_ok = at_boundary || !any_locked;
   assign align_exec = align_pending && exec_ok;
   assign clear_exec = clear_pending && exec_ok;
   assign lock_all = aligning && (&ready) && !align_exec;
-  assign strobe = any_locked && all_ready && !align_exec;
   assign stall = any_waiting && !all_ready;
-  assign window_drop = stall && (wait_count == window) && !align_exec;
+  // An empty locked lane falls out once the others have waited the window, or at once when another locked lane's
+  // FIFO is full, so that no lane overflows while one is empty. The others deliver in that cycle, and the lane
+  // that falls out delivers a blank.
+  assign window_drop = stall && ((wait_count == window) || any_full) && !align_exec;
+  assign strobe = any_locked && (all_ready || window_drop) && !align_exec;
 
   // Hold ALIGN and CLEAR until a segment boundary
   always_ff @(posedge clk) begin

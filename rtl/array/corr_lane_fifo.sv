@@ -22,6 +22,7 @@ module corr_lane_fifo
   output logic       locked,
   output logic       holding,
   output logic       ready,
+  output logic       full,
   output logic       fault
 );
 
@@ -38,7 +39,6 @@ module corr_lane_fifo
 
   logic aligning;
   logic skip_done;
-  logic full;
   logic take;
   logic pop;
   logic overflow;
@@ -56,12 +56,13 @@ module corr_lane_fifo
 
   // Push, pop and loss of lock
   assign take = in_valid && (locked || (aligning && skip_done));
-  assign pop = strobe && locked;
+  assign pop = strobe && locked && holding;
   assign overflow = take && full && !pop;
   assign lose_lock = !align_exec && (overflow || (window_drop && locked && !holding));
   assign push = take && !overflow && !align_exec;
 
-  assign head = locked ? entries[read_pointer] : BLANK_CODE;
+  // A locked lane that is empty delivers a blank only in the cycle in which the window takes it out of lock
+  assign head = (locked && holding) ? entries[read_pointer] : BLANK_CODE;
 
   // Update the lane state
   always_ff @(posedge clk) begin

@@ -23,6 +23,8 @@ module corr_regfile
 
   input  logic                   core_rst_n,
   input  logic                   core_ready,
+  input  logic                   fabric_up,
+  output logic                   fabric_alive,
   input  logic                   fetch,
 
   output logic                   copy_req,
@@ -77,6 +79,7 @@ module corr_regfile
 
   logic core_up;
   logic core_ready_seen;
+  logic fabric_up_seen;
   logic copy_ack_seen;
   logic fetch_seen;
   logic reload_ack_seen;
@@ -86,6 +89,10 @@ module corr_regfile
   logic       data_write;
   logic       data_word;
   logic [9:0] data_address;
+
+  logic       clear_wait;
+  logic       file_clear;
+  logic       session_up;
 
   logic [1:0] reload_state;
   logic       reloading;
@@ -164,6 +171,13 @@ module corr_regfile
     .q     (core_ready_seen)
   );
 
+  corr_sync u_fabric_up_seen_sync (
+    .clk   (hclk),
+    .rst_n (core_rst_n),
+    .d     (fabric_up),
+    .q     (fabric_up_seen)
+  );
+
   corr_sync u_copy_ack_sync (
     .clk   (hclk),
     .rst_n (hresetn),
@@ -225,14 +239,42 @@ module corr_regfile
 
   // Wait states
   assign copy_busy = copy_req || copy_ack_seen;
-  assign write_wait = data_write && ((setting_target && copy_req) || (commit_target && copy_busy));
+  assign write_wait = data_write && ((setting_target && copy_req)
+                                     || (commit_target && (copy_busy || (core_up && !session_up))));
   assign ahb_hreadyout = !(data_phase && (write_wait || reloading || reload_settle));
   assign ahb_hresp = 1'b0;
   assign write_done = data_phase && data_write && data_word && ahb_hreadyout;
 
+  // Fabric reset towards the core
+  // The core takes the settings bundle only while it sees the fabric up. A fabric reset drops fabric_alive and
+  // the copy request at once, but holds the bundle until the core shows that it has seen fabric_alive low, so
+  // that a copy in flight is either taken whole before the core sees the reset or not at all. The register file
+  // is cleared only then, and fabric_alive rises again after the clear.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      clear_wait <= 1'b1;
+    end else if (!fabric_up_seen) begin
+      clear_wait <= 1'b0;
+    end
+  end
+
+  assign file_clear = (!hresetn || clear_wait) && !fabric_up_seen;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn || clear_wait) begin
+      fabric_alive <= 1'b0;
+    end else begin
+      fabric_alive <= 1'b1;
+    end
+  end
+
+  // A copy starts only while the core sees the fabric up, so no request is in flight while a fabric reset can
+  // clear the bundle without waiting for the core.
+  assign session_up = fabric_alive && fabric_up_seen;
+
   // Settings copy towards the core
-  assign commit_copy = write_done && commit_target && ahb_hwdata[0] && core_up;
-  assign fetch_start = fetch_seen && !copy_busy && !reloading && core_up && !commit_copy;
+  assign commit_copy = write_done && commit_target && ahb_hwdata[0] && core_up && session_up;
+  assign fetch_start = fetch_seen && !copy_busy && !reloading && core_up && session_up && !commit_copy;
   assign copy_start = commit_copy || fetch_start;
   assign copy_done = copy_req && copy_ack_seen;
 
@@ -247,7 +289,7 @@ module corr_regfile
   end
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (file_clear) begin
       staged_align <= 1'b0;
       staged_clear <= 1'b0;
     end else if (copy_start) begin
@@ -264,7 +306,9 @@ module corr_regfile
     end else begin
       case (reload_state)
         RELOAD_START: begin
-          if (core_up && core_ready_seen) begin
+          if (clear_wait) begin
+            reload_state <= RELOAD_START;
+          end else if (core_up && core_ready_seen) begin
             reload_state <= RELOAD_WAIT;
             reload_req <= 1'b1;
           end else begin
@@ -299,9 +343,9 @@ module corr_regfile
   end
 
   // Array settings
-  // The gated registers take their reset value of zero through the write path, whose data is forced low during the reset.
-  assign load_any = !hresetn || reload_load;
-  assign write_data = ahb_hwdata & {32{hresetn}};
+  // The gated registers take their reset value of zero through the write path, whose data is forced low during the clear.
+  assign load_any = file_clear || reload_load;
+  assign write_data = ahb_hwdata & {32{!file_clear}};
 
   corr_clock_gate u_lane_enable_gate (
     .clk         (hclk),
@@ -340,22 +384,29 @@ module corr_regfile
   end
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (file_clear) begin
       staged_deskew_window <= 4'd4;
       staged_route <= '0;
-      crossbar_last <= 8'd0;
     end else if (reload_load) begin
       staged_deskew_window <= held_deskew_window;
       staged_route <= held_route;
     end else if (write_done && array_space && array_register == 6'd3) begin
       staged_deskew_window <= ahb_hwdata[3:0];
     end else if (write_done && array_space && array_register == 6'd4) begin
-      crossbar_last <= ahb_hwdata[7:0];
       if (ahb_hwdata[15]) begin
         staged_route <= '0;
       end else begin
         staged_route[ahb_hwdata[3:0]] <= ahb_hwdata[7:4];
       end
+    end
+  end
+
+  // The last CROSSBAR write is read back only, so it does not cross and clears with the fabric reset
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      crossbar_last <= 8'd0;
+    end else if (write_done && array_space && array_register == 6'd4) begin
+      crossbar_last <= ahb_hwdata[7:0];
     end
   end
 
@@ -444,7 +495,7 @@ module corr_regfile
 
     // The reload leaves PHASE_LOAD clear, as a completed copy does
     always_ff @(posedge hclk) begin
-      if (!hresetn || copy_done) begin
+      if (file_clear || copy_done) begin
         staged_phase_load[t] <= 1'b0;
       end else if (selected && tile_register == 3'd0) begin
         staged_phase_load[t] <= ahb_hwdata[3];
