@@ -52,7 +52,7 @@ The abstract writer carries the supply straps of each level's top layer as its `
      - 86 ``VDD`` and 87 ``VSS`` straps on M9
      - M1 to M9
 
-Each timing model has one clock-to-output arc for each output, taken from the latest path. Time the hold of your paths from the array's outputs on the array's netlist and parasitics, because an output can switch much earlier than the model says. The models are also written without the 5% derates of the constraints, so derate them in your timing as you derate your own cells. They list ``VDD`` and ``VSS`` as plain input pins without a capacitance, which you can leave unconnected in a timing netlist.
+Each timing model has one clock-to-output arc for each output, taken from the latest path, so an output can switch much earlier than the model says. The models are also written without the 5% derates of the constraints, and their setup and hold checks carry no on-chip variation, because a cell-delay derate in your timing does not reach a model's checks. With the derates, the array's own timing needs 17.9 to 44.5 ps more hold and 23.4 to 52.6 ps more setup at SS at the inputs that end in the top, and its outputs other than the scan outputs switch 10.9 to 29.9 ps later (run record *Hand-off views*, section *Timing models against flat timing*, a development run at the slow corner with the derates left in, on the earlier layout of flow 7435142). Time setup and hold at the array's boundary on the array's netlist and parasitics. The models list ``VDD`` and ``VSS`` as plain input pins without a capacitance, which you can leave unconnected in a timing netlist.
 
 Each output's delay table gives the array's own timing at the load of the constraints (5 fF on ``ahb_*`` and ``scan_*``, 10 fF on ``res_*``) plus the pin's capacitance, which OpenSTA adds to the load that you set. Away from that load, the delay grows only as the driving cell's does. On the long port nets of ``scan_out[31]`` to ``scan_out[39]``, a heavier load delays the output more than the model says, so time these ports on the array's netlist and parasitics if you load them well beyond 5 fF. The models are timed with an ideal edge at ``clk`` and ``hclk`` and have no table over the clock's slew. Add the delay of your clock edge, which makes the outputs about 9 ps later at SS for a 30 ps edge.
 
@@ -309,7 +309,7 @@ The constraints describe your side of each port by an input or output delay, cou
      - 5 fF
    * - ``hresetn``
      - ``hclk``
-     - 0.5 ns
+     - 1.0 ns
      -
      -
    * - ``scan_in[45:0]``, ``scan_out[45:0]``
@@ -328,7 +328,7 @@ The constraints describe your side of each port by an input or output delay, cou
      -
      - 5 fF on ``scan_en``
 
-``hresetn`` gets half the fabric period, because its path into the synchronizers is bounded by one core period counted from the ``hclk`` edge. ``rst_n`` has no budget against a clock. Its paths to the reset synchronizers are bounded to 1.0 ns without clock latency and have no hold check, because it is asserted asynchronously. The scan ports get a nominal 0.1 ns in this mode, because the tester holds them, and their paths inside the array are timed against the full period.
+``hresetn`` takes the AHB-Lite budget, because it is released in step with ``hclk`` and reaches only the array's ``hclk`` flops. ``rst_n`` has no budget against a clock. Its paths to the reset synchronizers are bounded to 1.0 ns without clock latency and have no hold check, because it is asserted asynchronously. The scan ports get a nominal 0.1 ns in this mode, because the tester holds them, and their paths inside the array are timed against the full period.
 
 .. list-table:: Shift mode
    :header-rows: 1
@@ -400,9 +400,11 @@ After the release the core fetches one full copy of the staged settings, and the
 Fabric reset
 ~~~~~~~~~~~~
 
-``hresetn`` drives the fabric's flops directly, without a synchronizer. They take the reset at the next rising edge of ``hclk``. Hold it low for at least one ``hclk`` cycle, and release it within its input budget after an ``hclk`` edge. It also clears at once the fabric's synchronizers of the core's handshake flags. The core sees the fabric reset through a fabric flop and a two-stage synchronizer, and a copy in flight is cancelled at both ends.
+``hresetn`` drives the fabric's flops directly, without a synchronizer, and reaches no ``clk`` flop. They take the reset at the next rising edge of ``hclk``. Hold it low for at least one ``hclk`` cycle, and release it within its input budget after an ``hclk`` edge. It also clears at once the fabric's synchronizers of the core's handshake flags.
 
-The slave accepts a transfer in the first ``hclk`` cycle after the release. If the core holds a full copy of the settings, the register file is reloaded from it, and every transfer gets wait states until the reload is complete and for one cycle more. Otherwise the register file keeps its reset values, and the core fetches a copy of them.
+At the reset the register file drops its copy request and its fabric-up flag to the core at once, but holds the staged settings. The core sees the flag fall through a two-stage synchronizer, and the fabric sees the core's view of it through another. Only then is the register file cleared and the flag raised again. Keep ``clk`` running through a fabric reset, or hold ``rst_n`` low, because the clear waits for the core, and with ``clk`` stopped and the core out of reset every transfer after the release waits. A copy in flight at the reset is therefore either taken whole by the core before the core sees the reset, and then stands, or cancelled, in which case the core keeps the copy that it runs on.
+
+The slave accepts a transfer in the first ``hclk`` cycle after the release, but every transfer gets wait states until the register file has been cleared and, if the core holds a full copy of the settings, reloaded from it, and for one cycle after the reload. This takes a few cycles of each clock. If the core holds no full copy, or is in reset, the register file keeps its reset values and the core fetches a copy of them. The register file and the core therefore always agree. A write to ``COMMIT`` also gets wait states while the core is out of reset but has not yet seen the fabric out of reset.
 
 Outputs during reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -425,7 +427,7 @@ Outputs during reset
      - Normal operation
    * - ``ahb_hreadyout``
      - Normal operation
-     - High from the first ``hclk`` edge. After the release, low in the wait states of the reload.
+     - High from the first ``hclk`` edge. After the release, low in the wait states of the clear and the reload.
    * - ``ahb_hrdata``
      - Normal operation
      - Not reset. Valid only in the data phase of a read.

@@ -43,7 +43,7 @@ Array ports
    * - ``hresetn``
      - in
      - ``hclk``
-     - Fabric reset, active low, asserted asynchronously and released in step with ``hclk`` (AMBA rule), at most 0.5 ns after the ``hclk`` edge.
+     - Fabric reset, active low, asserted asynchronously and released in step with ``hclk`` (AMBA rule), at most 1.0 ns after the ``hclk`` edge.
    * - ``ahb_hsel`` ... ``ahb_hresp``
      - 
      - ``hclk``
@@ -154,7 +154,7 @@ A dump of a tile running ``R`` passes holds ``R * LAGS`` lags and is returned as
    * - 47:46
      - Pass code of the dump (0, 1, 2, 3 for ``R`` = 1, 2, 4, 8).
    * - 58:48
-     - Lag offset of the dump.
+     - Lag offset in force for the dump (``LAG_OFFSET`` limited to 1,024).
    * - 127:59
      - Zero.
 
@@ -163,9 +163,9 @@ With ``LAGS`` = 96 a dump is 26, 50, 98 or 195 words long for ``R`` = 1, 2, 4 or
 Registers
 ---------
 
-The AHB-Lite slave decodes ``ahb_haddr[11:0]`` as word addresses. Every transfer gets an OKAY response (``ahb_hresp`` is always 0). Only word transfers (``ahb_hsize`` = 2) write. Other sizes read the whole word and write nothing. Unmapped addresses read as zero and ignore writes. ``ahb_hburst`` and ``ahb_hprot`` are not used.
+The AHB-Lite slave selects a register by ``ahb_haddr[11:2]`` and ignores ``ahb_haddr[1:0]``, and the offsets below are byte addresses. Every transfer gets an OKAY response (``ahb_hresp`` is always 0). Only word transfers (``ahb_hsize`` = 2) write. Other sizes read the whole word and write nothing. Unmapped addresses read as zero and ignore writes. ``ahb_hburst`` and ``ahb_hprot`` are not used.
 
-``ahb_hreadyout`` is high except in two cases. A write to a setting register or to ``COMMIT`` gets wait states while a copy of the settings is in flight. Any transfer gets wait states while the register file is reloaded after a fabric reset, and in the cycle after the reload. The slave accepts a transfer in the first ``hclk`` cycle after ``hresetn`` rises.
+``ahb_hreadyout`` is high except in three cases. A write of any size to a setting register or to ``COMMIT`` gets wait states while a copy of the settings is in flight. A write to ``COMMIT`` also gets wait states while the core is out of reset but has not yet seen the fabric out of reset. Any transfer gets wait states after a fabric reset until the register file has been cleared and reloaded (see Resets), and in the cycle after the reload. The slave accepts a transfer in the first ``hclk`` cycle after ``hresetn`` rises.
 
 Setting registers are staged in the ``hclk`` domain. They reach the core only through a copy, which is started by writing ``COPY`` to ``COMMIT``. Status registers are snapshots of core state, renewed every few ``hclk`` cycles, so a read can be up to 20 ``hclk`` cycles older than the event.
 
@@ -202,7 +202,7 @@ Setting registers are staged in the ``hclk`` domain. They reach the core only th
      - ``CROSSBAR``
      - RW
      - 0
-     - As in the ATNF Wideband Correlator description, section 2.3.3.4: a write sets output ``[3:0]`` to input ``[7:4]``, and with ``[15]`` set every output to input 0 instead. Reads return the last ``[7:0]`` written.
+     - As in the ATNF Wideband Correlator description, section 2.3.3.4: a write sets output ``[3:0]`` to input ``[7:4]``, and with ``[15]`` set every output to input 0 instead. Reads return the last ``[7:0]`` written, and 0 after a fabric reset until it is written.
    * - 0x014
      - ``ROUTE_LOW``
      - RO
@@ -237,7 +237,7 @@ Setting registers are staged in the ``hclk`` domain. They reach the core only th
      - ``SEGMENT``
      - RO
      - 0
-     - ``[15:0]`` number of the segment that the newest delivered sample starts in, that is the sample count divided by 3,072.
+     - ``[15:0]`` the common sample count divided by 3,072, rounded down.
    * - 0x050
      - ``ARRAY_STATUS``
      - RO
@@ -259,7 +259,7 @@ Crossbar output ``2t`` feeds the prompt input of tile ``t`` and output ``2t+1`` 
      - ``TILE_CONFIG``
      - RW
      - 0
-     - ``[0]`` ENABLE, ``[2:1]`` PASSES (0, 1, 2, 3 for ``R`` = 1, 2, 4, 8), ``[3]`` PHASE_LOAD (cleared when the copy completes), ``[26:16]`` LAG_OFFSET (0 to 1,024; larger values act as 1,024).
+     - ``[0]`` ENABLE, ``[2:1]`` PASSES (0, 1, 2, 3 for ``R`` = 1, 2, 4, 8), ``[3]`` PHASE_LOAD (cleared when the copy completes and by a fabric reset, and not restored by the reload), ``[26:16]`` LAG_OFFSET (0 to 1,024; larger values act as 1,024).
    * - 0x04
      - ``DUMP_LENGTH``
      - RW
@@ -279,7 +279,7 @@ Crossbar output ``2t`` feeds the prompt input of tile ``t`` and output ``2t+1`` 
      - ``TILE_STATUS``
      - RO
      - 0
-     - ``[7:0]`` GAP_MAX, the largest idle gap between passes since core reset, in cycles, saturating. ``[8]`` PENDING, as ``res_pending[t]``. ``[9]`` BUSY, the tile is in a dump.
+     - ``[7:0]`` GAP_MAX, the largest idle gap between passes since core reset, in cycles, saturating. ``[8]`` PENDING, as ``res_pending[t]``. ``[9]`` BUSY, a dump of the tile is under way and its passes are not all issued (waiting for segments included). It is clear while the tile is disabled or waits for a switch.
    * - 0x14
      - ``DROP_COUNT``
      - RO
@@ -294,12 +294,14 @@ Crossbar output ``2t`` feeds the prompt input of tile ``t`` and output ``2t+1`` 
 When settings take effect
 -------------------------
 
-A copy carries every staged setting into the core, where it waits as the pending copy. The scheduler applies it as follows:
+A copy carries every staged setting into the core, where it waits as the pending copy. A later copy replaces the pending settings, but ALIGN, CLEAR and PHASE_LOAD of an earlier copy still act, and a phase load takes ``ROTATOR_PHASE`` of the copy that is applied. The scheduler applies the settings as follows:
 
 - ``ROTATOR_RATE`` of every tile, at the next segment boundary of the common sample count, with the phase continuous.
 - ``ENABLE``, ``PASSES``, ``LAG_OFFSET`` and ``DUMP_LENGTH`` of tile ``t``, at the tile's next dump boundary.
 - The crossbar inputs of outputs ``2t`` and ``2t+1``, and ``ROTATOR_PHASE`` when PHASE_LOAD was set with the copy, at the tile's next dump boundary. Either one is a switch: it happens exactly at a segment boundary, and the segment that spans it is in no dump.
-- ALIGN, CLEAR, ``LANE_ENABLE``, ``DESKEW_WINDOW`` and the skip counts, at the next segment boundary of the common sample count. An alignment aborts every running dump.
+- ALIGN, CLEAR, ``LANE_ENABLE``, ``DESKEW_WINDOW`` and the skip counts, at the next segment boundary of the common sample count. An alignment aborts every dump whose last pass has not been issued. A dump whose last pass has been issued is finished and can be read.
+
+The next segment boundary is the first multiple of 3,072 whose sample has not yet been delivered, so a count that stands on a boundary is at the next one.
 
 Requests that meet
 ------------------
@@ -332,7 +334,7 @@ Resets
 
 A core reset alone (``rst_n`` low) clears the datapath, the lane alignment, the scheduler, every pending dump and the status counters. ``res_req_ready`` and ``res_valid`` are low until the internal reset has ended. Lane samples are dropped. The staged settings in the register file are kept, and ``COMMIT`` reads CORE_RESET. After the reset the core fetches one full copy of the staged settings, and the scheduler stays idle until it has arrived. Lanes then stay out of lock until the next ALIGN.
 
-A fabric reset alone (``hresetn`` low) clears the register file. If the core holds a full copy of the settings, the register file is then reloaded from it, and any transfer gets wait states until the reload is complete. If the core does not hold one, or is itself in reset, the register file keeps its reset values and the core fetches a copy of them. A copy in flight at either reset is cancelled at both ends.
+A fabric reset alone (``hresetn`` low) holds the staged settings until the core has seen the reset, and then clears the register file. If the core holds a full copy of the settings, the register file is then reloaded from it. If the core does not hold one, or is itself in reset, the register file keeps its reset values and the core fetches a copy of them. A copy in flight at a fabric reset is either taken whole by the core before the core sees the reset, and then stands with the register file reloaded from it, or cancelled, and the core keeps the copy that it runs on. The register file and the core therefore always agree. A copy in flight at a core reset is cancelled at both ends.
 
 Tile ports
 ----------

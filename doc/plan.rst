@@ -10,9 +10,11 @@ Samples and lanes
 
 A sample is a 4-bit two's complement number. Code 1000 (-8) is the stored blank marker, so a valid unblanked -8 is clipped to -7 at the deskew stage and counted in ``CLIP_COUNT``. Every later stage carries a blanked sample as code 1000.
 
-Each lane has a 16-entry FIFO. An alignment (ALIGN with a copy) takes effect at the next segment boundary of the common sample count, or at once if no sample has been delivered since reset. It flushes every FIFO. Each enabled lane then discards as many of its samples as its skip count says, and stores the rest. Delivery stops until every enabled lane has finished skipping and holds a sample, and the enabled lanes are then in lock. A lane whose FIFO overflows during the alignment, because another lane is still skipping, is left out of lock and its bit in ``LANE_FAULT`` is set.
+Each lane has a 16-entry FIFO. An alignment (ALIGN with a copy) takes effect at the next segment boundary of the common sample count, or at once if no lane is in lock. It flushes every FIFO. Each enabled lane then discards as many of its samples as its skip count says, and stores the rest. Delivery stops until every enabled lane has finished skipping and holds a sample, and the enabled lanes are then in lock. A lane whose FIFO overflows during the alignment, because another lane is still skipping, is left out of lock and its bit in ``LANE_FAULT`` is set.
 
-While at least one lane is in lock, the aligned strobe delivers one sample from every lane in the cycle in which every locked lane holds one. Lanes out of lock and disabled lanes deliver blanked samples. A locked lane falls out of lock when a sample arrives at its full FIFO, or when it is empty while another locked lane's oldest sample has waited ``DESKEW_WINDOW`` cycles. Its FIFO is flushed, its samples are discarded until the next alignment, and its bit in ``LANE_FAULT`` is set.
+While at least one lane is in lock, the aligned strobe delivers one sample from every lane in the cycle in which every locked lane holds one. Lanes out of lock and disabled lanes deliver blanked samples. A locked lane falls out of lock when a sample arrives at its full FIFO, or when it is empty in stalled cycle W + 1, W being ``DESKEW_WINDOW``. Stalled cycle 1 is the first cycle in which the strobe waits for the lane, and stalled cycle W + 1 is the cycle after the lane has kept the strobe waiting for W consecutive cycles. An empty lane falls out earlier, in the first stalled cycle in which another locked lane's FIFO is full (16 samples), if that cycle comes first. The other lanes deliver in the cycle in which a lane falls out, and that lane delivers a blank, so with W = 0 the strobe never waits. The lane's FIFO is flushed, its samples are discarded until the next alignment, and its bit in ``LANE_FAULT`` is set.
+
+Because every lane holds two samples after an alignment at one sample a cycle, a paused lane falls out in stalled cycle 15 when W is 14 or 15. No locked lane overflows at rates up to one sample a cycle.
 
 The common sample count counts strobes from core reset. Sample ``s`` lies in segment ``floor(s / 3072)`` and the one before it when ``s mod 3072`` is below 1,024.
 
@@ -80,11 +82,11 @@ The scheduler keeps one state per tile: the active settings (``R``, lag offset, 
 
 A segment is complete 32 cycles after the strobe of its last sample. The scheduler issues the passes of the next complete, clean segment in order, and keeps at most two commands outstanding. The passes of a dump's first integrated segment carry ``cmd_first``, and the last pass of its last segment carries ``cmd_last``. A dump holds ``DUMP_LENGTH + 1`` integrated segments.
 
-**Dump boundary.** When the last pass of a dump has been issued, or the tile is idle, the pending settings of the tile are applied. Without a switch (no change of route and no phase load) the next dump starts with the next segment. With a switch, the switch point is the next segment boundary ``3072j`` of the common count. The new route and the phase load take effect with sample ``3072j``, and the next dump starts with segment ``j``. The segment that spans the switch (``j - 1``) and any complete segments before it are in no dump.
+**Dump boundary.** When the last pass of a dump has been issued, or the tile is idle, the pending settings of the tile are applied. Without a switch (no change of route and no phase load) the next dump starts with the next segment. An idle tile that is enabled starts with segment ``floor(c / 3072)``, where ``c`` is the common count when its settings are applied, or with the segment after it when an alignment acted inside that segment. With a switch, the switch point is the next segment boundary ``3072j`` of the common count. The new route and the phase load take effect with sample ``3072j``, and the next dump starts with segment ``j``. The segment that spans the switch (``j - 1``) and any complete segments before it are in no dump.
 
 **Over-rate fill.** While segment ``m`` is being replayed (from its first command to the ``cmd_done`` of its last pass), sample ``s`` goes to the tile with ``smp_write`` low if ``s >= 3072m + 8192``. Such a sample would overwrite segment ``m``. Every segment that contains a sample sent with ``smp_write`` low is dropped for that tile and counted in ``DROP_COUNT``. A segment whose first pass has started is always finished. The rotator phase keeps advancing over discarded samples.
 
-**Alignment.** An alignment aborts every running dump, which counts in ``LOST_COUNT`` if it had issued a pass. Every tile then starts its next dump with the first segment after the alignment point.
+**Alignment.** An alignment aborts every dump whose last pass has not been issued, which counts in ``LOST_COUNT`` if it had issued a pass. A dump whose last pass has been issued is finished and can be read. Every tile then starts its next dump with the first segment after the alignment point.
 
 **Rate.** A new ``ROTATOR_RATE`` reaches every tile at the next segment boundary, with the phase continuous.
 
@@ -213,11 +215,11 @@ Sizes and margins
    * - Derate
      - 5% early and late on cells and nets, 10% on the memories, whose views are typical only.
    * - Port delays
-     - Streams 0.40 ns, readout 0.45 ns, AHB-Lite 1.0 ns, each from the mean clock arrival at the port registers. ``hresetn`` gets 0.5 ns, because its path into the core's synchronizers is bounded by one core period counted from the ``hclk`` edge.
+     - Streams 0.40 ns, readout 0.45 ns, AHB-Lite 1.0 ns, each from the mean clock arrival at the port registers. ``hresetn`` takes the AHB-Lite 1.0 ns in both modes, because it is released in step with ``hclk`` and reaches only ``hclk`` flops.
    * - Tile port budget
      - 0.55 ns outside the tile on every input and output.
 
 RTL freeze
 ----------
 
-The RTL was frozen at commit 3b276a6, the last commit that changed ``rtl/`` or ``models/``. The first full pass through routing and sign-off at both levels called for no further RTL change. The bench was changed four times since. It judges the readout outputs only after the core reset has had its four cycles, and it requires them low from the third clock edge of a core reset, which the reset synchronizer's asynchronous clear and the spine's reset flop give. It starts both resets high and asserts them 50 ps after time 0, so that the reset synchronizers' asynchronous clear sees a falling edge in simulation, as it sees the low level in silicon. Its fabric-reset test also holds the fabric in reset across a segment boundary and requires every ``SEGMENT`` read after the release to give the reset value or the new segment. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
+The RTL is frozen at commit 6f03821, the last commit that changed ``rtl/`` or ``models/``. The bench judges the readout outputs only after the core reset has had its four cycles, and it requires them low from the third clock edge of a core reset, which the reset synchronizer's asynchronous clear and the spine's reset flop give. It starts both resets high and asserts them 50 ps after time 0, so that the reset synchronizers' asynchronous clear sees a falling edge in simulation, as it sees the low level in silicon. Its fabric-reset test also holds the fabric in reset across a segment boundary and requires every ``SEGMENT`` read after the release to give the reset value or the new segment. It asserts a fabric reset in each ``hclk`` cycle from a COPY's data phase to five cycles after it, at four phases of ``hclk`` against ``clk``, and requires the register file to hold one of the two copies and the tiles to follow it. Its lane-fault test pauses one lane at one sample a cycle against every deskew window. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.

@@ -65,7 +65,7 @@ Closed on the final layouts:
 
 - Top hold and signal slew at the tree builder's clock-gate clones: the clock-tree stage renames the clones, whose '/' had kept the flow's reading of the parasitics off their nets, and repairs slew with the scan-enable case analysis lifted; the ECO stage tries SLVT twins along the capture clock path. Hold +5.0 ps at FF, no slew miss ([record](runs/array_eighth_pass.rst)).
 - Top clock-pin slew 44.0 ps at TT, port skew 37.2 ps at SS.
-- The tile's views limit every input to 120 ps and time setup and hold over the input slew; the tile pins stay within 87.7 ps in flat timing. The array's models agree with flat timing within 4.0 ps at every port (31 read-backs pass).
+- The tile's views limit every input to 120 ps and time setup and hold over the input slew; the tile pins stay within 87.7 ps in flat timing. The array's models agree with flat timing within 4.0 ps at every port, with both sides timed without derates (31 read-backs pass).
 - Both levels meet their outline goals.
 - A clean checkout with an empty home folder on a new machine rebuilt both levels from synthesis to the first build's figures at every stage; two clean builds of the tile give equal databases, netlists and views ([record](runs/repeatability.rst)).
 - Every exception of both levels and modes is listed with its endpoints, and none lies inside one clock domain ([record](runs/exceptions.rst)).
