@@ -3,6 +3,8 @@ Mutant survivors
 
 The sign-off mutants check draws 50 mutants at each level and runs the benches against each one until a run fails. The tile is tested through the array bench, with the mutant placed in ``u_tile0``, so a tile mutant counts as caught only when it shows at the array's ports or in a tile bench of its own. The previous sign-off runs left five mutants uncaught. One of them is now caught by a new tile bench. The other four change no output in any reachable state, for the reasons given below, and stay as survivors. The two top survivors are also proved equivalent at their modules' ports by ``make mutant-proofs``.
 
+The top's survivors are numbered as in the top run on the RTL of commit 6f03821, which drew them as 94 and 110. The deskew survivor was mutant 102 in the runs at commit 3080f62 and before, and the text below keeps that number where it describes those runs.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 30 32 28
@@ -27,9 +29,9 @@ The sign-off mutants check draws 50 mutants at each level and runs the benches a
      - ``corr_tile_scheduler.sv:302``, reset value of ``open_distance`` 2 instead of 0, tile 5
      - None, the reset value is never read
      - Equivalent, proved at the module's ports, survivor
-   * - top 102
-     - ``corr_lane_fifo.sv:59``, ``pop = strobe`` in lane 0
-     - Lane 0 counts strobes down while it is out of lock
+   * - top 110
+     - ``corr_lane_fifo.sv:59``, ``locked`` stuck at 1 in ``pop`` in lane 0
+     - None, lane 0 holds no sample while it is out of lock and a strobe can come
      - Equivalent, proved at the deskew's ports, survivor
 
 Tile mutant 30
@@ -92,14 +94,22 @@ Top mutant 94
 
 A miter of the original and the mutated ``corr_tile_scheduler`` is proved with SymbiYosys and ABC's ``pdr`` in about a minute. Its inputs are free, both copies are reset in the first cycle, ``scan_en`` is held low, the clock gates are latch models and every register starts at zero. The control adds an OR with ``d_low`` to ``write_next`` and gives a counterexample in step 9 at the comparison of ``write_next``.
 
-Top mutant 102
+Top mutant 110
 --------------
 
-The mutant lets lane 0 pop on every strobe, also while it is out of lock. The deskew raises ``strobe`` only while some lane is locked, and a lane enters ``LANE_LOCK`` only at ``lock_all``, which ends the alignment for every lane at once. So no lane is in ``LANE_ALIGN`` while any lane is locked, and a changed pop can only happen while lane 0 is in ``LANE_OFF``. There ``count`` and ``read_pointer`` drift, which changes only ``holding``. The deskew reads ``holding`` only through ``~locked | holding`` and ``locked & holding``, ``ready`` is 1 in ``LANE_OFF`` whatever ``holding`` is, and ``head`` is the blank code. The only way out of ``LANE_OFF`` is ``align_exec``, which clears both pointers and the count in the same cycle.
+The mutant drops the lock from lane 0's pop, so lane 0 pops on every strobe in which it holds a sample, locked or not. The deskew raises ``strobe`` only while some lane is locked, and a lane enters ``LANE_LOCK`` only at ``lock_all``, which ends the alignment for every lane at once. So no lane is in ``LANE_ALIGN`` while ``strobe`` is high, and the changed pop could only happen in ``LANE_OFF``. A lane in ``LANE_OFF`` holds nothing. It takes no sample there, and reset, ``align_exec`` and ``lose_lock``, the only ways into ``LANE_OFF``, clear the count and both pointers in the same cycle. The extra pop therefore never fires, and the mutated deskew keeps the same state as the original in every reachable cycle.
 
-A miter of the original ``corr_lane_deskew`` and one with lane 0 mutated, with all 16 lanes, is proved by k-induction with SymbiYosys and Yices, under the same conditions as for mutant 94. The patch adds a parameter ``MUTANT`` to the lane FIFO that only lane 0 sets, so both copies keep the same instance names. The induction needs these invariants, which are proved with it: both copies hold the same state except ``count`` and ``read_pointer`` of lane 0 in ``LANE_OFF``, a lane in ``LANE_ALIGN`` implies ``aligning`` and a locked lane implies its absence, and ``count`` agrees with the pointers in every lane out of ``LANE_OFF``. Property-directed reachability on the same miter without the invariants had not finished after 11 minutes and was stopped.
+On the RTL before commit 6f03821 the pop did not depend on ``holding``. Mutant 102 then let lane 0 count strobes down in ``LANE_OFF``, which changed ``count`` and ``read_pointer`` but no output, and its proof allowed those two registers to differ. Property-directed reachability on that miter without the invariants had not finished after 11 minutes and was stopped.
 
-The control gives ``head`` 0 instead of the blank code in lane 0 while it is out of lock, and it first differs in step 11 at the comparison of ``d_sample``. The induction closes at depth 4, but a base case of depth 4 cannot reach that step, and the control then ends undecided. The proof and its control are therefore run to depth 12, which took 70 to 100 s for each.
+A miter of the original ``corr_lane_deskew`` and one with lane 0 mutated, with all 16 lanes, is proved by k-induction with SymbiYosys and Yices, under the same conditions as for mutant 94. The patch adds a parameter ``MUTANT`` to the lane FIFO that only lane 0 sets, so both copies keep the same instance names. The induction uses these invariants, which are proved with it:
+
+- Both copies hold the same state, including ``count`` and ``read_pointer`` of every lane.
+- A lane in ``LANE_OFF`` has a count of 0.
+- A lane in ``LANE_ALIGN`` implies ``aligning``, and a locked lane implies that ``aligning`` is low.
+
+With them the induction closes at depth 1 (a separate run of the proof to depth 1 passed in 50 s).
+
+The control also gives ``head`` 0 instead of the blank code in lane 0 whenever the lane delivers no entry, that is while it is out of lock and in the cycle in which the window drops it empty. It first differs in step 11 at the comparison of ``d_sample``, as the control of mutant 102 did. A base case of depth 1 cannot reach that step, so the proof and its control are run to depth 12. In the run below they took 151 s and 125 s.
 
 Mutant proofs
 -------------
@@ -120,42 +130,42 @@ You can rerun both proofs with ``make mutant-proofs``, which needs SymbiYosys wi
      - ``scheduler_miter.sv``
      - ``abc pdr``
      - ``write_next`` also raised by ``d_low``
-   * - 102
+   * - 110
      - ``corr_lane_fifo.sv``, ``corr_lane_deskew.sv``
      - ``deskew_miter.sv``
      - ``smtbmc yices``, depth 12
-     - ``head`` 0 instead of the blank code in lane 0 while out of lock
+     - ``head`` 0 instead of the blank code in lane 0 when it delivers no entry
 
-The patches are ``top94.patch`` and ``top102.patch``, and the controls are the same patches with one more change (``top94_control.patch``, ``top102_control.patch``). Both miters compare every output after the first cycle. ``miter_start.sv`` holds the reset and scan conditions given for mutant 94, and ``icg_model.sv`` is the latch model of the clock gate cell.
+The patches are ``top94.patch`` and ``top110.patch``, and the controls are the same patches with one more change (``top94_control.patch``, ``top110_control.patch``). Both miters compare every output after the first cycle. ``miter_start.sv`` holds the reset and scan conditions given for mutant 94, and ``icg_model.sv`` is the latch model of the clock gate cell.
 
-A proof passes only on a SymbiYosys PASS, and a control passes only on a FAIL with a counterexample. A missing tool, a patch that does not apply or changes nothing, a timeout, an undecided result and a log without a verdict all fail. The script prints a ``PASS`` or ``FAIL`` line for each job and a closing line of passed and failed jobs, and it exits non-zero on any fail. Each job is limited to 900 s, which ``MUTANT_PROOF_TIMEOUT`` can change. ``MUTANT_PROOF`` selects one proof with its control, and ``MUTANT_PATCH`` then replaces that mutant's patch, for example with its control to see the check fail. The jobs and their logs are kept in ``build/mutant_proofs``. The jobs run one after another, and at most two solver processes run at once (the base case and the induction of proof 102).
+A proof passes only on a SymbiYosys PASS, and a control passes only on a FAIL with a counterexample. A missing tool, a patch that does not apply or changes nothing, a timeout, an undecided result and a log without a verdict all fail. The script prints a ``PASS`` or ``FAIL`` line for each job and a closing line of passed and failed jobs, and it exits non-zero on any fail. Each job is limited to 900 s, which ``MUTANT_PROOF_TIMEOUT`` can change. ``MUTANT_PROOF`` selects one proof with its control, and ``MUTANT_PATCH`` then replaces that mutant's patch, for example with its control to see the check fail. The jobs and their logs are kept in ``build/mutant_proofs``. The jobs run one after another, and at most two solver processes run at once (the base case and the induction of proof 110).
 
-SymbiYosys starts ABC's ``pdr`` with the anytime schedule, whose time limit per output made the control's counterexample step change from run to run (steps 5, 9 and 7 in three runs of an earlier form of the miter). The engine line therefore passes ``-l`` once more, which turns the schedule off. With it off, the control of 94 gave its counterexample in step 9 in every run of the committed miter, and the control of 102 gave step 11 in every run.
+SymbiYosys starts ABC's ``pdr`` with the anytime schedule, whose time limit per output made the control's counterexample step change from run to run (steps 5, 9 and 7 in three runs of an earlier form of the miter). The engine line therefore passes ``-l`` once more, which turns the schedule off. With it off, the control of 94 gave its counterexample in step 9 in every run of the committed miter, and the control of 102 gave step 11 in every run. The control of 110 gave step 11 in each of its four runs on the RTL of commit 6f03821.
 
-The run of commit f84d66f printed:
+The run on the RTL of commit 6f03821 printed:
 
 .. code-block:: text
 
    mutant_proofs: SBY v0.68, Yosys 0.69+post, Yices 2.7.0
-   mutant_proofs: PASS proof 94, equivalent, 54 s
-   mutant_proofs: PASS control 94, not equivalent, counterexample in step 9, assert (a.write_next == b.write_next), 6 s
-   mutant_proofs: PASS proof 102, equivalent, 98 s
-   mutant_proofs: PASS control 102, not equivalent, counterexample in step 11, assert (a.d_sample == b.d_sample), 72 s
-   mutant_proofs: finished in 230 s, results in build/mutant_proofs/results.txt
+   mutant_proofs: PASS proof 94, equivalent, 77 s
+   mutant_proofs: PASS control 94, not equivalent, counterexample in step 9, assert (a.write_next == b.write_next), 9 s
+   mutant_proofs: PASS proof 110, equivalent, 151 s
+   mutant_proofs: PASS control 110, not equivalent, counterexample in step 11, assert (a.d_sample == b.d_sample), 125 s
+   mutant_proofs: finished in 362 s, results in build/mutant_proofs/results.txt
    mutant_proofs: 4 passed, 0 failed
 
-With each control in place of its mutant, the proof fails:
+The run of commit f84d66f, on the earlier RTL, gave 54 s and 6 s for proof 94 and its control, and 98 s and 72 s for proof 102 and its control. With each control in place of its mutant, the proof fails. Proof 94 is shown from the run of commit f84d66f and proof 110 from the RTL of commit 6f03821:
 
 .. code-block:: text
 
    mutant_proofs: FAIL proof 94, expected equivalent, sby FAIL (exit 2), counterexample in step 9, assert (a.write_next == b.write_next), 6 s (log build/mutant_proofs/proof94/sby.log)
    mutant_proofs: PASS control 94, not equivalent, counterexample in step 9, assert (a.write_next == b.write_next), 6 s
    mutant_proofs: 1 passed, 1 failed
-   mutant_proofs: FAIL proof 102, expected equivalent, sby FAIL (exit 2), counterexample in step 11, assert (a.d_sample == b.d_sample), 77 s (log build/mutant_proofs/proof102/sby.log)
-   mutant_proofs: PASS control 102, not equivalent, counterexample in step 11, assert (a.d_sample == b.d_sample), 66 s
+   mutant_proofs: FAIL proof 110, expected equivalent, sby FAIL (exit 2), counterexample in step 11, assert (a.d_sample == b.d_sample), 132 s (log build/mutant_proofs/proof110/sby.log)
+   mutant_proofs: PASS control 110, not equivalent, counterexample in step 11, assert (a.d_sample == b.d_sample), 140 s
    mutant_proofs: 1 passed, 1 failed
 
-The failure cases were tried as well, each on proof 94 unless named otherwise:
+The failure cases were tried as well at commit f84d66f, each on proof 94 unless named otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +200,9 @@ The runs with a commit were made from the project's root. The tile bench runs on
    * - Top, commit 3080f62
      - ``signoff run signoff/corr_array.toml --only lock,design,bench,coverage,mutants --out build/signoff_array -j 2``
      - ``PASS mutants 2 of 2 items passed, 1056 s``: all 30 of 30 caught (2 equivalent), control 18 of 20 caught (1 equivalent); survivors 94 and 102
+   * - Top, commit 6f03821
+     - ``signoff run signoff/corr_array.toml --only lock,design,bench,coverage,mutants``
+     - mutants pass, 2 of 2 items, 809 s: all 30 of 30 caught (2 equivalent), control 18 of 20 caught (1 equivalent); survivors 94 and 110
    * - Tile bench on mutated copies
      - Verilator build of ``corr_tile_tb`` on a copy of ``rtl/`` with one mutant written in by hand
      - 30: ``BENCH FAIL`` (2 errors, word 257 of dumps C and C again); 92 and 99: ``BENCH PASS``
@@ -202,8 +215,14 @@ The runs with a commit were made from the project's root. The tile bench runs on
    * - Control as mutant 102, commit f84d66f
      - ``make mutant-proofs MUTANT_PROOF=102 MUTANT_PATCH=tests/cases/mutant_proofs/top102_control.patch``
      - ``FAIL proof 102``, counterexample in step 11, ``1 passed, 1 failed`` in 143 s, make exits with 2
+   * - Proofs, RTL of commit 6f03821
+     - ``make mutant-proofs``
+     - ``4 passed, 0 failed`` in 362 s: proof 94 PASS in 77 s, its control a counterexample in step 9 in 9 s, proof 110 PASS in 151 s, its control a counterexample in step 11 in 125 s. A second run gave ``4 passed, 0 failed`` in 385 s with the same steps
+   * - Control as mutant 110, RTL of commit 6f03821
+     - ``make mutant-proofs MUTANT_PROOF=110 MUTANT_PATCH=tests/cases/mutant_proofs/top110_control.patch``
+     - ``FAIL proof 110``, counterexample in step 11, ``1 passed, 1 failed`` in 272 s, make exits with 2
 
-Both ``signoff`` runs end in ``SIGNOFF PARTIAL``, because ``--only`` leaves the layout checks out. Lock is N/A in this checkout. The tile's mutant figures count the new bench. Counted with the array bench alone, which is what binds at a release, the tile's draw stays at 96.7% and 90.0%, because an extra bench does not count there.
+Every ``signoff`` run above ends with the verdict PARTIAL, because ``--only`` leaves the layout checks out. Lock was N/A at commit 3080f62 and passed in the run on commit 6f03821. The tile's mutant figures count the new bench. Counted with the array bench alone, which is what binds at a release, the tile's draw stays at 96.7% and 90.0%, because an extra bench does not count there.
 
 Four-state check
 ----------------
@@ -230,5 +249,5 @@ Not checked
 
 - The tile bench has not been run at gate level. This checkout has no synthesized or routed tile, so gatesim was not run.
 - Mutants 92 and 99 were not proved formally, because a proof needs the six memories modelled. The arguments above rest on the project's memory model.
-- The proofs of 94 and 102 start every register at zero. A register without a reset can start elsewhere in silicon, and such starts were not covered.
-- The machine was shared during the proof runs (load average near 20 on 15 cores), so the times above can vary between runs.
+- The proofs of 94 and 110 start every register at zero. A register without a reset can start elsewhere in silicon, and such starts were not covered.
+- The machine was shared during the proof runs (load average near 20 on 15 cores at commit f84d66f, and between 12 and 31 during the runs on the RTL of commit 6f03821), so the times above can vary between runs.

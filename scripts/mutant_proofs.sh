@@ -15,12 +15,12 @@ say() {
 }
 
 usage() {
-  say "usage: scripts/mutant_proofs.sh [94|102 [PATCH]]"
+  say "usage: scripts/mutant_proofs.sh [94|110 [PATCH]]"
   exit 2
 }
 
 case "$only" in
-  '' | 94 | 102) ;;
+  '' | 94 | 110) ;;
   *) usage ;;
 esac
 [ -z "$mutant_patch" ] || [ -n "$only" ] || usage
@@ -53,7 +53,7 @@ result() {
 # Settings of one proof
 # SymbiYosys runs ABC's pdr with the anytime schedule (-l), whose time limit per output makes the
 # counterexample and the runtime vary from run to run. A second -l in the engine line turns it off.
-# Mutant 102 is checked to depth 12, although its induction closes at 4, because its control differs
+# Mutant 110 is checked to depth 12, although its induction closes at 1, because its control differs
 # first in step 11 and a control must end in a counterexample.
 settings() {
   case "$1" in
@@ -63,7 +63,7 @@ settings() {
       engine="abc pdr -l"
       depth=""
       ;;
-    102)
+    110)
       design=(rtl/array/corr_lane_fifo.sv rtl/array/corr_lane_deskew.sv)
       miter=$cases/deskew_miter.sv
       engine="smtbmc yices"
@@ -168,7 +168,7 @@ run_job() {
 
 # Run each proof and its control
 total_start=$SECONDS
-for id in 94 102; do
+for id in 94 110; do
   [ -z "$only" ] || [ "$only" = "$id" ] || continue
   settings "$id"
   run_job "proof$id" "${mutant_patch:-$cases/top$id.patch}" equivalent "proof $id"

@@ -103,8 +103,8 @@ module miter
   end
 
   // Make the comparison inductive
-  // The two copies hold the same state, except the count and read pointer of lane 0 while it is off,
-  // which the mutant lets drift. These are proved together with the outputs.
+  // The two copies hold the same state, and an off lane holds nothing. The mutant's extra pop needs a sample
+  // in lane 0 while it is off. These are proved together with the outputs.
   always @* begin
     assert (u_a.in_valid == u_b.in_valid);
     assert (u_a.in_sample == u_b.in_sample);
@@ -139,17 +139,12 @@ module miter
       assert (u_a.g_lane[l].u_fifo.write_pointer == u_b.g_lane[l].u_fifo.write_pointer);
       assert (u_a.g_lane[l].u_fifo.fault == u_b.g_lane[l].u_fifo.fault);
       assert (u_a.g_lane[l].u_fifo.entries == u_b.g_lane[l].u_fifo.entries);
-      if (l != 0 || u_a.g_lane[l].u_fifo.state != LANE_OFF) begin
-        assert (u_a.g_lane[l].u_fifo.count == u_b.g_lane[l].u_fifo.count);
-        assert (u_a.g_lane[l].u_fifo.read_pointer == u_b.g_lane[l].u_fifo.read_pointer);
-      end
+      assert (u_a.g_lane[l].u_fifo.count == u_b.g_lane[l].u_fifo.count);
+      assert (u_a.g_lane[l].u_fifo.read_pointer == u_b.g_lane[l].u_fifo.read_pointer);
       assert (u_a.g_lane[l].u_fifo.state != 2'd3);
-      assert (u_a.g_lane[l].u_fifo.count <= 5'd16);
+      assert (u_a.g_lane[l].u_fifo.state != LANE_OFF || u_a.g_lane[l].u_fifo.count == 5'd0);
       assert (u_a.g_lane[l].u_fifo.state != LANE_ALIGN || u_a.aligning);
       assert (u_a.g_lane[l].u_fifo.state != LANE_LOCK || !u_a.aligning);
-      assert (u_a.g_lane[l].u_fifo.state == LANE_OFF
-              || u_a.g_lane[l].u_fifo.count[3:0]
-                 == 4'(u_a.g_lane[l].u_fifo.write_pointer - u_a.g_lane[l].u_fifo.read_pointer));
     end
 
     for (genvar i = 0; i < 16; i++) begin : g_entry

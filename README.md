@@ -52,7 +52,7 @@ You need the tools of the `chip` machine: OpenROAD-flow-scripts in `/opt/orfs` w
 | `make flat-timing` | OpenSTA on the routed top with all eight tile netlists and their parasitics, each mode at the slow and fast corners. |
 | `make exceptions` | Every timing exception of both levels and modes with the endpoints it covers, failing on one inside a single clock. |
 | `make handoff-check` | The hand-off views read back into OpenROAD, OpenSTA and KLayout, and the array's timing models compared with flat timing at its ports. |
-| `make mutant-proofs` | SymbiYosys proofs that the top's surviving mutants 94 and 102 change no output of their modules, each followed by a control mutant that must give a counterexample. |
+| `make mutant-proofs` | SymbiYosys proofs that the top's surviving mutants 94 and 110 change no output of their modules, each followed by a control mutant that must give a counterexample. |
 | `make check-targets` | The targets that the sign-off command does not measure: SLVT share, utilization, tile aspect, channel widths and the clock arrival at the port registers. |
 
 Every stage writes its database under `build/` and runs again only when the content of its inputs changes.
