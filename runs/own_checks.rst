@@ -3,6 +3,8 @@ Own checks
 
 These are the project's own short checks of what the sign-off command does not cover. Each was seen to fail once on the bad input kept in ``tests/cases``.
 
+On the RTL of commit 6f03821, ``make four-state`` passes (58 outputs, none unknown) and ``make mutant-proofs`` passes 4 of 4 (mutants 94 and 110, see :doc:`mutant_survivors`). The checks of the layout have not been run on the ninth pass, whose top was still being routed (see :doc:`array_ninth_pass`).
+
 On the eighth pass's layout, built from synthesis in a clean checkout of commit bc67318 on a new machine (tile flow of 9f67b35, top flow of a4d53c7) and checked there with ``env -i`` and an empty home folder, ``make flat-timing`` FAILS on hold at FF by 0.2 ps in both modes, across a tile boundary from ``u_tile6/cmd_done`` into ``u_scheduler/g_tile[6].u_tile_scheduler/done_q``, where the top's sign-off reads +8.1 ps with the tile's fast view; setup at SS is +9.6 ps and the tile pins' slew at most 87.7 ps. Scan shift (10 and 48 chains), four-state, exceptions, ``make check-targets`` (14 of 14), ``make latency-gatesim`` (6 cycles, spread 0) and ``make mutant-proofs`` (4 of 4) pass, and ``make handoff-check`` passes 31 read-backs with the models within 4.0 ps of flat timing (see :doc:`array_eighth_pass`).
 
 On the seventh pass's layout (top flow of commit 4928662, tile as below), run from commit 4928662 with ``env -i`` and an empty home folder, ``make flat-timing`` FAILS: hold at FF is -16.2 ps in both modes at ``u_crossbar/g_tile[4].prompt[2]`` behind a clock-gate clone that the tree builder made, and -3.5 ps across a tile boundary; setup at SS is +5.4 ps and the tile pins' slew at most 84.3 ps. Scan shift (48 and 10 chains), four-state, exceptions, ``make check-targets`` (14 of 14), ``make latency-gatesim`` (6 cycles, spread 0) and ``make mutant-proofs`` (4 of 4) pass, and ``make handoff-check`` passes 31 read-backs with the models within 4.0 ps of flat timing (see :doc:`array_seventh_pass`).

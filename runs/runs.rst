@@ -517,3 +517,33 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      - 0
      - 7,496
      - :doc:`array_eighth_pass`
+   * - tile
+     - 6f03821
+     - from synthesis to views with the fast view's earliest clock-to-output, 95 minutes on a slower machine; ``signoff run --record`` SIGNOFF PASS, figures as recorded
+     - +131.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 6,728
+     - :doc:`array_ninth_pass`
+   * - top
+     - 6f03821
+     - clock tree from placement, RTL with the fabric-reset, deskew-window and ``hresetn`` repairs; hold repair stopped after 27 buffers with setup negative
+     - -25.2
+     - -51.6
+     - -45.9
+     -
+     -
+     -
+     - :doc:`array_ninth_pass`
+   * - top
+     - 6f03821
+     - global route after repair, no overflow, 1,498 hold buffers, port spread 55.8 ps
+     - +1.2
+     - 0
+     - +14.4
+     - 0
+     -
+     -
+     - :doc:`array_ninth_pass`

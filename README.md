@@ -4,23 +4,26 @@
 
 ![Routed array](runs/corr_array_routed.png)
 
-Both levels are signed off: the tile and the top each give SIGNOFF PASS on the layouts of the eighth pass, rebuilt from synthesis in a clean checkout on a new machine (commit bc67318, figures in `runs/signoff.csv`). Both also pass the release bars, in the `make signoff SIGNOFF_FLAGS="--release -j 10"` run of that clean checkout at commit 1d288ec, and release 1.0 is marked below. The project's own flat timing of the whole array misses hold at FF by 0.2 ps on one path out of a tile, which the top's sign-off, timing the tile by its fast view, reads at +8.1 ps; that stays open with its cause below. The RTL and its testbench are complete and the RTL is frozen.
+Release 1.0 is signed off at both levels: the tile and the top each give SIGNOFF PASS on the layouts of the eighth pass, rebuilt from synthesis in a clean checkout on a new machine (commit bc67318, figures in `runs/signoff.csv`). Both also pass the release bars, in the `make signoff SIGNOFF_FLAGS="--release -j 10"` run of that clean checkout at commit 1d288ec, and release 1.0 is marked below. The project's own flat timing of that layout misses hold at FF by 0.2 ps on one path out of a tile, which the top's sign-off, timing the tile by its fast view, reads at +8.1 ps.
+
+The RTL has since been repaired and is frozen at commit 6f03821: a fabric reset right after a COPY could leave the register file and the core holding zeros, `DESKEW_WINDOW` 14 or 15 let the healthy lanes overflow while one lane paused, and `hresetn` was budgeted at 0.5 ns instead of the AHB-Lite 1.0 ns. Release 1.0 carries those faults. On the repaired RTL the bench passes with its new checks, and the tile, rebuilt from synthesis with its corrected fast view, gives SIGNOFF PASS with its recorded figures. The top's rebuild had reached detailed routing when this was written, so the top's figures below are still those of release 1.0 ([record](runs/array_ninth_pass.rst)).
 
 ## Targets and results
 
-Every figure names its run. Figures that involve the memories rest on their typical-only views and are estimates. Both levels were built from synthesis at commit bc67318 in a clean checkout with an empty home folder, the tile with the flow of 9f67b35 and the top with the flow of a4d53c7 ([record](runs/array_eighth_pass.rst)). "Top sign-off" is that layout's `signoff run signoff/corr_array.toml --record`, whose figures the release run gave again, "tile sign-off" the tile's `signoff run signoff/corr_tile.toml --record` at dd33267, whose figures the tile's release run at bc67318 gave again (record 18 of 18).
+Every figure names its run. Figures that involve the memories rest on their typical-only views and are estimates. The top's layout figures are those of release 1.0, whose RTL predates the repairs of 6f03821; the bench figures of the top are of 6f03821. Both levels were built from synthesis at commit bc67318 in a clean checkout with an empty home folder, the tile with the flow of 9f67b35 and the top with the flow of a4d53c7 ([record](runs/array_eighth_pass.rst)). "Top sign-off" is that layout's `signoff run signoff/corr_array.toml --record`, whose figures the release run gave again, "tile sign-off" the tile's `signoff run signoff/corr_tile.toml --record` at dd33267, whose figures the tile's release run at bc67318 gave again (record 18 of 18).
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
 | Pass gap | at most 62 cycles | 10 cycles | dd33267, bench `test=workload` in the tile's `signoff run --record` |
 | Readout latency | at most 8 cycles, the same for every tile | 6 cycles, spread 0 in RTL and on the routed netlists | dd33267, tile sign-off; bc67318, `make latency-gatesim` on the final netlists, zero delay ([record](runs/latency_gatesim.rst)) |
-| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | tile and top sign-off |
-| Mutants caught | 85% of 30, 70% of 20 | tile 100% / 90.0%, top 100% / 90.0%; survivors argued or proved equivalent | tile and top sign-off ([record](runs/mutant_survivors.rst)) |
+| Coverage | 90% lines and branches | tile 98.8% / 98.7%, top 99.6% / 98.0% | tile sign-off at 6f03821; top `signoff run --only lock,design,bench,coverage,mutants` at 6f03821 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 100% / 90.0%, top 100% / 90.0%; survivors argued or proved equivalent | tile sign-off at 6f03821; top run as above ([record](runs/mutant_survivors.rst)) |
 | Tile outline | at most 21,500 um2 (goal) | die 128.736 x 166.860 um = 21,481 um2 | tile sign-off (goals) |
 | Top outline | at most 225,000 um2 (goal), channels at most 10 um | die 555.744 x 403.920 um = 224,476 um2, channels 9.552 um | top sign-off (goals); `make check-targets` |
 | Tile setup, func | WNS at least 0 | +131.8 ps SS, +232.9 ps TT, +281.3 ps FF, TNS 0 | tile sign-off |
 | Tile hold | at least 0 | +6.8 ps FF, +12.3 ps TT, +9.5 ps SS | tile sign-off |
 | Top setup, func | WNS at least 0 | +10.9 ps SS, +184.7 ps TT, +272.1 ps FF, TNS 0; shift +605.8 ps SS | bc67318, top sign-off |
+| `hresetn` budget | AHB-Lite 1.0 ns input delay | met in the flow's own timing, worst path +32.9 ps at SS after the repair at global route (estimate before extraction); not yet signed off | 6f03821, global-route stage ([record](runs/array_ninth_pass.rst)) |
 | Top hold | at least 0, kept at +5.0 ps at FF | +5.0 ps FF, +12.5 ps TT, +18.2 ps SS, both modes | bc67318, top sign-off |
 | Flat timing, all tiles and top | setup and hold at least 0, tile pins within the views' 120 ps | **FAIL: hold -0.2 ps FF** across a tile boundary (`u_tile6/cmd_done` into the scheduler, open); setup +9.6 ps SS; tile-pin slew at most 87.7 ps SS | bc67318, `make flat-timing` ([record](runs/array_eighth_pass.rst)) |
 | Clock slew | 60 ps at TT | tile 26.1 ps; top 44.0 ps | tile and top sign-off (clocks) |
@@ -32,7 +35,7 @@ Every figure names its run. Figures that involve the memories rest on their typi
 | Routing and DRC | no violation | tile 0, deck clean (258 rules); top 0 router violations, routing, LVS and the DRC deck (258 rules, 460 of 2,296 windows) pass | tile and top sign-off |
 | Exceptions | each with a reason, none inside one clock | tile 4 case analyses, top 10 path exceptions and 5 case analyses, 0 endpoints inside one clock | bc67318, `make exceptions` ([record](runs/exceptions.rst)) |
 | Repeatable build | equal results from clean folders | two clean tile builds gave equal databases, netlists and views; a clean checkout on a new machine rebuilt both levels to the figures of the first build at every stage, and the tile to its recorded sign-off figures | 9f67b35, `make -f flow/flow.mk views` twice ([record](runs/repeatability.rst)); bc67318, `make array` from a clean checkout ([record](runs/array_eighth_pass.rst)) |
-| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks, also under `--release`); top SIGNOFF PASS under `--release` (29 checks, record 19 of 19) | tile dd33267, release run at 1d288ec; top release run at 1d288ec, whose record check matched the figures of the `--record` run at bc67318 |
+| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks, also under `--release`), and again on the rebuilt tile at 6f03821 with the recorded figures; top SIGNOFF PASS under `--release` (29 checks, record 19 of 19), not yet run at 6f03821 | tile dd33267, release run at 1d288ec, `--record` run at 6f03821 ([record](runs/array_ninth_pass.rst)); top release run at 1d288ec, whose record check matched the figures of the `--record` run at bc67318 |
 
 ## Building
 
@@ -73,9 +76,10 @@ Closed on the final layouts:
 
 Open:
 
-- Flat timing misses hold at FF by 0.2 ps in both modes, from the tile's output register `u_tile6/cmd_done` into `done_q` of the scheduler, where the top's sign-off reads +8.1 ps. The tile's fast view carries the tile's latest clock-to-output (`write_timing_model` writes one delay an arc), here 8.4 ps later than the earliest that flat timing takes from the same clock pin. The views stage now lowers the fast view's clock-to-output to the earliest arrival (after release 1.0; `cmd_done` from 239.5 to 232.0 ps, which then agrees with flat timing within 0.3 ps). The top has not been rebuilt with that view, so a build of the current commit differs from release 1.0 from the top's synthesis onward, and its sign-off and flat timing are still to be run ([record](runs/array_eighth_pass.rst)).
+- The top is not yet rebuilt and signed off on the RTL of 6f03821. Its build from synthesis had reached detailed routing (global route: setup +1.2 ps at SS, hold +14.4 ps at FF, no overflow), with two spine reset flops 55.8 ps after the port registers' mean, over the specification's 50 ps, for the ECO stage to bring back. Its sign-off, flat timing, scan shift, readout-latency simulation and hand-off views are still to be run. A comment in the global-route stage still treats `hresetn` as a crossing ([record](runs/array_ninth_pass.rst)).
+- Flat timing misses hold at FF by 0.2 ps in both modes, from the tile's output register `u_tile6/cmd_done` into `done_q` of the scheduler, where the top's sign-off reads +8.1 ps. The tile's fast view carries the tile's latest clock-to-output (`write_timing_model` writes one delay an arc), here 8.4 ps later than the earliest that flat timing takes from the same clock pin. The views stage now lowers the fast view's clock-to-output to the earliest arrival (after release 1.0; `cmd_done` from 239.5 to 232.0 ps, which then agrees with flat timing within 0.3 ps). The ninth pass's top, not yet finished, is the first built with that view ([record](runs/array_eighth_pass.rst)).
 - Margins: IR drop of the top 1.023% (1.02% kept before); port skew of `clk` at SS 37.2 ps, at the 37.2 ps kept before; the wire length 9% above the sixth pass's, from a placement that ran to its target overflow where the sixth stopped denser.
 
 ## Release 1.0
 
-Release 1.0 is commit 1d288ec: the RTL frozen at 3b276a6, the tile built with the flow of 9f67b35 and the top with the flow of a4d53c7, both from synthesis in a clean checkout with an empty home folder. In that checkout `make signoff SIGNOFF_FLAGS="--release -j 10"` gave SIGNOFF PASS at both levels under the release bars, with the record check of each level matching `runs/signoff.csv`, and its own checks passed except `make flat-timing`, the open item above ([record](runs/array_eighth_pass.rst)). The release leaves open: the flat-timing hold miss of 0.2 ps at FF on one path out of a tile, with its cause in the tile's fast view, and the margins listed above. The hand-off views of both levels are built by `make handoff` from this layout and read back by `make handoff-check` (31 of 31).
+Release 1.0 is commit 1d288ec: the RTL of 3b276a6, which carries the three faults repaired at 6f03821, the tile built with the flow of 9f67b35 and the top with the flow of a4d53c7, both from synthesis in a clean checkout with an empty home folder. In that checkout `make signoff SIGNOFF_FLAGS="--release -j 10"` gave SIGNOFF PASS at both levels under the release bars, with the record check of each level matching `runs/signoff.csv`, and its own checks passed except `make flat-timing`, the open item above ([record](runs/array_eighth_pass.rst)). The release leaves open: the flat-timing hold miss of 0.2 ps at FF on one path out of a tile, with its cause in the tile's fast view, and the margins listed above. The hand-off views of both levels are built by `make handoff` from this layout and read back by `make handoff-check` (31 of 31).
