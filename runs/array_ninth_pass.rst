@@ -57,7 +57,7 @@ Both levels were built from synthesis at commit 6f03821 under ``env -i`` with an
 Two stage results differ from the eighth pass and are left to the later stages:
 
 - The clock-tree stage's hold repair stopped after 27 buffers (``RSZ-0064``) with setup still negative at SS, where the eighth pass ended at +13.9 ps. The worst setup paths at that point were the new deskew strobe into the lane FIFOs' entry gates (-41.1 ps before the repair at global route) and ``res_ready`` into the readout (-25.2 ps). The repair at global route met both and then repaired hold to +14.4 ps.
-- Two spine reset flops, ``g_tile_reset[0]`` and ``g_tile_reset[4]``, are clocked 55.8 ps after the mean of the port registers after the repair at global route (33.9 ps after the clock tree). That is over the specification's 50 ps, and the ECO stage's clock-buffer swaps and new leaves are what bring the spread back, as they did from 45.5 to 31.1 ps on the eighth pass.
+- Two spine reset flops, ``g_tile_reset[0]`` and ``g_tile_reset[4]``, are clocked 55.8 ps after the mean of the port registers after the repair at global route (33.9 ps after the clock tree). That is over the specification's 50 ps. Both sit on a leaf that the clock-tree stage had made for late port registers, and the global-route stage then split that leaf for clock-pin slew, which put a BUFx12 in series before them (48.2 ps at SS on the global routes, read in an OpenROAD session on ``route_global.odb``, not committed). The ECO stage looks for port registers behind such splits and swaps clock buffers or adds leaves, which brought the spread from 45.5 to 31.1 ps on the eighth pass.
 
 ``hresetn`` meets its new budget in the stage's timing: the worst path from it, into the clock gates of the register file's phase registers, has +32.9 ps at SS after the repair at global route.
 
