@@ -51,8 +51,8 @@ Both levels were built from synthesis at commit 6f03821 under ``env -i`` with an
      - 1,299 s
      - no overflow; after repair setup +1.2 ps at SS, hold +14.4 ps at FF, 1,498 hold buffers; port registers within 55.8 ps of their mean
    * - top detailed route
-     - running at the end of this record
-     - 21,254 violations after the first pass
+     - stopped unfinished after 3 hours 40 minutes, in its fourth pass
+     - 21,254 violations after the first pass (60 minutes), 3,252 after the second (87 minutes), 2,191 after the third; the eighth pass reached 0 after 7 passes in 82 minutes on the earlier machine
 
 Two stage results differ from the eighth pass and are left to the later stages:
 
@@ -69,4 +69,4 @@ Tile sign-off
 Not yet run
 -----------
 
-The top's detailed route, ECO and final stages, its sign-off, flat timing, scan shift, the readout-latency simulation on the new netlists, the hand-off views and ``make check-targets`` and ``make exceptions`` on the new layout have not been run. ``make four-state`` passed on the RTL of 6f03821 (58 outputs, none unknown). The comment in ``flow/corr_array/global_route.tcl`` that judges the paths from ``hresetn`` apart, as a crossing, no longer describes the circuit, and is left as it is until the stage runs again, because editing it would restart the stage.
+The top's detailed route (stopped unfinished), ECO and final stages, its sign-off, flat timing, scan shift, the readout-latency simulation on the new netlists, the hand-off views and ``make check-targets`` and ``make exceptions`` on the new layout have not been run. ``make four-state`` passed on the RTL of 6f03821 (58 outputs, none unknown). The comment in ``flow/corr_array/global_route.tcl`` that judges the paths from ``hresetn`` apart, as a crossing, no longer describes the circuit, and is left as it is until the stage runs again, because editing it would restart the stage.

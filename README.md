@@ -76,7 +76,7 @@ Closed on the final layouts:
 
 Open:
 
-- The top is not yet rebuilt and signed off on the RTL of 6f03821. Its build from synthesis had reached detailed routing (global route: setup +1.2 ps at SS, hold +14.4 ps at FF, no overflow), with two spine reset flops 55.8 ps after the port registers' mean, over the specification's 50 ps, for the ECO stage to bring back. Its sign-off, flat timing, scan shift, readout-latency simulation and hand-off views are still to be run. A comment in the global-route stage still treats `hresetn` as a crossing ([record](runs/array_ninth_pass.rst)).
+- The top is not yet rebuilt and signed off on the RTL of 6f03821. Its build from synthesis reached detailed routing, which was stopped unfinished in its fourth pass (global route: setup +1.2 ps at SS, hold +14.4 ps at FF, no overflow), with two spine reset flops 55.8 ps after the port registers' mean, over the specification's 50 ps, for the ECO stage to bring back. Its sign-off, flat timing, scan shift, readout-latency simulation and hand-off views are still to be run. A comment in the global-route stage still treats `hresetn` as a crossing ([record](runs/array_ninth_pass.rst)).
 - Flat timing misses hold at FF by 0.2 ps in both modes, from the tile's output register `u_tile6/cmd_done` into `done_q` of the scheduler, where the top's sign-off reads +8.1 ps. The tile's fast view carries the tile's latest clock-to-output (`write_timing_model` writes one delay an arc), here 8.4 ps later than the earliest that flat timing takes from the same clock pin. The views stage now lowers the fast view's clock-to-output to the earliest arrival (after release 1.0; `cmd_done` from 239.5 to 232.0 ps, which then agrees with flat timing within 0.3 ps). The ninth pass's top, not yet finished, is the first built with that view ([record](runs/array_eighth_pass.rst)).
 - Margins: IR drop of the top 1.023% (1.02% kept before); port skew of `clk` at SS 37.2 ps, at the 37.2 ps kept before; the wire length 9% above the sixth pass's, from a placement that ran to its target overflow where the sixth stopped denser.
 
