@@ -51,22 +51,56 @@ Both levels were built from synthesis at commit 6f03821 under ``env -i`` with an
      - 1,299 s
      - no overflow; after repair setup +1.2 ps at SS, hold +14.4 ps at FF, 1,498 hold buffers; port registers within 55.8 ps of their mean
    * - top detailed route
-     - stopped unfinished after 3 hours 40 minutes, in its fourth pass
-     - 21,254 violations after the first pass (60 minutes), 3,252 after the second (87 minutes), 2,191 after the third; the eighth pass reached 0 after 7 passes in 82 minutes on the earlier machine
+     - 12,524 s (3 hours 29 minutes)
+     - 0 violations after 7 passes: 21,254, 3,252, 2,191, 40, 4, 4 and 0, the first three passes in 51, 71 and 49 minutes; the eighth pass reached 0 after 7 passes in 4,854 s on the earlier machine. An earlier run of the stage on the same global routes gave the same counts for its first three passes and was stopped in its fourth
+   * - top ECO
+     - 3,239 s
+     - on the extracted routed layout: setup +8.6 ps at SS and hold -12.2 ps at FF (TNS -56.7 ps) before repair, port registers -13.2 to +36.6 ps about their mean; 5 clock buffers swapped for their SLVT or RVT twins brought the spread to 24.0 ps; 2 cells to SLVT on setup, 113 cells and 9 capture registers to RVT on hold and the capture-clock step gave setup +12.5 ps at SS, hold +5.1 ps at FF, shift hold +10.4 ps; no cell added, no wire changed
+   * - top final
+     - 340 s
+     - setup +12.5 ps at SS, hold +5.1 ps at FF on the final extraction; 834,945 cells, 8.6% SLVT
 
-Two stage results differ from the eighth pass and are left to the later stages:
+Two stage results differed from the eighth pass and were left to the later stages:
 
 - The clock-tree stage's hold repair stopped after 27 buffers (``RSZ-0064``) with setup still negative at SS, where the eighth pass ended at +13.9 ps. The worst setup paths at that point were the new deskew strobe into the lane FIFOs' entry gates (-41.1 ps before the repair at global route) and ``res_ready`` into the readout (-25.2 ps). The repair at global route met both and then repaired hold to +14.4 ps.
-- Two spine reset flops, ``g_tile_reset[0]`` and ``g_tile_reset[4]``, are clocked 55.8 ps after the mean of the port registers after the repair at global route (33.9 ps after the clock tree). That is over the specification's 50 ps. Both sit on a leaf that the clock-tree stage had made for late port registers, and the global-route stage then split that leaf for clock-pin slew, which put a BUFx12 in series before them (48.2 ps at SS on the global routes, read in an OpenROAD session on ``route_global.odb``, not committed). The ECO stage looks for port registers behind such splits and swaps clock buffers or adds leaves, which brought the spread from 45.5 to 31.1 ps on the eighth pass.
+- Two spine reset flops, ``g_tile_reset[0]`` and ``g_tile_reset[4]``, are clocked 55.8 ps after the mean of the port registers after the repair at global route (33.9 ps after the clock tree). That is over the specification's 50 ps. Both sit on a leaf that the clock-tree stage had made for late port registers, and the global-route stage then split that leaf for clock-pin slew, which put a BUFx12 in series before them (48.2 ps at SS on the global routes, read in an OpenROAD session on ``route_global.odb``, not committed). On the extracted routed layout the two flops read +36.6 ps about the mean, and the ECO stage's swaps of the clock buffers above the late and the early port registers brought the whole spread to 24.0 ps.
 
-``hresetn`` meets its new budget in the stage's timing: the worst path from it, into the clock gates of the register file's phase registers, has +32.9 ps at SS after the repair at global route.
+``hresetn`` meets its new budget in the stage's timing: the worst path from it, into the clock gates of the register file's phase registers, has +32.9 ps at SS after the repair at global route (an estimate before extraction; the sign-off figure is below).
 
 Tile sign-off
 -------------
 
 ``signoff run signoff/corr_tile.toml --record -j 4`` on the new tile ended ``SIGNOFF PASS corr_tile: 28 passed``. It wrote its 16 figures to ``runs/signoff.csv``, and they equal those of the eighth pass (``git diff`` of the file is empty). The databases were not compared with the release's, whose folder was lost with its machine.
 
+Own checks on the new layout
+----------------------------
+
+``make -k flat-timing`` on the routed top with all eight tile netlists and their parasitics passes in both modes at both corners:
+
+.. list-table:: Flat timing of the ninth pass's layout (ps; worst slack inside a tile, across a tile boundary and in the top only)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup: tile, boundary, top
+     - Hold: tile, boundary, top
+   * - func SS
+     - +187.7, +15.3, +11.4
+     - +32.9, +39.4, +8.5
+   * - func FF
+     - +457.7, +357.4, +263.1
+     - +6.8, +7.3, +5.1
+   * - shift SS
+     - +9,167.7, +7,237.6, +537.5
+     - +32.9, +39.4, +8.5
+   * - shift FF
+     - +9,437.7, +7,506.5, +798.1
+     - +6.8, +7.3, +5.1
+
+The worst setup path is ``res_ready`` into ``u_readout/rd_release[5]`` at SS, the worst hold path inside the lane FIFOs' scan chain at FF. Across a tile boundary hold is +7.3 ps at FF, where the eighth pass's layout read -0.2 ps (``u_tile6/cmd_done`` into the scheduler): the top is now built against the tile's fast view with the earliest clock-to-output. The tile pins stay within 89.7 ps of slew at SS and 78.8 ps at FF against the views' 120 ps, over 952 pins; no endpoint is unconstrained and no register misses a clock edge.
+
+``make scan-shift`` passes on the new netlists: the tile's 10 chains of 635 and the array's 48 chains trace as listed and shift 257 payload bits and a capture with no bit wrong. ``make four-state`` passes on the RTL of 6f03821, which is what it simulates (58 outputs, 394,163 samples, none unknown).
+
 Not yet run
 -----------
 
-The top's detailed route (stopped unfinished), ECO and final stages, its sign-off, flat timing, scan shift, the readout-latency simulation on the new netlists, the hand-off views and ``make check-targets`` and ``make exceptions`` on the new layout have not been run. ``make four-state`` passed on the RTL of 6f03821 (58 outputs, none unknown). The comment in ``flow/corr_array/global_route.tcl`` that judges the paths from ``hresetn`` apart, as a crossing, no longer describes the circuit, and is left as it is until the stage runs again, because editing it would restart the stage.
+When this was written the top's ``signoff run signoff/corr_array.toml --record`` on this layout was still running, and ``make latency-gatesim``, ``make exceptions``, ``make check-targets`` and the hand-off views had not been run on it. The comment in ``flow/corr_array/global_route.tcl`` that judges the paths from ``hresetn`` apart, as a crossing, no longer describes the circuit, and is left as it is while later stages of this build run, because editing it would restart the stage.

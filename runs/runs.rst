@@ -547,3 +547,33 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      -
      -
      - :doc:`array_ninth_pass`
+   * - top
+     - 6f03821
+     - detailed route, 7 passes in 12,524 s on 12 threads, 0 violations
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - :doc:`array_ninth_pass`
+   * - top
+     - 6f03821
+     - ECO on the extracted routed layout (5 clock buffers, 2 setup and 122 hold swaps, no cell added), port registers within 24.0 ps of their mean; final extraction as given
+     - +12.5
+     - 0
+     - +5.1
+     -
+     - 0
+     -
+     - :doc:`array_ninth_pass`
+   * - both
+     - 6f03821
+     - ``make flat-timing`` on the ninth pass's layout: PASS in both modes, setup +11.4 ps at SS, hold +5.1 ps at FF (+7.3 ps across a tile boundary)
+     - +11.4
+     - 0
+     - +5.1
+     -
+     -
+     -
+     - :doc:`array_ninth_pass`

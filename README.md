@@ -6,7 +6,7 @@
 
 Release 1.0 is signed off at both levels: the tile and the top each give SIGNOFF PASS on the layouts of the eighth pass, rebuilt from synthesis in a clean checkout on a new machine (commit bc67318, figures in `runs/signoff.csv`). Both also pass the release bars, in the `make signoff SIGNOFF_FLAGS="--release -j 10"` run of that clean checkout at commit 1d288ec, and release 1.0 is marked below. The project's own flat timing of that layout misses hold at FF by 0.2 ps on one path out of a tile, which the top's sign-off, timing the tile by its fast view, reads at +8.1 ps.
 
-The RTL has since been repaired and is frozen at commit 6f03821: a fabric reset right after a COPY could leave the register file and the core holding zeros, `DESKEW_WINDOW` 14 or 15 let the healthy lanes overflow while one lane paused, and `hresetn` was budgeted at 0.5 ns instead of the AHB-Lite 1.0 ns. Release 1.0 carries those faults. On the repaired RTL the bench passes with its new checks, and the tile, rebuilt from synthesis with its corrected fast view, gives SIGNOFF PASS with its recorded figures. The top's rebuild had reached detailed routing when this was written, so the top's figures below are still those of release 1.0 ([record](runs/array_ninth_pass.rst)).
+The RTL has since been repaired and is frozen at commit 6f03821: a fabric reset right after a COPY could leave the register file and the core holding zeros, `DESKEW_WINDOW` 14 or 15 let the healthy lanes overflow while one lane paused, and `hresetn` was budgeted at 0.5 ns instead of the AHB-Lite 1.0 ns. Release 1.0 carries those faults. On the repaired RTL the bench passes with its new checks, and the tile, rebuilt from synthesis with its corrected fast view, gives SIGNOFF PASS with its recorded figures. The top has been rebuilt from synthesis on the repaired RTL to its routed and extracted layout, and `make flat-timing` passes on it in both modes. Its sign-off had not ended when this was written, so the top's sign-off figures below are still those of release 1.0 ([record](runs/array_ninth_pass.rst)).
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Every figure names its run. Figures that involve the memories rest on their typi
 | Top setup, func | WNS at least 0 | +10.9 ps SS, +184.7 ps TT, +272.1 ps FF, TNS 0; shift +605.8 ps SS | bc67318, top sign-off |
 | `hresetn` budget | AHB-Lite 1.0 ns input delay | met in the flow's own timing, worst path +32.9 ps at SS after the repair at global route (estimate before extraction); not yet signed off | 6f03821, global-route stage ([record](runs/array_ninth_pass.rst)) |
 | Top hold | at least 0, kept at +5.0 ps at FF | +5.0 ps FF, +12.5 ps TT, +18.2 ps SS, both modes | bc67318, top sign-off |
-| Flat timing, all tiles and top | setup and hold at least 0, tile pins within the views' 120 ps | **FAIL: hold -0.2 ps FF** across a tile boundary (`u_tile6/cmd_done` into the scheduler, open); setup +9.6 ps SS; tile-pin slew at most 87.7 ps SS | bc67318, `make flat-timing` ([record](runs/array_eighth_pass.rst)) |
+| Flat timing, all tiles and top | setup and hold at least 0, tile pins within the views' 120 ps | setup +11.4 ps SS (+15.3 ps across a tile boundary, +187.7 ps inside the tiles); hold +5.1 ps FF (+7.3 ps across a tile boundary, +6.8 ps inside the tiles), both modes; tile-pin slew at most 89.7 ps SS | 6f03821, `make flat-timing` on the ninth pass's layout ([record](runs/array_ninth_pass.rst)) |
 | Clock slew | 60 ps at TT | tile 26.1 ps; top 44.0 ps | tile and top sign-off (clocks) |
 | Port skew | 50 ps | tile 17.6 ps; top 37.2 ps SS, 34.5 ps TT, 33.6 ps FF | tile and top sign-off (clocks) |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.58% VDD, 0.62% VSS; top 1.023% VDD, 0.997% VSS | tile and top sign-off (ir) |
@@ -76,8 +76,8 @@ Closed on the final layouts:
 
 Open:
 
-- The top is not yet rebuilt and signed off on the RTL of 6f03821. Its build from synthesis reached detailed routing, which was stopped unfinished in its fourth pass (global route: setup +1.2 ps at SS, hold +14.4 ps at FF, no overflow), with two spine reset flops 55.8 ps after the port registers' mean, over the specification's 50 ps, for the ECO stage to bring back. Its sign-off, flat timing, scan shift, readout-latency simulation and hand-off views are still to be run. A comment in the global-route stage still treats `hresetn` as a crossing ([record](runs/array_ninth_pass.rst)).
-- Flat timing misses hold at FF by 0.2 ps in both modes, from the tile's output register `u_tile6/cmd_done` into `done_q` of the scheduler, where the top's sign-off reads +8.1 ps. The tile's fast view carries the tile's latest clock-to-output (`write_timing_model` writes one delay an arc), here 8.4 ps later than the earliest that flat timing takes from the same clock pin. The views stage now lowers the fast view's clock-to-output to the earliest arrival (after release 1.0; `cmd_done` from 239.5 to 232.0 ps, which then agrees with flat timing within 0.3 ps). The ninth pass's top, not yet finished, is the first built with that view ([record](runs/array_eighth_pass.rst)).
+- The top's sign-off on the ninth pass's layout (RTL of 6f03821) had not ended when this was written. The layout routed with no violation; after the ECO stage setup is +12.5 ps at SS and hold +5.1 ps at FF in the flow's timing, the port registers lie within 24.0 ps of their mean, and flat timing passes. Scan shift and four-state pass; the readout-latency simulation, the hand-off views, `make check-targets` and `make exceptions` are still to be run on it. A comment in the global-route stage still treats `hresetn` as a crossing ([record](runs/array_ninth_pass.rst)).
+- On release 1.0's layout flat timing misses hold at FF by 0.2 ps in both modes, from the tile's output register `u_tile6/cmd_done` into `done_q` of the scheduler, where the top's sign-off reads +8.1 ps: the tile's fast view then carried the tile's latest clock-to-output. The views stage now lowers the fast view's clock-to-output to the earliest arrival, and on the ninth pass's layout, the first built with that view, flat timing passes with hold +7.3 ps at FF across a tile boundary ([record](runs/array_ninth_pass.rst)).
 - Margins: IR drop of the top 1.023% (1.02% kept before); port skew of `clk` at SS 37.2 ps, at the 37.2 ps kept before; the wire length 9% above the sixth pass's, from a placement that ran to its target overflow where the sixth stopped denser.
 
 ## Release 1.0
