@@ -246,7 +246,7 @@ Each clock has a tree of its own in the top, which starts at its port on the wes
 
 The port budgets count from the mean clock arrival over the top's own registers, the first row of the table below. Your clock tree must therefore reach the array's ``clk`` pin earlier than your own registers that exchange data with the array, by that insertion delay, as it would for a macro with its own tree. The same holds for ``hclk``. The mean over all registers, tiles included, is given for chip timing that reads the array's netlists and parasitics instead of its timing models.
 
-.. list-table:: Mean clock arrival behind the clock pins (flat timing of the final layout, ``make flat-timing`` on the layouts of tile flow 9f67b35 and top flow a4d53c7, built at commit bc67318)
+.. list-table:: Mean clock arrival behind the clock pins (flat timing of the final layout, ``make flat-timing`` on the ninth pass's layouts, built at commit 6f03821)
    :header-rows: 1
 
    * - Clock
@@ -255,16 +255,16 @@ The port budgets count from the mean clock arrival over the top's own registers,
      - FF (ps)
    * - ``clk``
      - The top's own registers, the reference of the port budgets
-     - 695.0
-     - 420.7
+     - 686.6
+     - 410.4
    * - ``clk``
      - All registers of the array, tiles included
-     - 717.3
-     - 438.6
+     - 706.2
+     - 433.6
    * - ``hclk``
      - The top's registers (no tile register is on ``hclk``)
-     - 335.8
-     - 189.5
+     - 331.8
+     - 185.8
 
 The functional and the shift mode time the same trees. On the earlier layout, flat timing gave identical arrivals in both modes (flow of commit 7435142, ``make flat-timing``), so the table holds for the shift mode too.
 
@@ -559,7 +559,7 @@ The specification allows 3% static drop on each rail, shared between the levels.
      - 2.0
      - 0.997
 
-The tile's figures come from the tile's whole ``signoff run signoff/corr_tile.toml --record`` at commit dd33267 and the top's from the array's whole ``signoff run signoff/corr_array.toml --record`` on the eighth pass's layout, built at commit bc67318.
+The tile's figures come from the tile's whole ``signoff run signoff/corr_tile.toml --record`` at commit dd33267 and the top's from the array's whole ``signoff run signoff/corr_array.toml --record`` on the ninth pass's layout, built at commit 6f03821.
 
 Memories and estimates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -597,8 +597,8 @@ The sign-off adds the power of each memory at full load to every instance, whate
      - 37.50 mW
      - the tile's whole ``signoff run signoff/corr_tile.toml --record`` at commit dd33267
    * - ``corr_array``, tiles included
-     - 309.39 mW
-     - the array's whole ``signoff run signoff/corr_array.toml --record`` on the eighth pass's layout, built at commit bc67318
+     - 309.49 mW
+     - the array's whole ``signoff run signoff/corr_array.toml --record`` on the ninth pass's layout, built at commit 6f03821
 
 Readout latency
 ---------------
@@ -629,7 +629,7 @@ A request accepted in cycle 0 returns the first word of its dump in the east out
 Open items
 ----------
 
-The figures in this guide come from the eighth pass's layouts, built from synthesis at commit bc67318 in a clean checkout (tile flow of 9f67b35, top flow of a4d53c7), where no figure names another run. Both levels give SIGNOFF PASS on them.
+The figures in this guide come from the ninth pass's layouts, built from synthesis at commit 6f03821 (tile and top), where no figure names another run. Both levels give SIGNOFF PASS on them, and flat timing of the whole array passes in both modes at SS and FF, with hold +7.3 ps at FF across a tile boundary.
 
 .. list-table::
    :header-rows: 1
@@ -638,15 +638,12 @@ The figures in this guide come from the eighth pass's layouts, built from synthe
    * - Item
      - Figure
      - Run
-   * - Hold across a tile boundary in flat timing
-     - -0.2 ps at FF in both modes, from the tile's output register ``u_tile6/cmd_done`` into ``u_scheduler/g_tile[6].u_tile_scheduler/done_q``; the array's sign-off, which times the tile by its fast view, reads +8.1 ps there. The tile's fast view, like the array's models, carries the latest clock-to-output of each output, here 8.4 ps later than the earliest, which flat timing takes from the same clock pin. Chip timing that reads the tile's views for hold on paths out of a tile should allow about 10 ps at FF, or read the netlists and parasitics.
-     - ``make flat-timing``; probes of the top's and the tile's timing at FF
    * - Array timing models
-     - The models carry only the latest clock-to-output. ``make handoff-check`` compares them with flat timing at the array's ports: every port agrees within 4.0 ps at SS and 1.3 ps at FF. Take the array's port timing from the netlists and parasitics where the check fails.
+     - The array's models take each output's latest clock-to-output from the top's own registers, and, for the 40 scan outputs that end a chain inside a tile, the tile view's clock-to-output, which in the fast view is the tile's earliest. ``make handoff-check`` compares them with flat timing at the array's ports: at SS every port agrees within 4.0 ps; at FF setup and hold agree within 2.1 ps, and ``scan_out[0]`` to ``scan_out[39]`` read up to 12.3 ps earlier in the fast model than flat timing's latest arrival, so the check fails there. Time those ports on the array's netlist and parasitics where setup at FF matters, and allow for the earliest arrival, up to 151.1 ps before the latest at FF (``ahb_hreadyout``), on hold out of the array.
      - ``make handoff-check``
    * - Margins
-     - Static drop of the top 1.023% on ``VDD`` against its 2% share; port skew of ``clk`` 37.2 ps at SS against 50 ps
+     - Static drop of the top 1.023% on ``VDD`` against its 2% share; clock-pin slew of the top 53.3 ps at TT against 60 ps
      - the array's whole sign-off above
    * - Release bars
-     - ``signoff run --release`` passes at both levels; release 1.0 is commit 1d288ec
+     - Release 1.0 (commit 1d288ec) passed ``signoff run --release`` at both levels, on the RTL before the repairs of 6f03821. No release run has been made on the repaired RTL.
      - ``make signoff SIGNOFF_FLAGS="--release -j 10"`` in a clean checkout at commit 1d288ec

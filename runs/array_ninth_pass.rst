@@ -72,6 +72,64 @@ Tile sign-off
 
 ``signoff run signoff/corr_tile.toml --record -j 4`` on the new tile ended ``SIGNOFF PASS corr_tile: 28 passed``. It wrote its 16 figures to ``runs/signoff.csv``, and they equal those of the eighth pass (``git diff`` of the file is empty). The databases were not compared with the release's, whose folder was lost with its machine.
 
+Top sign-off
+------------
+
+``signoff run signoff/corr_array.toml --record -j 14 --out build/signoff/corr_array`` on this layout, under ``env -i`` with an empty home folder, ended ``SIGNOFF PASS corr_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``. It wrote its 17 figures to ``runs/signoff.csv``. The run took about 95 minutes on 14 jobs, the DRC deck 5,523 s of it.
+
+.. list-table:: Top sign-off figures, eighth pass (release 1.0) against ninth
+   :header-rows: 1
+
+   * - Figure
+     - Eighth pass (bc67318)
+     - Ninth pass (6f03821)
+   * - Setup WNS, func, SS / TT / FF
+     - +10.9 / +184.7 / +272.1 ps
+     - +11.4 / +180.6 / +263.1 ps
+   * - Setup WNS, shift, SS
+     - +605.8 ps
+     - +537.5 ps
+   * - Hold WNS, both modes, FF / TT / SS
+     - +5.0 / +12.5 / +18.2 ps
+     - +5.1 / +10.0 / +8.5 ps
+   * - Recovery from ``hresetn``, func, SS
+     - not recorded
+     - +735.6 ps
+   * - Signal slew
+     - 0 pins over; worst 301.5 ps against 320 ps
+     - 0 pins over; worst 301.6 ps against 320 ps at FF, 89.4 ps against the tile pins' 120 ps at SS
+   * - Clock-pin slew, TT (limit 60 ps)
+     - 44.0 ps
+     - 53.3 ps, at ``u_regfile/data_word``
+   * - Port skew of ``clk``, SS / TT / FF (limit 50 ps)
+     - 37.2 / 34.5 / 33.6 ps
+     - 33.4 / 26.3 / 30.6 ps
+   * - Port skew of ``hclk``, SS (limit 100 ps)
+     - 66.1 ps
+     - 21.7 ps
+   * - IR drop, VDD / VSS (limit 2%)
+     - 1.023% / 0.997%
+     - 1.023% / 0.997%
+   * - Power at TT (estimate)
+     - 309.39 mW
+     - 309.49 mW
+   * - Wire length
+     - 887,123 um
+     - 829,302 um
+   * - Cells after synthesis, cell area
+     - 37,584, 7,496.1 um2
+     - 37,377, 7,432.3 um2
+   * - Exceptions
+     - 15 over 9,222 of 36,911 endpoints
+     - 15 over 9,230 of 36,917 endpoints
+   * - DRC deck, router, LVS
+     - pass
+     - pass: 258 rules on 460 of 2,296 windows, 0 router violations, 0 opens and 0 shorts
+
+Every other check passes: bench (16 of 16 items), coverage, mutants, equivalence, crossings (6 of 6 on the routed layout), gate-level simulation, goals (die 224,476 um2, pass gap 10 cycles, readout latency 6 cycles with spread 0), grid, placement, macros, constraints and sdc. The clock-pin slew rose from 44.0 to 53.3 ps at TT, within the specification's 60 ps and the 53.7 ps kept as a margin before, at the register file's ``data_word`` register; its cause was not studied.
+
+``hresetn`` at its AHB-Lite budget of 1.0 ns: sign-off times every path from it at that input delay in both modes, and none is among the worst setup paths (+11.4 ps at SS is ``res_ready``). Read alone in an OpenROAD session on ``final.odb`` with ``final.spef`` and the functional constraints (``report_checks -from hresetn``, not committed), the worst setup path from ``hresetn`` has +68.2 ps at SS, into the clock gate of ``u_regfile/g_tile[0].u_phase_gate`` (+32.9 ps at global route, before extraction); at FF its hold is +58.2 ps into ``clear_wait`` and its removal +27.7 ps.
+
 Own checks on the new layout
 ----------------------------
 
@@ -98,9 +156,24 @@ Own checks on the new layout
 
 The worst setup path is ``res_ready`` into ``u_readout/rd_release[5]`` at SS, the worst hold path inside the lane FIFOs' scan chain at FF. Across a tile boundary hold is +7.3 ps at FF, where the eighth pass's layout read -0.2 ps (``u_tile6/cmd_done`` into the scheduler): the top is now built against the tile's fast view with the earliest clock-to-output. The tile pins stay within 89.7 ps of slew at SS and 78.8 ps at FF against the views' 120 ps, over 952 pins; no endpoint is unconstrained and no register misses a clock edge.
 
+``make latency-gatesim`` passes on the new netlists: readout latency 6 cycles for every tile, spread 0, 7,999 cycles at zero delay. ``make exceptions`` passes: the tile has 2 case analyses in each mode, the top 6 path exceptions and 2 case analyses in the functional mode and 4 and 3 in the shift mode, with no endpoint inside one clock. ``make check-targets`` passes 14 of 14: SLVT 25.0% of the tile's cells, 12.4% of the top's and 23.5% over the array, spine utilization 24.8%, channels 9.552 um, the tile's port registers within 13.1 ps at SS, and the top's clock balance against each tile -29.2 ps against its 30 ps (-18.0 ps on the eighth pass).
+
 ``make scan-shift`` passes on the new netlists: the tile's 10 chains of 635 and the array's 48 chains trace as listed and shift 257 payload bits and a capture with no bit wrong. ``make four-state`` passes on the RTL of 6f03821, which is what it simulates (58 outputs, 394,163 samples, none unknown).
 
-Not yet run
------------
+Hand-off views
+--------------
 
-When this was written the top's ``signoff run signoff/corr_array.toml --record`` on this layout was still running, and ``make latency-gatesim``, ``make exceptions``, ``make check-targets`` and the hand-off views had not been run on it. The comment in ``flow/corr_array/global_route.tcl`` that judges the paths from ``hresetn`` apart, as a crossing, no longer describes the circuit, and is left as it is while later stages of this build run, because editing it would restart the stage.
+``make handoff`` wrote the views of both levels from these layouts, and ``make handoff-check`` read them back: 30 of 31 items pass, and the comparison of the array's fast model with flat timing FAILS.
+
+- At SS the array's model agrees with flat timing at every port: 1,242 arcs, setup within 4.0 ps, hold within 2.5 ps and clock-to-output within 2.6 ps, none beyond the check's 5 ps.
+- At FF setup and hold agree within 2.1 and 1.2 ps, but 80 clock-to-output arcs differ by more than 5 ps, all of them ``scan_out[0]`` to ``scan_out[39]``: the model gives them up to 12.3 ps earlier than flat timing's latest arrival (``scan_out[15]`` fall, 619.0 against 631.2 ps). These are the 40 scan chains that end inside a tile. The array's fast model is written with the tiles' fast views, which now carry the tiles' earliest clock-to-output (lowered by up to 11.9 ps), while flat timing reads the tile netlists and takes the latest, which is what the comparison expects of a model. The outputs that the top's own registers launch agree. The model is early on those ports, which leaves hold at the chip pessimistic and setup at FF optimistic by up to 12.3 ps; setup at the chip is set by the slow model, which agrees.
+
+The miss stays in as a failing check. The array's views stage does not lower its fast model as the tile's does, and the comparison expects the latest arrival at every port; bringing the two into line (the array's fast model at the earliest arrival, compared with flat timing's earliest) is not done.
+
+Still open
+----------
+
+- ``make handoff-check``: the array's fast model against flat timing at the 40 scan outputs that tile chains drive, up to 12.3 ps (above).
+- No release run and no clean-checkout rebuild have been made on this RTL. The stages through global routing were built in the session before the one that routed, in the same build folder, and kept by their stamps.
+- The clock-pin slew of the top rose from 44.0 to 53.3 ps at TT (limit 60 ps), at the register file's ``data_word`` register; the cause was not studied. The top's clock balance against the tiles is -29.2 ps against the 30 ps that ``make check-targets`` allows (-18.0 ps on the eighth pass).
+- The comment in ``flow/corr_array/global_route.tcl`` that judges the paths from ``hresetn`` apart, as a crossing, no longer describes the circuit. It only keeps those paths out of the stage's stop before detailed routing, and they had +32.9 ps there. It is left as it is, because editing the stage's script makes ``make`` build the top again from global routing, and the layout signed off here was built with it.

@@ -32,4 +32,4 @@ The passes of both levels, in the order they were built. Each names the record w
 
 - The seventh pass splits clock leaves over 58 ps at SS, writes the tile's views at the clock edge that the array's tree gives them, and judges the late port registers by their excess over the tolerance; the top was rebuilt from synthesis (:doc:`record <array_seventh_pass>`). Clock slew falls to 44.1 ps at TT and port skew passes at 38.8 ps, and the array's models agree with flat timing within 4.0 ps at every port. The sign-off fails on hold at FF (-16.2 ps at 7 endpoints) and on the slew of two scan-enable pins (408 ps), both at two clock-gate clones that the tree builder made and whose nets the flow's own reading of the parasitics dropped. The clock-tree stage now renames such clones and repairs slew with the scan-enable case analysis lifted; judged at global route (setup +0.1 ps, hold +14.0 ps), not yet routed or signed off.
 - The eighth pass renames the tree builder's clock-gate clones in the clock-tree stage and repairs slew with the scan-enable case analysis lifted, and the ECO stage tries SLVT twins along the capture clock path of each endpoint still under 5 ps of hold (:doc:`record <array_eighth_pass>`). Its first build was lost with its machine before its sign-off ended; a clean checkout on the new machine (commit bc67318) rebuilt both levels from synthesis to the same figures at every stage. The top's whole sign-off passes hold (+5.0 ps at FF), signal slew, clock slew (44.0 ps) and port skew (37.2 ps), and failed only on the two pending rows of the seventh pass, under which nothing failed any more; they are removed. Flat timing misses hold at FF by 0.2 ps on one path out of a tile, which the top reads at +8.1 ps through the tile's fast view.
-- The ninth pass repairs three faults of the array (RTL of 6f03821): a fabric reset after a COPY could leave the register file and the core holding zeros, windows 14 and 15 let the healthy lanes overflow while one lane paused, and ``hresetn`` was budgeted at 0.5 ns instead of the AHB-Lite 1.0 ns. The bench's new fabric-reset and deskew-window checks fail on the earlier RTL and pass on the new one. The tile, rebuilt from synthesis with the corrected fast view, signs off with its recorded figures. The top was rebuilt from synthesis and routed with no violation; after the ECO stage setup is +12.5 ps at SS, hold +5.1 ps at FF and the port registers lie within 24.0 ps of their mean, and flat timing passes in both modes (hold +7.3 ps at FF across a tile boundary, where release 1.0 missed by 0.2 ps) (:doc:`record <array_ninth_pass>`).
+- The ninth pass repairs three faults of the array (RTL of 6f03821): a fabric reset after a COPY could leave the register file and the core holding zeros, windows 14 and 15 let the healthy lanes overflow while one lane paused, and ``hresetn`` was budgeted at 0.5 ns instead of the AHB-Lite 1.0 ns. The bench's new fabric-reset and deskew-window checks fail on the earlier RTL and pass on the new one. The tile, rebuilt from synthesis with the corrected fast view, signs off with its recorded figures. The top was rebuilt from synthesis and routed with no violation; after the ECO stage setup is +12.5 ps at SS, hold +5.1 ps at FF and the port registers lie within 24.0 ps of their mean, flat timing passes in both modes (hold +7.3 ps at FF across a tile boundary, where release 1.0 missed by 0.2 ps), and the top's sign-off gives SIGNOFF PASS with ``hresetn`` timed at 1.0 ns (:doc:`record <array_ninth_pass>`).

@@ -3,7 +3,7 @@ Own checks
 
 These are the project's own short checks of what the sign-off command does not cover. Each was seen to fail once on the bad input kept in ``tests/cases``.
 
-On the RTL of commit 6f03821, ``make four-state`` passes (58 outputs, none unknown) and ``make mutant-proofs`` passes 4 of 4 (mutants 94 and 110, see :doc:`mutant_survivors`). On the ninth pass's layout (RTL and flow of 6f03821), run under ``env -i`` with an empty home folder, ``make flat-timing`` passes in both modes: setup +11.4 ps at SS (+15.3 ps across a tile boundary, +187.7 ps inside the tiles), hold +5.1 ps at FF in the top, +7.3 ps across a tile boundary and +6.8 ps inside the tiles, tile-pin slew at most 89.7 ps at SS over 952 pins. ``make scan-shift`` passes (10 and 48 chains). The other checks of the layout are recorded in :doc:`array_ninth_pass` as they are run.
+On the RTL of commit 6f03821, ``make four-state`` passes (58 outputs, none unknown) and ``make mutant-proofs`` passes 4 of 4 (mutants 94 and 110, see :doc:`mutant_survivors`). On the ninth pass's layout (RTL and flow of 6f03821), run under ``env -i`` with an empty home folder, ``make flat-timing`` passes in both modes: setup +11.4 ps at SS (+15.3 ps across a tile boundary, +187.7 ps inside the tiles), hold +5.1 ps at FF in the top, +7.3 ps across a tile boundary and +6.8 ps inside the tiles, tile-pin slew at most 89.7 ps at SS over 952 pins. ``make scan-shift`` passes (10 and 48 chains), ``make latency-gatesim`` passes (6 cycles, spread 0), ``make exceptions`` passes (no exception inside one clock) and ``make check-targets`` passes 14 of 14 (top clock balance against the tiles -29.2 ps against 30 ps). ``make handoff-check`` FAILS 1 of 31 items: at FF the array's fast model gives the 40 scan outputs that end a chain inside a tile up to 12.3 ps earlier than flat timing's latest arrival, since it is written with the tiles' fast views, which carry the tiles' earliest clock-to-output; at SS every port agrees within 4.0 ps (see :doc:`array_ninth_pass`).
 
 On the eighth pass's layout, built from synthesis in a clean checkout of commit bc67318 on a new machine (tile flow of 9f67b35, top flow of a4d53c7) and checked there with ``env -i`` and an empty home folder, ``make flat-timing`` FAILS on hold at FF by 0.2 ps in both modes, across a tile boundary from ``u_tile6/cmd_done`` into ``u_scheduler/g_tile[6].u_tile_scheduler/done_q``, where the top's sign-off reads +8.1 ps with the tile's fast view; setup at SS is +9.6 ps and the tile pins' slew at most 87.7 ps. Scan shift (10 and 48 chains), four-state, exceptions, ``make check-targets`` (14 of 14), ``make latency-gatesim`` (6 cycles, spread 0) and ``make mutant-proofs`` (4 of 4) pass, and ``make handoff-check`` passes 31 read-backs with the models within 4.0 ps of flat timing (see :doc:`array_eighth_pass`).
 

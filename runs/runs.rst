@@ -577,3 +577,13 @@ Each row is one flow run of one level. Setup figures are at the slow corner (SS,
      -
      -
      - :doc:`array_ninth_pass`
+   * - top
+     - 6f03821
+     - ``signoff run signoff/corr_array.toml --record -j 14`` on the ninth pass's layout: SIGNOFF PASS, 29 checks; port skew 33.4 ps at SS, clock-pin slew 53.3 ps at TT, IR drop 1.023%; figures in ``runs/signoff.csv``
+     - +11.4
+     - 0
+     - +5.1
+     -
+     - 0
+     - 7,432
+     - :doc:`array_ninth_pass`

@@ -3,19 +3,19 @@ corr_array,bench_cycles,30051
 corr_array,bench_pass_gap_cycles,10
 corr_array,bench_readout_latency_cycles,6
 corr_array,bench_readout_latency_spread_cycles,0
-corr_array,cell_area_um2,7496.13
+corr_array,cell_area_um2,7432.32
 corr_array,core_area_um2,214001
 corr_array,die_area_um2,224476
-corr_array,excepted_endpoints,9222
+corr_array,excepted_endpoints,9230
 corr_array,exceptions,15
-corr_array,hold_slack_ns,0.005045
+corr_array,hold_slack_ns,0.005065
 corr_array,max_delays_ns,1
 corr_array,period_ns,1
-corr_array,power_mw,309.391
-corr_array,setup_slack_ns,0.010878
-corr_array,synth_cells,37584
-corr_array,timed_endpoints,36911
-corr_array,wire_length_um,887123
+corr_array,power_mw,309.489
+corr_array,setup_slack_ns,0.011433
+corr_array,synth_cells,37377
+corr_array,timed_endpoints,36917
+corr_array,wire_length_um,829302
 corr_tile,bench_cycles,30051
 corr_tile,bench_pass_gap_cycles,10
 corr_tile,bench_readout_latency_cycles,6
